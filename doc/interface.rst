@@ -1,0 +1,504 @@
+Interface of huangshan-stm
+==========================
+
+The matcher takes the rectified peak-time maps of a left and a right camera, one pixel per camera per core clock, and returns one 32-bit result for every left pixel on a 64-bit AXI4-Stream. This document gives what you see at the ports and registers of the top level ``huangshan_stm`` and of the lane partition ``stm_lane``, fully enough to verify from. The plan (doc/plan.rst) gives the structure, floorplan and clocking.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Use
+   * - ``clk_core``
+     - PLL output ``u_pll/CLKOUT``, four times ``ref_clk``
+     - 115.2 MHz (8.6806 ns)
+     - camera inputs, result stream, all search logic
+   * - ``clk_ctrl``
+     - port ``ctrl_clk``
+     - 50 MHz
+     - register port and register file
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - 28.8 MHz
+     - PLL reference only
+   * - ``clk_scan``
+     - port ``scan_clk``
+     - 25 MHz
+     - scan shift, replaces both other clocks in test mode
+
+``clk_core`` and ``clk_ctrl`` are asynchronous to each other. Every port of an interface is sampled and driven on the rising edge of that interface's clock. The core clock leaves the block on ``clk_core_out``, so that the camera front ends and the triangulation block can be clocked from it.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``cam_l_valid``, ``cam_r_valid``
+     - in
+     - 1
+     - clk_core
+     - a pixel is present
+   * - ``cam_l_sol``, ``cam_r_sol``
+     - in
+     - 1
+     - clk_core
+     - first pixel of a line
+   * - ``cam_l_sof``, ``cam_r_sof``
+     - in
+     - 1
+     - clk_core
+     - first pixel of a frame, which is also the first pixel of a line
+   * - ``cam_l_data``, ``cam_r_data``
+     - in
+     - 32
+     - clk_core
+     - pixel word
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk_core
+     - two results, the even pixel in bits 31:0
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 1
+     - clk_core
+     - beat present, last beat of a line, first beat of a frame
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk_core
+     - the receiver takes the beat
+   * - ``clk_core_out``
+     - out
+     - 1
+     - clk_core
+     - forwarded core clock
+   * - ``reg_req``, ``reg_wr``
+     - in
+     - 1
+     - clk_ctrl
+     - request, write (1) or read (0)
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 32
+     - clk_ctrl
+     - register address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - clk_ctrl
+     - acknowledge and read data
+   * - ``ref_clk``
+     - in
+     - 1
+     - 
+     - PLL reference
+   * - ``ctrl_clk``
+     - in
+     - 1
+     - 
+     - control clock
+   * - ``ctrl_rst_n``, ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - resets, active low
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - clk_scan
+     - scan clock, shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - clk_scan
+     - scan chains
+
+The PLL supply ``avdd`` and ``avss`` are pins of the layout only. They are not in the RTL.
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0.
+
+Pixel word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - peak time, unsigned, frame index with six fraction bits
+   * - 27:20
+     - amplitude, unsigned
+   * - 31:28
+     - flags; bit 28 marks a valid peak
+
+A pixel without flag 28 never matches, and never serves as a candidate. The other flags are carried to the result unchanged.
+
+Camera inputs
+-------------
+
+Each camera delivers at most one pixel per core cycle, with ``valid`` high. It cannot be stalled. ``sol`` marks the first pixel of a line and ``sof`` the first pixel of a frame. A pixel with ``sof`` is taken as having ``sol`` too. ``sol`` and ``sof`` are ignored while ``valid`` is low.
+
+A line normally has 1,024 pixels within 1,152 cycles. The block imposes no frame height.
+
+Rows
+~~~~
+
+A camera's row starts at a pixel with ``sol``. Its pixels are indexed from 0. The row ends at its 1,024th pixel or at the next ``sol``, whichever comes first.
+
+* A row that ends at a ``sol`` with fewer than 1,024 pixels is short. Its missing pixels read as the word 0, so they never match and never serve as candidates. A short row sets the sticky bit SHORT_ROW_L or SHORT_ROW_R.
+* Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and set LONG_ROW_L or LONG_ROW_R.
+
+Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened if that ``sof`` came at most 3,456 cycles (three line periods) earlier and that frame has no ``sof`` from this camera yet. Otherwise the ``sof`` opens a new frame. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
+
+After a core reset, and until the block is ready (bit READY of STATUS), the camera inputs ignore every pixel. From then on each camera input ignores pixels until its next ``sof``.
+
+Search
+------
+
+For left pixel x of a paired line, with left time tL and amplitude aL, the candidate pairs are the right pixels (p, p + 1) of the same line with disparity d = x - p between ``offset`` and ``offset`` + 127, where both p and p + 1 lie in 0 to 1,023. Both right pixels and the left pixel must carry flag 28.
+
+A pair matches when tL lies between tp and tp+1, both included, in either order. Where several pairs match, the smallest d wins.
+
+The fraction is f = floor(64 |tL - tp| / |tp+1 - tp|), limited to 63. It is 0 where tp = tp+1. The subpixel disparity that the result stands for is d - f/64.
+
+The nearer right pixel of the winning pair is p where |tL - tp| is at most |tp+1 - tL|, and p + 1 otherwise. With its amplitude aR, the grade is 3 where |aL - aR| is at most T1, 2 where it is at most T2, and 1 otherwise.
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Matched pixel
+     - Pixel with no match
+     - Overrun line
+   * - 9:0
+     - disparity d
+     - d
+     - 0
+     - 0
+   * - 15:10
+     - fraction f
+     - f
+     - 0
+     - 0
+   * - 23:16
+     - left amplitude
+     - aL
+     - aL
+     - 0
+   * - 25:24
+     - grade
+     - 1 to 3
+     - 0
+     - 0
+   * - 29:26
+     - left flags
+     - flags
+     - flags
+     - 0
+   * - 30
+     - overrun
+     - 0
+     - 0
+     - 1
+   * - 31
+     - match
+     - 1
+     - 0
+     - 0
+
+An overrun result is therefore the word 0x4000_0000. A missing pixel of a short left row gives the word 0.
+
+Result stream
+-------------
+
+The stream follows AXI4-Stream. A beat is transferred in a cycle where ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high it stays high, with the beat unchanged, until the beat is transferred.
+
+A line is 512 beats. Beat k of a line carries pixel 2k in bits 31:0 and pixel 2k + 1 in bits 63:32. ``m_axis_tlast`` is high on beat 511 and ``m_axis_tuser`` on beat 0 of line 0 of each frame.
+
+Lines leave in order of frame and line number. Every line that at least one camera delivers leaves exactly once, as a searched line or as an overrun line, unless it is dropped as described below. A line is searched when both of its rows were stored. It is an overrun line, all 512 beats of overrun results, in these cases:
+
+* a row of the line was not stored, because its storage still held an unsearched line when its first pixel arrived;
+* the partner row did not arrive, because the other camera's next row has a later name;
+* the partner row did not start before the storage that the waiting row holds was needed by a row of the same camera four left rows or two right rows later.
+
+Each overrun line sets the sticky bit OVERRUN and advances OVERRUN_COUNT.
+
+Skew limits
+~~~~~~~~~~~
+
+Lines are searched and not overrun while the cameras stay within these limits, measured between the ``sol`` of the two rows of one line, and while ``m_axis_tready`` is held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Limit
+   * - left camera leads the right
+     - 2 lines (2,304 cycles)
+   * - right camera leads the left, at GROUP_SIZE 8
+     - 400 cycles
+
+A row of the leading camera that is stored must wait for its partner, and the storage it holds is the limit. The left staging holds four rows. A lane holds two right rows, and a right row can only be written once the search of the line two rows earlier has finished.
+
+Owed lines
+~~~~~~~~~~
+
+At most eight lines are owed, counted from the first pixel of a line's first row to the transfer of its last beat. When a row starts while eight lines are owed, that line and every later line are dropped, without output, until the owed count has fallen below eight and both cameras have started a new frame. The block then resumes with line 0 of that frame, with ``m_axis_tuser``. Dropping sets the sticky bit DROPPED.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Without contention, the beat that holds a group's first result leaves the east edge at most 16 core cycles after the last bank read of that group. Four lanes at GROUP_SIZE 8 resolve about 1,600 left pixels per thousand cycles of a line's search, and at least 1,300 are required. The bench reports the figure as ``match_px_per_kcycle``: the 1,024 pixels of a line, over the cycles from its first to its last beat, when the line's search is not held up by the cameras or the stream.
+
+Configuration
+-------------
+
+The window offset and the grade thresholds are written in the control domain and reach the core as one held set. The core adopts the newest set that has reached it when the search of line 0 of a frame begins, after every group of the earlier frame has left the lanes. All lines of a frame are therefore searched with one configuration. A write acknowledged at least 2 us before the ``sof`` of a frame applies to that frame. A write acknowledged later applies to that frame or to the next one.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_ctrl``. You raise ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until you lower ``reg_req``. It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. You raise the next request only after ``reg_ack`` is low. The block answers a request within four ``clk_ctrl`` cycles. While the control domain is in reset ``reg_ack`` stays low and requests wait.
+
+Every address is one 32-bit register. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged and ignored. Bits not named read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x00
+     - ID
+     - read-only
+     - 0x5354_4D31
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - read/write
+     - 0x0000_0000
+     - bit 0 SOFT_RESET, bit 1 PLL_RESET
+   * - 0x02
+     - PLL_CFG
+     - read/write
+     - 0x0000_0000
+     - bits 7:0 the PLL's configuration
+   * - 0x03
+     - WINDOW
+     - read/write
+     - 0x0000_0000
+     - bits 9:0 window offset, 0 to 896
+   * - 0x04
+     - GRADE
+     - read/write
+     - 0x0000_1004
+     - bits 7:0 T1, bits 15:8 T2
+   * - 0x05
+     - STATUS
+     - read, write 1 to clear
+     - 0x0000_0000
+     - see below
+   * - 0x06
+     - OVERRUN_COUNT
+     - read, any write clears
+     - 0x0000_0000
+     - bits 15:0 overrun lines, stops at 65,535
+
+CONTROL.SOFT_RESET holds the core in reset while it is 1. CONTROL.PLL_RESET holds the PLL in reset while it is 1, so the core clock stops and the core is reset.
+
+PLL_CFG drives the PLL's ``CFG`` pins. A write takes effect only while CONTROL.PLL_RESET is 1. Otherwise it leaves the register unchanged and sets CFG_REJECTED. To change the PLL's setting you set PLL_RESET, write PLL_CFG and clear PLL_RESET. The core clock returns once the PLL has locked again.
+
+A write of a window offset above 896 stores 896.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit
+     - Name
+     - Kind
+     - Set by
+   * - 0
+     - LOCK
+     - live
+     - the PLL is locked
+   * - 1
+     - READY
+     - live
+     - the core is out of reset and has loaded the configuration
+   * - 2
+     - SHORT_ROW_L
+     - sticky
+     - a short left row
+   * - 3
+     - LONG_ROW_L
+     - sticky
+     - a long left row
+   * - 4
+     - SHORT_ROW_R
+     - sticky
+     - a short right row
+   * - 5
+     - LONG_ROW_R
+     - sticky
+     - a long right row
+   * - 6
+     - OVERRUN
+     - sticky
+     - an overrun line
+   * - 7
+     - DROPPED
+     - sticky
+     - a dropped line
+   * - 8
+     - CFG_REJECTED
+     - sticky
+     - a PLL_CFG write while the PLL ran
+
+Writing 1 to a sticky bit clears it. Where the event that sets a bit and the write that clears it meet in one cycle, the bit stays set. Where an overrun line and a write to OVERRUN_COUNT meet, the count becomes 1. A status event in the core reaches STATUS within eight ``clk_ctrl`` cycles.
+
+Resets
+------
+
+Both reset ports are asserted asynchronously and released through a synchronizer in the domain they reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``ctrl_rst_n`` low
+     - resets the register file, STATUS and OVERRUN_COUNT; holds the PLL in reset with PLL_CFG at its reset value, so the core clock stops and the core is reset
+   * - ``core_rst_n`` low
+     - resets the core and all lanes, drops every pixel and result in flight; registers, STATUS and OVERRUN_COUNT keep their values
+   * - CONTROL.SOFT_RESET, or the PLL not locked
+     - as ``core_rst_n``
+
+Each reset must be held low for at least 8 ``clk_ctrl`` cycles (160 ns). That covers the synchronizers of both domains and four reference cycles of the PLL. A shorter pulse may reset only part of the block.
+
+While the core is in reset ``m_axis_tvalid`` is 0 and the camera inputs take nothing. After the core's reset ends it loads the held configuration and sets READY. Both camera inputs start together at READY, and each then waits for its next ``sof``. READY follows the release of ``core_rst_n`` by at most 40 core cycles, with both clocks running and the PLL locked.
+
+While the control domain is in reset ``reg_ack`` is 0 and no request is taken. A request that is raised during the reset is answered after it.
+
+A status event of a line whose core reset arrives before the event reaches STATUS may be lost. The core's reset also resets its end of both crossings, so the next configuration load and status event are right.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, both clock domains run on ``scan_clk``, the PLL is held in reset, and every internal reset, at the top and in each lane, follows its reset port directly. PLL lock and CONTROL.SOFT_RESET are ignored. A scan shift therefore never resets a flop. With ``scan_en`` at 1 the chains shift from ``scan_in[k]`` to ``scan_out[k]``.
+
+Lane partition
+--------------
+
+The lane ``stm_lane`` holds the right rows of two lines and searches the groups that it is fed. Its links are valid and ready. A beat is transferred in a cycle where both are high. A sender holds a beat unchanged until it is transferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, synchronized inside
+   * - ``rw_valid``, ``rw_ready``
+     - in, out
+     - 1
+     - right-row write handshake
+   * - ``rw_addr``
+     - in
+     - 11
+     - bit 10 the row half, bits 9:0 the pixel index
+   * - ``rw_data``
+     - in
+     - 32
+     - right pixel word
+   * - ``rw_last``
+     - in
+     - 1
+     - the row's last pixel; the row's length is its index plus 1
+   * - ``lf_valid``, ``lf_ready``
+     - in, out
+     - 1
+     - left-feed handshake
+   * - ``lf_data``
+     - in
+     - 64
+     - two left pixels, the even one in bits 31:0
+   * - ``lf_group``
+     - in
+     - 8
+     - group index within the line
+   * - ``lf_half``
+     - in
+     - 1
+     - row half that holds the line's right row
+   * - ``lf_last``
+     - in
+     - 1
+     - last beat of the group
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - result handshake
+   * - ``res_data``
+     - out
+     - 32
+     - result word
+   * - ``res_last``
+     - out
+     - 1
+     - last result of the group
+   * - ``cfg_offset``
+     - in
+     - 10
+     - window offset
+   * - ``cfg_t1``, ``cfg_t2``
+     - in
+     - 8
+     - grade thresholds
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+
+Right rows
+~~~~~~~~~~
+
+The top writes every pixel of a stored right row to every lane, in pixel order, with the row's half in ``rw_addr[10]``. The pixel with ``rw_last`` gives the row's length. Candidates at or beyond that length never match. The lane takes a write in every cycle that it is out of reset.
+
+Groups
+~~~~~~
+
+Group g of a line covers left pixels x0 = g x GROUP_SIZE to the smaller of x0 + GROUP_SIZE - 1 and 1,023, so the line has ceil(1,024 / GROUP_SIZE) groups. Group g goes to lane g mod 4. It is fed as ceil(n / 2) beats, where n is its pixel count, starting at x0, with the same ``lf_group`` and ``lf_half`` on every beat and ``lf_last`` on the last. Pixel words beyond the group's last pixel are 0. The lane returns one result per pixel of the group, in pixel order, with ``res_last`` on the last.
+
+The top changes ``cfg_offset``, ``cfg_t1`` and ``cfg_t2`` only while no group is in the lane, and it feeds a group only after the last pixel of that line's right row has been written.
+
+While the lane is in reset ``rw_ready`` and ``lf_ready`` are 0 and ``res_valid`` is 0. In the lane's scan chains, ``scan_out[k]`` is the end of chain k. In the RTL the scan outputs are tied to 0 and the chains are added in the flow.
