@@ -1,7 +1,7 @@
 Interface of huangshan-stm
 ==========================
 
-The matcher takes the rectified peak-time maps of a left and a right camera, one pixel per camera per core clock, and returns one 32-bit result for every left pixel on a 64-bit AXI4-Stream. This document gives what you see at the ports and registers of the top level ``huangshan_stm`` and of the lane partition ``stm_lane``, fully enough to verify from. The plan (doc/plan.rst) gives the structure, floorplan and clocking.
+The matcher takes the rectified peak-time maps of a left and a right camera, one pixel per camera per core clock, and returns one 32-bit result for every left pixel on a 64-bit AXI4-Stream. This document gives what you see at the ports and registers of the top level ``huangshan_stm`` and of the lane partition ``stm_lane``, fully enough to verify from. The design plan gives the structure, floorplan and clocking.
 
 Clocks
 ------
@@ -30,7 +30,7 @@ Clocks
      - 25 MHz
      - scan shift, replaces both other clocks in test mode
 
-``clk_core`` and ``clk_ctrl`` are asynchronous to each other. Every port of an interface is sampled and driven on the rising edge of that interface's clock. The core clock leaves the block on ``clk_core_out``, so that the camera front ends and the triangulation block can be clocked from it.
+``clk_core`` and ``clk_ctrl`` are asynchronous to each other. Every port of an interface is sampled and driven on the rising edge of that interface's clock. The core clock leaves the block on ``clk_core_out``, so that the camera front ends and the triangulation block can be clocked from it. It is low while the PLL is in reset or not yet locked, and in test mode it carries ``scan_clk``.
 
 Top-level ports
 ---------------
@@ -238,6 +238,8 @@ Lines leave in order of frame and line number. Every line that at least one came
 * the partner row did not start before the storage that the waiting row holds was needed by a row of the same camera four left rows or two right rows later.
 
 Each overrun line sets the sticky bit OVERRUN and advances OVERRUN_COUNT.
+
+Within the skew limits below every line is searched. Beyond them, which lines are searched and which become overrun lines depends on the progress of earlier searches, so the outcome for each line is free. Order, the 512 beats and the content of a searched line still hold.
 
 Skew limits
 ~~~~~~~~~~~

@@ -1,0 +1,86 @@
+Design review
+=============
+
+Before design work began, the plan was checked against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Each fault below is shown by a failing case, and the design plan carries every fix. Rows DR-1 to DR-9 come from that first pass. The rows after them are cases found against the plan later, and the last row covers the ports that those cases added to the architecture.
+
+Bench runs are named by their ``+test=`` argument. A run that has not yet been made is marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1 A group size of 6 misses the search rate
+     - At G = 6 a group takes 17.6 block reads on average and loses one cycle in nine to writes, about 19.8 cycles, so four lanes resolve 4 x 6 / 19.8 = 1.21 pixels a cycle, 1,210 per thousand cycles against the goal of 1,300. A line's search then takes about 850 cycles, and the right camera's lead limit falls to about 1,152 - 875 = 277 cycles, below the 400 stated.
+     - serious
+     - G = 8. G = 6 only if the lane hides the write steals. The lead limit is stated for the chosen G.
+     - ``+test=workload`` (``match_px_per_kcycle``), ``+test=skew`` (right camera 400 cycles ahead, no line lost)
+   * - DR-2 Group and line boundaries at a group size of 6 or 7
+     - At G = 6 group 170 would cover pixels 1,020 to 1,025, so a line would give 513 beats and ``tlast`` would move. At G = 7 a group is 3.5 beats, odd groups start inside a staging word, and 147 groups would start the next line on lane 3.
+     - serious
+     - ceil(1,024 / G) groups numbered from 0 on every line, group g to lane g mod 4, the last group only below pixel 1,024, ceil(G/2) beats from the group's first pixel, results packed in pixel order.
+     - ``+test=workload`` (512 beats a line, ``tlast`` on the last), ``+test=offsets`` (a match at pixel 1,023)
+   * - DR-3 The spine cannot hold the staging SRAMs and the lane links
+     - A first outline left 2,370 - 2 x 980 = 410 um for the spine. Two rows of 512x64 SRAMs take 382.7 um, leaving 27 um for the logic and about 515 link nets, which need over 100 um of tracks. One row of four is 3,138 um long, more than the 2,980 um of a lane row.
+     - serious
+     - A spine of about 610 um with two rows of two staging SRAMs, each in front of the west half of a lane, pins facing a logic band of about 150 um. Lane ports on the east half of the spine edge. Top about 3,950 x 2,630 um.
+     - the top's first placement (global route without overflow in the spine), the CI floorplan check (pin sides, channel widths, macro orientation)
+   * - DR-4 Configuration and status disagree after a reset of one side
+     - Writing offset 40 and then a threshold returns the control toggle to 0. A core reset clears the core's synchronizer and configuration, no toggle edge follows, and the core searches with offset 0 while WINDOW reads 40. After an odd number of writes it would reload. Status counts are lost the same way.
+     - serious
+     - The core loads the whole held configuration as it leaves any reset, before READY. Status events cross as Gray-coded counts kept in the control domain, and each core reset also resets the control side of that crossing.
+     - ``+test=config_reset`` (odd and even write counts), ``+test=resets`` (status read back after a core reset)
+   * - DR-5 A scan shift passes through the reset logic
+     - The reset synchronizers, SOFT_RESET and PLL_RESET are scanned like every flop. A 0 shifted into the last stage of the core synchronizer asserts the core reset and clears the chains in the middle of the shift.
+     - serious
+     - In test mode every internal reset, at the top and in each lane, follows its reset port. Lock and SOFT_RESET are ignored and the PLL is held in reset.
+     - the scan shift simulation through every chain of the final netlists, with both values in every synchronizer stage
+   * - DR-6 Short and long rows
+     - An early ``sol`` ends a row at 1,000 pixels. If a row had to reach 1,024 pixels, that line would never start and every later line would overrun. If the next ``sol`` completed it, the search would read pixels 1,000 to 1,023 of an older line. A 1,025th pixel overflows the 10-bit pixel index.
+     - serious
+     - A row ends at its 1,024th pixel or at the next ``sol``. Missing pixels never match, extra pixels are dropped, and SHORT_ROW_L, SHORT_ROW_R, LONG_ROW_L or LONG_ROW_R is set.
+     - ``+test=beyond_skew`` (a short and a long row on each camera)
+   * - DR-7 Pairing rows by arrival order never recovers
+     - With the left camera 1.5 lines ahead, a core reset that ends between left ``sol`` n + 1 and right ``sol`` n pairs left row n + 1 with right row n, and every later line is matched against the wrong row with no status to show it. A lost ``sol`` does the same.
+     - serious
+     - Lines are numbered from each camera's ``sof`` and paired by name. After a core reset each camera input waits for its next ``sof``. A line whose partner does not arrive within the skew limits is an overrun line.
+     - ``+test=resets`` (core reset in mid-frame under skew), ``+test=beyond_skew`` (a lost ``sol``)
+   * - DR-8 Group latency is 14 cycles, not 13
+     - A beat carries two results, and the second leaves the divider a cycle after the first, so the beat is registered at cycle 14. At an odd G a group's first beat also waits for the previous group's last result.
+     - minor
+     - The latency table counts 14 cycles, an empty merge FIFO is bypassed, and two of the 16 cycles stay free for slices.
+     - ``+test=workload`` (cycles from each group's last bank read to its first beat, at every lane, without contention)
+   * - DR-9 The staging read is 6.5 ns, not 5.2 ns
+     - The slow Liberty of the 512x64 SRAM gives 6.31 to 6.73 ns from clock to output, which leaves about 1.2 ns at the capture register, half the banks' margin.
+     - minor
+     - Both read times are planned for, and the staging capture registers sit at the SRAM pins with no logic between.
+     - the top's first placement (slow-corner timing of the staging read paths)
+   * - Staging slot and lane half from the line number
+     - At 1,081 lines a frame, line 1,080 takes staging slot 1,080 mod 4 = 0, and line 0 of the next frame arrives one line later for the same slot while line 1,080 still waits for its search. The next frame's first line is lost. Lane halves collide the same way at every odd height.
+     - serious
+     - Slot and half from the running row count of each camera, which continues across frames and is cleared only by a core reset. Line numbers serve only for pairing.
+     - ``+test=frames`` (heights 5, 6 and 7)
+   * - No core clock for the neighbouring blocks
+     - The camera front ends and the triangulation block have no clock in phase with the core tree, so the 3.5 ns camera budget and the 4.3 ns stream budget cannot be timed at chip level.
+     - serious
+     - ``clk_core_out``, forwarded from a tap of the core tree near the mean register arrival
+     - timing of the forwarded clock on the layout, not yet run
+   * - Short right rows leave older pixels readable
+     - A right row that ends after 1,003 pixels leaves pixels 1,003 to 1,023 of the row two lines earlier in its half, and pixels 1,000 to 1,002 wait in a block that is never completed. A left pixel near the end of the row can then match a stale pixel.
+     - serious
+     - ``rw_last`` gives the lane the row's length. The lane masks candidates at or beyond it and writes the partial eight-pixel block.
+     - ``+test=beyond_skew``
+   * - Owed lines are unbounded under a long stall
+     - With ``m_axis_tready`` low for 10,000 cycles the cameras deliver about nine lines, each still owed as 512 beats, and a longer stall needs a count without bound.
+     - serious
+     - At most eight lines are owed. Further lines are dropped until the count falls below eight and both cameras have started a new frame, and DROPPED is set.
+     - ``+test=stall``
+   * - Ports added by the later cases
+     - The top gains the output ``clk_core_out`` and the lane gains the input ``rw_last``, so each ``rw_`` link grows to 45 bits beside ``rw_ready``. A lane abstract or pin plan without ``rw_last``, or a top SDC without a generated clock on ``clk_core_out``, leaves the port unconnected or untimed.
+     - minor
+     - Both ports are in the interface specification. ``rw_last`` joins the ``rw_`` pins on the east half of the lane's spine edge, and ``clk_core_out`` has its pin at the north end of the east edge.
+     - the CI floorplan check (pin sides), the lane's first placement, flat timing of the forwarded clock (not yet run)

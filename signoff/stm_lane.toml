@@ -1,0 +1,24 @@
+include = "signoff/stm_lane.limits.toml"
+design = "designs/stm_lane.json"
+
+[files]
+synth = "build/stm_lane/1_synth.v"
+odb = "build/stm_lane/6_final.odb"
+gds = "build/stm_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stm_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow; the RTL ties the scan outputs low"
