@@ -7,25 +7,49 @@
     "rtl/stm_clock_gate.sv",
     "rtl/stm_sram_256x64.sv",
     "rtl/stm_lane_write.sv",
+    "rtl/stm_lane_feed.sv",
+    "rtl/stm_lane_issue.sv",
     "rtl/stm_lane_search.sv",
     "rtl/stm_compare_cell.sv",
     "rtl/stm_compare_array.sv",
     "rtl/stm_match_select.sv",
     "rtl/stm_divider.sv",
     "rtl/stm_grade.sv",
+    "rtl/stm_lane_output.sv",
     "rtl/stm_lane.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.6806, "target_ns": 8.6806}
+    {
+      "port": "clk",
+      "period_ns": 8.6806,
+      "target_ns": 8.6806
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "model/stm_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/stm_lane.sdc"]},
-  "goal": {"figure": "bench_match_px_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stm_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_match_px_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -271,7 +271,7 @@ Without contention, the beat that holds a group's first result leaves the east e
 Configuration
 -------------
 
-The window offset and the grade thresholds are written in the control domain and reach the core as one held set. The core adopts the newest set that has reached it when the search of line 0 of a frame begins, after every group of the earlier frame has left the lanes. All lines of a frame are therefore searched with one configuration. A write acknowledged at least 2 us before the ``sof`` of a frame applies to that frame. A write acknowledged later applies to that frame or to the next one.
+The window offset and the grade thresholds are written in the control domain and reach the core as one held set. The core adopts the newest set that has reached it when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes. That is line 0 unless line 0 became an overrun line. All lines of a frame are therefore searched with one configuration. A write acknowledged at least 2 us before the ``sof`` of a frame applies to that frame. A write acknowledged later applies to that frame or to the next one.
 
 Register port
 -------------
@@ -328,7 +328,7 @@ CONTROL.SOFT_RESET holds the core in reset while it is 1. CONTROL.PLL_RESET hold
 
 PLL_CFG drives the PLL's ``CFG`` pins. A write takes effect only while CONTROL.PLL_RESET is 1. Otherwise it leaves the register unchanged and sets CFG_REJECTED. To change the PLL's setting you set PLL_RESET, write PLL_CFG and clear PLL_RESET. The core clock returns once the PLL has locked again.
 
-A write of a window offset above 896 stores 896.
+WINDOW takes bits 9:0 of the write data and ignores the rest. A value above 896 in those bits stores 896.
 
 .. list-table::
    :header-rows: 1
