@@ -86,12 +86,12 @@ module stm_lane
 
   logic                                 complete;
   logic                                 complete_slot;
-  logic                                 issue_slot;
-  logic [INDEX_BITS-1:0]                issue_index;
+  logic [2*GROUP_SIZE-1:0]              issue_select;
   logic                                 winner_found;
   logic [9:0]                           winner_position;
   logic [TIME_BITS-1:0]                 winner_time;
-  logic [TIME_BITS-1:0]                 winner_next_time;
+  logic [TIME_BITS:0]                   winner_sum;
+  logic                                 winner_rising;
   logic [AMPLITUDE_BITS-1:0]            winner_amplitude;
   logic [AMPLITUDE_BITS-1:0]            winner_next_amplitude;
   logic [31:0]                          issue_pixel;
@@ -167,11 +167,12 @@ module stm_lane
     .group_half(group_half),
     .start(start),
     .start_slot(start_slot),
-    .compare_slot(compare_slot),
+    .read_valid(read_valid),
+    .read_first(read_first),
+    .read_slot(read_slot),
     .compare_time(left_time),
     .compare_valid(left_valid),
-    .issue_slot(issue_slot),
-    .issue_index(issue_index),
+    .issue_select(issue_select),
     .issue_pixel(issue_pixel)
   );
 
@@ -318,12 +319,12 @@ module stm_lane
     .hit(hit),
     .complete(complete),
     .complete_slot(complete_slot),
-    .read_slot(issue_slot),
-    .read_index(issue_index),
+    .read_select(issue_select),
     .read_found(winner_found),
     .read_position(winner_position),
     .read_time(winner_time),
-    .read_next_time(winner_next_time),
+    .read_sum(winner_sum),
+    .read_rising(winner_rising),
     .read_amplitude(winner_amplitude),
     .read_next_amplitude(winner_next_amplitude)
   );
@@ -341,12 +342,12 @@ module stm_lane
     .complete(complete),
     .complete_slot(complete_slot),
     .slot_release(slot_release),
-    .read_slot(issue_slot),
-    .read_index(issue_index),
+    .read_select(issue_select),
     .found(winner_found),
     .position(winner_position),
     .right_time(winner_time),
-    .right_next_time(winner_next_time),
+    .right_sum(winner_sum),
+    .rising(winner_rising),
     .right_amplitude(winner_amplitude),
     .right_next_amplitude(winner_next_amplitude),
     .left_pixel(issue_pixel),

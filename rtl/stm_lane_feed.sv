@@ -23,17 +23,19 @@ module stm_lane_feed
   input  logic                                start,
   input  logic                                start_slot,
 
-  input  logic                                compare_slot,
+  input  logic                                read_valid,
+  input  logic                                read_first,
+  input  logic                                read_slot,
   output logic [GROUP_SIZE-1:0][TIME_BITS-1:0] compare_time,
   output logic [GROUP_SIZE-1:0]               compare_valid,
 
-  input  logic                                issue_slot,
-  input  logic [$clog2(GROUP_SIZE)-1:0]       issue_index,
+  input  logic [2*GROUP_SIZE-1:0]             issue_select,
   output logic [31:0]                         issue_pixel
 );
 
   localparam int BEAT_BITS = $clog2(GROUP_BEATS + 1);
   localparam int INDEX_BITS = $clog2(GROUP_SIZE);
+  localparam int COMPARE_BITS = TIME_BITS + 1;
 
   logic                         accept;
   logic                         buffer_full;
@@ -46,6 +48,7 @@ module stm_lane_feed
   logic [10:0]                  remaining;
   logic [10:0]                  count;
   logic [1:0][GROUP_SIZE-1:0][31:0] slot_pixel;
+  logic                         compare_clk;
 
   assign accept = lf_valid && lf_ready;
 
@@ -141,13 +144,34 @@ module stm_lane_feed
     end
   end
 
-  // Present the searched slot to the comparators
+  // Copy the searched slot's left times beside the comparators with the group's first
+  // read data, so that the slot select and its fanout end in a register
+  stm_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(read_valid && read_first),
+    .scan_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
   for (genvar index = 0; index < GROUP_SIZE; index++) begin : g_compare
-    assign compare_time[index] = slot_pixel[compare_slot][index][TIME_BITS-1:0];
-    assign compare_valid[index] = slot_pixel[compare_slot][index][VALID_FLAG];
+    logic [COMPARE_BITS-1:0] stored;
+
+    always_ff @(posedge compare_clk) begin
+      stored <= {slot_pixel[read_slot][index][VALID_FLAG], slot_pixel[read_slot][index][TIME_BITS-1:0]};
+    end
+
+    assign compare_time[index] = stored[TIME_BITS-1:0];
+    assign compare_valid[index] = stored[TIME_BITS];
   end
 
-  // Read one pixel of the issued slot
-  assign issue_pixel = slot_pixel[issue_slot][issue_index];
+  // Read one pixel of the issued slot through an AND-OR of the one-hot select
+  always_comb begin
+    issue_pixel = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int index = 0; index < GROUP_SIZE; index++) begin
+        issue_pixel = issue_pixel | (slot_pixel[slot][index] & {32{issue_select[slot * GROUP_SIZE + index]}});
+      end
+    end
+  end
 
 endmodule

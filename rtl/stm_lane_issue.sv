@@ -17,12 +17,12 @@ module stm_lane_issue
   input  logic                              complete_slot,
   output logic [1:0]                        slot_release,
 
-  output logic                              read_slot,
-  output logic [$clog2(GROUP_SIZE)-1:0]     read_index,
+  output logic [2*GROUP_SIZE-1:0]           read_select,
   input  logic                              found,
   input  logic [9:0]                        position,
   input  logic [TIME_BITS-1:0]              right_time,
-  input  logic [TIME_BITS-1:0]              right_next_time,
+  input  logic [TIME_BITS:0]                right_sum,
+  input  logic                              rising,
   input  logic [AMPLITUDE_BITS-1:0]         right_amplitude,
   input  logic [AMPLITUDE_BITS-1:0]         right_next_amplitude,
   input  logic [31:0]                       left_pixel,
@@ -43,14 +43,19 @@ module stm_lane_issue
   logic [1:0]                  slot_ready;
   logic [1:0][9:0]             slot_first;
   logic [1:0][INDEX_BITS-1:0]  slot_last_index;
+  logic                        read_slot;
+  logic [INDEX_BITS-1:0]       read_index;
+  logic                        read_slot_next;
+  logic [INDEX_BITS-1:0]       read_index_next;
+  logic [2*GROUP_SIZE-1:0]     read_select_next;
   logic                        issue;
   logic                        issue_last;
   logic                        operand_clk;
   logic [TIME_BITS-1:0]        left_time;
-  logic                        rising;
+  logic [TIME_BITS:0]          twice_left;
+  logic [TIME_BITS:0]          twice_right;
   logic [TIME_BITS-1:0]        numerator_next;
   logic [TIME_BITS-1:0]        denominator_next;
-  logic signed [TIME_BITS+2:0] balance;
   logic                        next_nearer;
 
   // Record where each slot's group starts and ends
@@ -71,6 +76,18 @@ module stm_lane_issue
   assign issue = advance && slot_ready[read_slot];
   assign issue_last = issue && read_index == slot_last_index[read_slot];
 
+  // Step to the next pixel, or to the other slot after a group's last
+  always_comb begin
+    read_slot_next = read_slot;
+    read_index_next = read_index;
+    if (issue_last) begin
+      read_slot_next = !read_slot;
+      read_index_next = '0;
+    end else if (issue) begin
+      read_index_next = read_index + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_ready <= 2'b00;
@@ -84,12 +101,24 @@ module stm_lane_issue
           slot_ready[slot] <= 1'b0;
         end
       end
-      if (issue_last) begin
-        read_slot <= !read_slot;
-        read_index <= '0;
-      end else if (issue) begin
-        read_index <= read_index + 1'b1;
-      end
+      read_slot <= read_slot_next;
+      read_index <= read_index_next;
+    end
+  end
+
+  // Decode the next winner one-hot for the data reads, so that each select bit
+  // drives only its own entry instead of the whole array
+  for (genvar slot = 0; slot < 2; slot++) begin : g_select
+    for (genvar index = 0; index < GROUP_SIZE; index++) begin : g_index
+      assign read_select_next[slot * GROUP_SIZE + index] = read_slot_next == 1'(slot) && read_index_next == INDEX_BITS'(index);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= (2 * GROUP_SIZE)'(1);
+    end else begin
+      read_select <= read_select_next;
     end
   end
 
@@ -97,16 +126,17 @@ module stm_lane_issue
   assign slot_release[0] = issue_last && !read_slot;
   assign slot_release[1] = issue_last && read_slot;
 
-  // Orient the pair so that numerator and denominator are both positive
+  // Orient the pair with its stored direction, so that numerator and denominator are
+  // both positive; tp+1 - tp is the stored sum less 2 tp
   assign left_time = left_pixel[TIME_BITS-1:0];
-  assign rising = right_next_time >= right_time;
+  assign twice_left = {left_time, 1'b0};
+  assign twice_right = {right_time, 1'b0};
   assign numerator_next = rising ? left_time - right_time : right_time - left_time;
-  assign denominator_next = rising ? right_next_time - right_time : right_time - right_next_time;
+  assign denominator_next = rising ? TIME_BITS'(right_sum - twice_right) : TIME_BITS'(twice_right - right_sum);
 
-  // Choose p + 1 as the nearer pixel only when it is strictly closer; the balance
-  // 2 tL - tp - tp+1 is the difference of the two distances in one sum
-  assign balance = $signed({2'b00, left_time, 1'b0}) - $signed({3'b000, right_time}) - $signed({3'b000, right_next_time});
-  assign next_nearer = rising ? balance > 0 : balance < 0;
+  // Choose p + 1 as the nearer pixel only when it is strictly closer, which is where
+  // 2 tL passes tp + tp+1 in the pair's direction
+  assign next_nearer = rising ? twice_left > right_sum : twice_left < right_sum;
 
   // Register the operands of the issued pixel
   always_ff @(posedge clk or negedge rst_n) begin

@@ -20,12 +20,12 @@ module stm_match_select
   output logic                                 complete,
   output logic                                 complete_slot,
 
-  input  logic                                 read_slot,
-  input  logic [$clog2(GROUP_SIZE)-1:0]        read_index,
+  input  logic [2*GROUP_SIZE-1:0]              read_select,
   output logic                                 read_found,
   output logic [9:0]                           read_position,
   output logic [TIME_BITS-1:0]                 read_time,
-  output logic [TIME_BITS-1:0]                 read_next_time,
+  output logic [TIME_BITS:0]                   read_sum,
+  output logic                                 read_rising,
   output logic [AMPLITUDE_BITS-1:0]            read_amplitude,
   output logic [AMPLITUDE_BITS-1:0]            read_next_amplitude
 );
@@ -41,17 +41,22 @@ module stm_match_select
 
   logic [7:0][TIME_BITS-1:0]                next_pixel_time;
   logic [7:0][AMPLITUDE_BITS-1:0]           next_pixel_amplitude;
+  logic [7:0][TIME_BITS:0]                  pair_sum;
+  logic [7:0]                               pair_rising;
   logic [GROUP_SIZE-1:0]                    any;
   logic [GROUP_SIZE-1:0][2:0]               column;
+  logic [GROUP_SIZE-1:0][7:0]               highest;
   logic [GROUP_SIZE-1:0][TIME_BITS-1:0]     chosen_time;
-  logic [GROUP_SIZE-1:0][TIME_BITS-1:0]     chosen_next_time;
+  logic [GROUP_SIZE-1:0][TIME_BITS:0]       chosen_sum;
+  logic [GROUP_SIZE-1:0]                    chosen_rising;
   logic [GROUP_SIZE-1:0][AMPLITUDE_BITS-1:0] chosen_amplitude;
   logic [GROUP_SIZE-1:0][AMPLITUDE_BITS-1:0] chosen_next_amplitude;
 
   logic [1:0][GROUP_SIZE-1:0]                          found;
   logic [1:0][GROUP_SIZE-1:0][9:0]                     winner_position;
   logic [1:0][GROUP_SIZE-1:0][TIME_BITS-1:0]           winner_time;
-  logic [1:0][GROUP_SIZE-1:0][TIME_BITS-1:0]           winner_next_time;
+  logic [1:0][GROUP_SIZE-1:0][TIME_BITS:0]             winner_sum;
+  logic [1:0][GROUP_SIZE-1:0]                          winner_rising;
   logic [1:0][GROUP_SIZE-1:0][AMPLITUDE_BITS-1:0]      winner_amplitude;
   logic [1:0][GROUP_SIZE-1:0][AMPLITUDE_BITS-1:0]      winner_next_amplitude;
 
@@ -90,7 +95,17 @@ module stm_match_select
   assign next_pixel_time = pixel_time[8:1];
   assign next_pixel_amplitude = pixel_amplitude[8:1];
 
-  // Pick the highest hit column of each pixel, which has the smallest d in the block
+  // Prepare each pair for the issue stage, so that after the winner read its operands
+  // and the nearer test are each one subtraction: the orientation, and tp + tp+1, from
+  // which the denominator is tp+1 - tp = sum - 2 tp and the nearer test compares 2 tL
+  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
+    assign pair_sum[pair] = {1'b0, pixel_time[pair]} + {1'b0, next_pixel_time[pair]};
+    assign pair_rising[pair] = next_pixel_time[pair] >= pixel_time[pair];
+  end
+
+  // Pick the highest hit column of each pixel, which has the smallest d in the block,
+  // as a number for the position and one-hot for the data, so that each select bit
+  // loads one column of the data instead of a whole mux tree
   for (genvar row = 0; row < GROUP_SIZE; row++) begin : g_row
     always_comb begin
       column[row] = 3'd0;
@@ -101,11 +116,34 @@ module stm_match_select
       end
     end
 
+    // Mark the highest hit one-hot
+    always_comb begin
+      logic above;
+
+      above = 1'b0;
+      for (int index = 7; index >= 0; index--) begin
+        highest[row][index] = hit[row][index] && !above;
+        above = above || hit[row][index];
+      end
+    end
+
     assign any[row] = |hit[row];
-    assign chosen_time[row] = pixel_time[column[row]];
-    assign chosen_next_time[row] = next_pixel_time[column[row]];
-    assign chosen_amplitude[row] = pixel_amplitude[column[row]];
-    assign chosen_next_amplitude[row] = next_pixel_amplitude[column[row]];
+
+    // Take the chosen pair's data through an AND-OR
+    always_comb begin
+      chosen_time[row] = '0;
+      chosen_sum[row] = '0;
+      chosen_rising[row] = 1'b0;
+      chosen_amplitude[row] = '0;
+      chosen_next_amplitude[row] = '0;
+      for (int index = 0; index < 8; index++) begin
+        chosen_time[row] = chosen_time[row] | (pixel_time[index] & {TIME_BITS{highest[row][index]}});
+        chosen_sum[row] = chosen_sum[row] | (pair_sum[index] & {(TIME_BITS + 1){highest[row][index]}});
+        chosen_rising[row] = chosen_rising[row] | (pair_rising[index] & highest[row][index]);
+        chosen_amplitude[row] = chosen_amplitude[row] | (pixel_amplitude[index] & {AMPLITUDE_BITS{highest[row][index]}});
+        chosen_next_amplitude[row] = chosen_next_amplitude[row] | (next_pixel_amplitude[index] & {AMPLITUDE_BITS{highest[row][index]}});
+      end
+    end
   end
 
   // Keep the first hit of each pixel in the group's slot; earlier blocks hold larger p
@@ -117,7 +155,8 @@ module stm_match_select
       logic                      entry_clk;
       logic [9:0]                entry_position;
       logic [TIME_BITS-1:0]      entry_time;
-      logic [TIME_BITS-1:0]      entry_next_time;
+      logic [TIME_BITS:0]        entry_sum;
+      logic                      entry_rising;
       logic [AMPLITUDE_BITS-1:0] entry_amplitude;
       logic [AMPLITUDE_BITS-1:0] entry_next_amplitude;
 
@@ -143,14 +182,16 @@ module stm_match_select
       always_ff @(posedge entry_clk) begin
         entry_position <= {stage_block, column[row]};
         entry_time <= chosen_time[row];
-        entry_next_time <= chosen_next_time[row];
+        entry_sum <= chosen_sum[row];
+        entry_rising <= chosen_rising[row];
         entry_amplitude <= chosen_amplitude[row];
         entry_next_amplitude <= chosen_next_amplitude[row];
       end
 
       assign winner_position[slot][row] = entry_position;
       assign winner_time[slot][row] = entry_time;
-      assign winner_next_time[slot][row] = entry_next_time;
+      assign winner_sum[slot][row] = entry_sum;
+      assign winner_rising[slot][row] = entry_rising;
       assign winner_amplitude[slot][row] = entry_amplitude;
       assign winner_next_amplitude[slot][row] = entry_next_amplitude;
     end
@@ -160,12 +201,30 @@ module stm_match_select
   assign complete = stage_valid && stage_last;
   assign complete_slot = stage_slot;
 
-  // Read one winner of a complete group
-  assign read_found = found[read_slot][read_index];
-  assign read_position = winner_position[read_slot][read_index];
-  assign read_time = winner_time[read_slot][read_index];
-  assign read_next_time = winner_next_time[read_slot][read_index];
-  assign read_amplitude = winner_amplitude[read_slot][read_index];
-  assign read_next_amplitude = winner_next_amplitude[read_slot][read_index];
+  // Read one winner of a complete group through an AND-OR of the one-hot select, so that
+  // each select bit loads only its own entry
+  always_comb begin
+    read_found = 1'b0;
+    read_position = '0;
+    read_time = '0;
+    read_sum = '0;
+    read_rising = 1'b0;
+    read_amplitude = '0;
+    read_next_amplitude = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < GROUP_SIZE; row++) begin
+        logic chosen;
+
+        chosen = read_select[slot * GROUP_SIZE + row];
+        read_found = read_found | (found[slot][row] & chosen);
+        read_position = read_position | (winner_position[slot][row] & {10{chosen}});
+        read_time = read_time | (winner_time[slot][row] & {TIME_BITS{chosen}});
+        read_sum = read_sum | (winner_sum[slot][row] & {(TIME_BITS + 1){chosen}});
+        read_rising = read_rising | (winner_rising[slot][row] & chosen);
+        read_amplitude = read_amplitude | (winner_amplitude[slot][row] & {AMPLITUDE_BITS{chosen}});
+        read_next_amplitude = read_next_amplitude | (winner_next_amplitude[slot][row] & {AMPLITUDE_BITS{chosen}});
+      end
+    end
+  end
 
 endmodule

@@ -22,3 +22,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow; the RTL ties the scan outputs low"
+
+# Lane port budgets, first figures until flat timing gives them (design plan, Derivations)
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
