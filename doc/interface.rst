@@ -222,7 +222,7 @@ Result word
      - 0
      - 0
 
-An overrun result is therefore the word 0x4000_0000. A missing pixel of a short left row gives the word 0.
+An overrun result is therefore the word 0x4000_0000. A missing pixel of a short left row gives the word 0. An overrun line 0 of a frame still carries ``m_axis_tuser`` on its first beat.
 
 Result stream
 -------------
@@ -244,7 +244,7 @@ Within the skew limits below every line is searched. Beyond them, which lines ar
 Skew limits
 ~~~~~~~~~~~
 
-Lines are searched and not overrun while the cameras stay within these limits, measured between the ``sol`` of the two rows of one line, and while ``m_axis_tready`` is held high.
+Lines are searched and not overrun while the cameras stay within these limits, measured between the ``sol`` of the two rows of one line, and while ``m_axis_tready`` is held high. After a cycle with ``m_axis_tready`` low, the lines that start within the next six line periods may still be overrun lines while the backlog clears.
 
 .. list-table::
    :header-rows: 1
@@ -261,12 +261,12 @@ A row of the leading camera that is stored must wait for its partner, and the st
 Owed lines
 ~~~~~~~~~~
 
-At most eight lines are owed, counted from the first pixel of a line's first row to the transfer of its last beat. When a row starts while eight lines are owed, that line and every later line are dropped, without output, until the owed count has fallen below eight and both cameras have started a new frame. The block then resumes with line 0 of that frame, with ``m_axis_tuser``. Dropping sets the sticky bit DROPPED.
+At most eight lines are owed, counted from the first pixel of a line's first row to the transfer of its last beat. When the first row of a line starts while eight lines are owed, that line and every later line are dropped, without output, until the owed count has fallen below eight and both cameras have then started a new frame. A frame whose first ``sof`` came before the owed count fell below eight is dropped whole. The block resumes with line 0 of the next frame, with ``m_axis_tuser``. Dropping sets the sticky bit DROPPED.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-Without contention, the beat that holds a group's first result leaves the east edge at most 16 core cycles after the last bank read of that group. Four lanes at GROUP_SIZE 8 resolve about 1,600 left pixels per thousand cycles of a line's search, and at least 1,300 are required. The bench reports the figure as ``match_px_per_kcycle``: the 1,024 pixels of a line, over the cycles from its first to its last beat, when the line's search is not held up by the cameras or the stream.
+Without contention, the beat that holds a group's first result leaves the east edge at most 16 core cycles after the last bank read of that group. Contention is any cycle in which that beat waits because the stream is stalled or because the beats of an earlier group are still leaving. A lane returns a group's results one a cycle, so a group that finishes within eight cycles of the group before it waits for that group's last beats, and those cycles are not counted. Four lanes at GROUP_SIZE 8 resolve about 1,600 left pixels per thousand cycles of a line's search, and at least 1,300 are required. The bench reports the figure as ``match_px_per_kcycle``: the 1,024 pixels of a line, over the cycles from its first to its last beat, when the line's search is not held up by the cameras or the stream.
 
 Configuration
 -------------
@@ -276,7 +276,7 @@ The window offset and the grade thresholds are written in the control domain and
 Register port
 -------------
 
-The register port is a four-phase handshake on ``clk_ctrl``. You raise ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until you lower ``reg_req``. It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. You raise the next request only after ``reg_ack`` is low. The block answers a request within four ``clk_ctrl`` cycles. While the control domain is in reset ``reg_ack`` stays low and requests wait.
+The register port is a four-phase handshake on ``clk_ctrl``. You raise ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until you lower ``reg_req``. It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. You raise the next request only after ``reg_ack`` is low. The block answers a request within four ``clk_ctrl`` cycles, counted from the later of the request and the fourth ``clk_ctrl`` cycle after ``ctrl_rst_n`` rises. While the control domain is in reset ``reg_ack`` stays low and requests wait.
 
 Every address is one 32-bit register. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged and ignored. Bits not named read as 0.
 
@@ -399,7 +399,7 @@ While the core is in reset ``m_axis_tvalid`` is 0 and the camera inputs take not
 
 While the control domain is in reset ``reg_ack`` is 0 and no request is taken. A request that is raised during the reset is answered after it.
 
-A status event of a line whose core reset arrives before the event reaches STATUS may be lost. The core's reset also resets its end of both crossings, so the next configuration load and status event are right.
+A status event of a line whose core reset arrives before the event reaches STATUS may be lost. OVERRUN_COUNT counts a line when it is declared an overrun line, so after a core reset it can exceed the overrun lines that left the stream. The core's reset also resets its end of both crossings, so the next configuration load and status event are right.
 
 Test mode
 ---------

@@ -133,7 +133,7 @@ module stm_result_merge (
     end else if (out_load) begin
       m_axis_tvalid <= beat_ready;
       m_axis_tlast <= beat == LAST_BEAT;
-      m_axis_tuser <= head_first & (beat == 9'd0);
+      m_axis_tuser <= beat_ready & head_first & (beat == 9'd0);
     end
   end
 
