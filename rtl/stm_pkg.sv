@@ -15,7 +15,6 @@ package stm_pkg;
   // Derive group counts
   localparam int GROUP_BEATS = (GROUP_SIZE + 1) / 2;
   localparam int LINE_GROUPS = (ROW_PIXELS + GROUP_SIZE - 1) / GROUP_SIZE;
-  localparam int GROUP_INDEX_BITS = $clog2(LINE_GROUPS);
 
   // Pixel word fields
   localparam int TIME_BITS = 20;
@@ -29,7 +28,6 @@ package stm_pkg;
   localparam int RESULT_AMPLITUDE_LSB = 16;
   localparam int RESULT_GRADE_LSB = 24;
   localparam int RESULT_FLAGS_LSB = 26;
-  localparam int RESULT_OVERRUN = 30;
   localparam int RESULT_MATCH = 31;
   localparam logic [31:0] OVERRUN_RESULT = 32'h4000_0000;
 
