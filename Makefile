@@ -24,3 +24,18 @@ bench:
 
 bench-lane:
 	signoff run signoff/stm_lane.toml --only lock,design,bench --out build/signoff/bench_lane
+
+# Continuous integration: sign-off's function checks, the four-state reset check, and the lane
+# through global placement with its floorplan check and early constraint checks at both levels
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	signoff lock
+	signoff run signoff/huangshan_stm.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_top
+	signoff run signoff/stm_lane.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_lane
+	sh scripts/xcheck.sh
+	$(MAKE) global-place-lane check-floorplan-lane
+	signoff run signoff/stm_lane.toml --early build/stm_lane/5_1_global_place.odb --out build/signoff/early_lane
+	$(MAKE) synth-top
+	signoff run signoff/huangshan_stm.toml --early build/huangshan_stm/1_synth.v --out build/signoff/early_top
+	@echo "ci: every check passed"

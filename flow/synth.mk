@@ -7,9 +7,9 @@ BANK_SLOW_LIB := $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C
 STAGING_SLOW_LIB := $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 PLL_SLOW_LIB := pll/stm_pll_slow_1p08V_125C.lib
 
-# Map for the core clock, 8.6806 ns, with ABC's area script (SYNTH_ABC=default selects its default script)
+# Map for the core clock, 8.6806 ns, with ABC's default script (SYNTH_ABC=area selects the delay-mapping area script)
 SYNTH_PERIOD_PS ?= 8680
-SYNTH_ABC ?= area
+SYNTH_ABC ?= default
 
 # Take the sources from each level's design description, which sign-off reads too
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

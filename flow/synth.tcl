@@ -66,8 +66,8 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
-# Map logic for the clock period. The area script (strash, dch, map) in fact maps for delay, and on
-# the lane it left about 4 ns more slack at the slow corner than the default script, for 60% more cells.
+# Map logic for the clock period. The default script leaves the lane 2.54 ns of slack before wires,
+# against 2.81 ns with the area script (strash, dch, map), for 24% fewer logic cells.
 set abc_mode $::env(SYNTH_ABC)
 progress "logic mapping with the $abc_mode script, period $::env(SYNTH_PERIOD_PS) ps"
 if {$abc_mode eq "area"} {

@@ -3,8 +3,8 @@ First synthesis
 
 Both levels were synthesized at GROUP_SIZE 8 with ``make synth-lane synth-top``. Yosys reads the RTL with ``read_slang``, flattens each level, maps flops and logic to the kit's slow Liberty (1.08 V, 125 C) and targets ABC at the core period of 8,680 ps. The top reads the lane for its ports alone, and the PLL and the SRAMs are black boxes from their Liberty. On one thread the lane took about 20 s and the top 11 s.
 
-Counts
-------
+Counts of the first synthesis
+-----------------------------
 
 Logic cells are the cells without buffers, tie cells and macros. The synthesis area excludes the lanes, which the top counts as black boxes.
 
@@ -41,33 +41,77 @@ Logic cells are the cells without buffers, tie cells and macros. The synthesis a
 
 The four lanes and the top hold 105,813 logic cells, 1.4 times the planned 75,000 placed cells, before the tree, repair and scan add theirs. The lane is 1.39 times its planned 16,000 cells and the top 1.52 times its 11,000. The limits on synthesized size (1.5 times 32,000 a lane and 22,000 at the top) are met.
 
-Every flop in the kit has a reset pin, so each register without a reset gets a flop with its reset tied high. Those ties make up most of the tie cells (3,370 of 3,939 in the lane), and the rest hold the SRAMs' BIST and mask pins.
+That synthesis used ABC's area script and one tie cell for each tied pin. Both changed, as the next sections show.
 
 ABC script
 ----------
 
-The lane was mapped with ABC's area script (``strash; dch; map -B 0.9`` with buffering and sizing), which maps for delay, and with Yosys's default script at the same period. Slack is the worst setup slack of a path that does not start at an SRAM, from OpenSTA with the lane's functional constraints, ideal clocks and no wires.
+The lane was first mapped with ABC's area script (``strash; dch; map -B 0.9`` with buffering and sizing), which maps for delay, and with Yosys's default script at the same period. Slack is the worst setup slack of a path that does not start at an SRAM, from OpenSTA with the lane's functional constraints, ideal clocks and no wires.
 
 .. list-table::
    :header-rows: 1
 
-   * - ABC script
+   * - Lane RTL
+     - ABC script
      - Logic cells
      - Logic area (um2)
      - Worst slack (ns)
      - Worst path
-   * - area (kept)
+   * - first
+     - area
      - 22,280
      - 319,831
      - +2.80
      - ``cfg_offset[3]`` to ``u_search.edge_distance[11]``
-   * - default
+   * - first
+     - default
      - 14,023
      - 292,127
      - -1.28
      - ``issue_slot`` to ``left_flags[1]``
+   * - issue stage reworked
+     - area
+     - 21,774
+     - 318,400
+     - +2.81
+     - bank read to ``capture[0]``
+   * - issue stage reworked
+     - default (kept)
+     - 16,622
+     - 298,000
+     - +2.54
+     - ``cfg_offset`` to ``u_search.edge_distance[10]``
 
-With the default script the ``issue_slot`` register reaches its loads through a chain of 20 buffers, and the divider keeps 2.90 ns of slack against 4.15 ns with the area script. The comparator array keeps 4.15 ns against 4.69 ns. The area script is the flow's setting, since the wires of a 1,470 x 980 um lane will take much of that margin. It costs 59% more cells and 9% more logic area. With the default script the lane would hold 14,023 logic cells, and the total would come to about 72,800 with the same top.
+With the first RTL the default script reached the ``issue_slot`` loads through a chain of 20 buffers. Once the issue stage read precomputed pair sums through a one-hot select, both scripts left over 2.5 ns, and the default script is the flow's setting for its 24% fewer logic cells. The lane then places with 0.08 ns to spare (run record Lane placement).
+
+Tie cells
+---------
+
+Every flop in the kit has a reset pin, so synthesis ties the reset of each register without one to its own tie cell: 4,139 in the lane and 5,900 at the top. The floorplan stage shares them out, eight pins to a cell, the kit's fanout limit, in the order of the loads' names so that the bits of one register share a cell. That removed 3,620 cells in the lane and 5,272 at the top.
+
+Counts after the change
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Logic cells
+     - Placed cells
+     - Plan
+   * - stm_lane
+     - 21,864
+     - 16,622
+     - 19,709
+     - 16,000
+   * - huangshan_stm
+     - 20,400
+     - 13,643
+     - 16,522
+     - 11,000
+
+The placed counts include the SRAMs, the PLL and the port buffers, and the top's count holds each lane as one cell. The design places 95,358 cells, 27% above the planned 75,000. The flops without a reset and the result FIFOs at the top make up most of the difference. GROUP_SIZE stays at 8, because at 6 the lanes resolve about 1,180 pixels per thousand cycles with write steals, below the specification's 1,300, and 7 would need groups that start on an odd pixel, which the feed and merge do not support. The compare array, the part that GROUP_SIZE scales, is about a quarter of the lane, so 7 would save about 3% of the design's cells.
 
 Timing before placement
 -----------------------

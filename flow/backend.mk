@@ -1,0 +1,41 @@
+# Clock tree, routing, final database and GDS of the lane
+
+# This file is read before pnr.mk, so the names used in prerequisites are set here as well
+LANE_DIR ?= build/stm_lane
+LANE_SDC ?= constraints/stm_lane_flow.sdc
+STAMPS ?= build/stamps
+stamps = $(foreach file,$(1),$(STAMPS)/$(file).md5)
+
+LANE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LANE_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+LANE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+.PHONY: cts-lane route-lane final-lane gds-lane route-picture-lane
+
+backend_common = $(call stamps,flow/common.tcl flow/lane/settings.tcl flow/lane/report.tcl)
+
+$(LANE_DIR)/6_cts.odb: $(LANE_DIR)/5_stitch.odb $(call stamps,flow/lane/cts.tcl $(LANE_SDC)) $(backend_common)
+	$(call run_stage,$(lane_env),flow/lane/cts.tcl)
+$(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_cts.odb $(call stamps,flow/lane/route.tcl) $(backend_common)
+	$(call run_stage,$(lane_env),flow/lane/route.tcl)
+$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_route.odb $(call stamps,flow/lane/final.tcl) $(backend_common)
+	$(call run_stage,$(lane_env),flow/lane/final.tcl)
+$(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.spef: $(LANE_DIR)/8_final.odb
+
+# Stream the final DEF with the cells' and the SRAM's layouts
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(call stamps,flow/lane/gds.py)
+	@echo "== 6_final.gds"
+	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top stm_lane --tech $(LANE_PLATFORM)/sg13g2.lyt \
+	  --lef $(LANE_LEFS) --gds $(LANE_GDS) 2>&1 | tee $(LANE_DIR)/logs/6_final_gds.log; exit $${PIPESTATUS[0]}
+
+cts-lane: $(LANE_DIR)/6_cts.odb
+route-lane: $(LANE_DIR)/7_route.odb
+final-lane: $(LANE_DIR)/8_final.odb
+gds-lane: $(LANE_DIR)/6_final.gds
+
+# Routed picture for the run records
+runs/stm_lane_route.png: $(LANE_DIR)/8_final.odb scripts/layout_png.py
+	$(PYTHON_EXE) scripts/layout_png.py $< $@ --width 800
+route-picture-lane: runs/stm_lane_route.png

@@ -1,0 +1,66 @@
+# Lane settings by stage
+
+# Floorplan
+set lane_utilization 0.52
+set cell_growth 1.02
+set utilization_window_low 50
+set utilization_window_high 54
+set lane_aspect 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set bank_width 784.48
+set bank_height 118.78
+set capture_channel 113.40
+set channel_density 10
+set bank_back_gap 7.56
+set bank_halo 7.68
+set pin_access_gap 3.78
+set pin_layer Metal4
+set pin_edge_clearance 60.0
+
+# Pins, west to east
+set port_order {
+  clk rst_n scan_en test_mode
+  cfg_offset* cfg_t1* cfg_t2*
+  rw_valid rw_ready rw_addr* rw_data* rw_last
+  lf_valid lf_ready lf_data* lf_group* lf_half lf_last
+  res_valid res_ready res_data* res_last
+  scan_in* scan_out*
+}
+
+# Power grid
+set tm1_width 3.2
+set tm1_pitch 50.4
+set tm1_offset 12.0
+set tm1_spacing 5.0
+set bank_strap_width 2.0
+set bank_strap_pitch 36.0
+set bank_strap_offset 4.0
+set bank_strap_spacing 16.0
+
+# Placement
+set signal_layers {Metal2 Metal5}
+set place_density 0.65
+set place_pad 0
+set capture_free_rows 1
+set capture_rows 3
+set write_rows 3
+set setup_margin 0.0
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_split_buffer sg13g2_buf_8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# Routing
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set route_iterations 20
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

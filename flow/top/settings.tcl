@@ -1,0 +1,76 @@
+# Top settings by stage
+
+# Floorplan
+set top_aspect 1.5
+set core_margin_x 20.16
+set core_margin_y 22.68
+set spine_band 150.0
+set staging_channel 10.08
+set lane_channel 40.0
+set plain_channel_max 40.0
+set pll_halo 25.0
+set west_strip_min 330.0
+set staging_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set lane_master stm_lane
+set pll_master stm_pll
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_pitch 4.8
+
+# Ports by edge, in order along the edge
+set north_ports {cam_l_valid cam_l_sol cam_l_sof cam_l_data* clk_core_out cam_r_valid cam_r_sol cam_r_sof cam_r_data*}
+set east_ports {m_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tdata*}
+set south_ports {ctrl_rst_n core_rst_n ctrl_clk reg_req reg_wr reg_addr* reg_wdata* reg_ack reg_rdata*}
+set west_ports {scan_clk test_mode scan_en scan_in* scan_out*}
+
+# Channels between hard blocks that hold no logic of their own
+set plain_channels {
+  {u_lane0 u_lane1} {u_lane2 u_lane3}
+  {u_lane0 u_staging0} {u_lane1 u_staging1} {u_lane2 u_staging2} {u_lane3 u_staging3}
+}
+
+# Power grid
+set ring_width 4.0
+set ring_spacing 5.0
+set ring_offset 2.0
+set tm1_width 4.0
+set tm1_pitch 75.6
+set tm2_width 4.0
+set tm2_pitch 75.6
+set staging_strap_width 2.0
+set staging_strap_pitch 12.0
+set staging_strap_offset 2.0
+set staging_strap_spacing 4.0
+set analog_wire_width 10.0
+
+# Placement
+set signal_layers {Metal2 Metal5}
+set place_density 0.55
+set place_pad 1
+set capture_free_rows 1
+set capture_rows 3
+set setup_margin 0.0
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+set clock_wire_layer Metal4
+set clock_root_buffer sg13g2_buf_8
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 250.0
+set tap_buffer sg13g2_buf_16
+set pad_buffer sg13g2_buf_2
+set pad_step 0.04
+set trunk_x 380.0
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# Routing
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
