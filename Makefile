@@ -25,9 +25,9 @@ bench:
 bench-lane:
 	signoff run signoff/stm_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 
-# Continuous integration: sign-off's function checks, the four-state reset check, and the lane
+# Continuous integration: sign-off's function checks with mutants and coverage, the four-state reset check, and the lane
 # through global placement with its floorplan check and early constraint checks at both levels
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff lock
