@@ -53,7 +53,7 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
      - A beat carries two results, and the second leaves the divider a cycle after the first, so the beat is registered at cycle 14. At an odd G a group's first beat also waits for the previous group's last result.
      - minor
      - The latency table counts 14 cycles, an empty merge FIFO is bypassed, and two of the 16 cycles stay free for slices.
-     - ``+test=workload`` (cycles from each group's last bank read to its first beat, at every lane, without contention)
+     - the latency check (``make check-latency``), which measures every group on every lane from its last bank read to its first beat and takes out the cycles of contention: 14 cycles at worst
    * - DR-9 The staging read is 6.5 ns, not 5.2 ns
      - The slow Liberty of the 512x64 SRAM gives 6.31 to 6.73 ns from clock to output, which leaves about 1.2 ns at the capture register, half the banks' margin.
      - minor
@@ -82,5 +82,5 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
    * - Ports added by the later cases
      - The top gains the output ``clk_core_out`` and the lane gains the input ``rw_last``, so each ``rw_`` link grows to 45 bits beside ``rw_ready``. A lane abstract or pin plan without ``rw_last``, or a top SDC without a generated clock on ``clk_core_out``, leaves the port unconnected or untimed.
      - minor
-     - Both ports are in the interface specification. ``rw_last`` joins the ``rw_`` pins on the east half of the lane's spine edge, and ``clk_core_out`` has its pin at the north end of the east edge.
+     - Both ports are in the interface specification. ``rw_last`` joins the ``rw_`` pins on the east half of the lane's spine edge, and ``clk_core_out`` has its pin on the north edge between the two cameras' ports.
      - the CI floorplan check (pin sides), the lane's first placement, flat timing of the forwarded clock (not yet run)

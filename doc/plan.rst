@@ -234,9 +234,9 @@ The west strip holds the PLL in the southwest corner with its 25 um halo, the cl
    * - Edge
      - Pins
    * - north
-     - ``cam_l_`` and ``cam_r_``
+     - ``cam_l_`` and ``cam_r_``, with ``clk_core_out`` between them
    * - east
-     - ``m_axis_``, and ``clk_core_out`` at the north end of the edge
+     - ``m_axis_``
    * - south, beside the PLL
      - ``reg_``, ``ref_clk``, ``ctrl_clk``, ``ctrl_rst_n``, ``core_rst_n``, and ``avdd`` and ``avss`` under the PLL
    * - west
@@ -261,7 +261,7 @@ A lane is about 1,470 x 980 um. Its four banks stand in a column along the west 
     +----------------------------------+--------------------------+
              784.48 um                         about 686 um
 
-These outlines are first estimates, and the first synthesis and placement replace them.
+These outlines are the first estimates. The placed lane is 1,480.80 x 997.92 um at 52.1% utilization, and the placed top is 3,895.20 x 2,596.86 um with a spine of 555.66 um, because the channel between a lane and its staging SRAM came out at 10 um rather than about 38 um (run records Lane placement and Top placement).
 
 Power and routing
 -----------------
@@ -483,7 +483,7 @@ In shift mode the lane's ports have the same budget as the top's.
 Forwarded core clock
 ~~~~~~~~~~~~~~~~~~~~
 
-``clk_core_out`` is taken from a tap of the core tree, after ``stm_clock_mux``, and driven to its pin at the north end of the east edge. The camera and stream budgets count from the mean clock arrival at the registers, so they hold against the forwarded clock only if its edge at the pin lies near that mean. The tap is therefore chosen where the arrival, plus the buffer and wire to the pin, comes nearest the mean register arrival at every corner. The remaining difference is measured on the layout and handed to chip integration with the budgets.
+``clk_core_out`` is taken from a tap of the core tree, after ``stm_clock_mux``, and driven to its pin on the north edge, between the two cameras' ports, since the cameras are its nearest users. The camera and stream budgets count from the mean clock arrival at the registers, so they hold against the forwarded clock only if its edge at the pin lies near that mean. The tap is therefore chosen where the arrival, plus the buffer and wire to the pin, comes nearest the mean register arrival at every corner. The remaining difference is measured on the layout and handed to chip integration with the budgets.
 
 Later cases
 -----------

@@ -120,14 +120,39 @@ Stage times at 8 threads, run 4:
 
 The flow through global placement, which CI runs, takes under two minutes after synthesis.
 
+Later runs
+----------
+
+Two more changes followed. Synthesis moved to ABC's default script and the floorplan shares tie cells eight pins to a cell (run record Synthesis), which took the netlist to 21,864 cells and the placed lane to 19,709 (run 5). The congestion of that run, 6,294 over the bank column, was then traced and fixed in the floorplan, as the run record Lane back end describes (run 6). The table gives the figures of both, from ``make place-lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS / TNS placed
+     - Overflow
+     - Placed cells
+     - Utilization
+   * - 5
+     - default ABC script, shared tie cells
+     - +0.08 / 0.00 ns
+     - 6,294
+     - 19,709
+     - 53%
+   * - 6
+     - no rows in the dead strips, 113.4 um channels kept free of other logic, write registers at their pins
+     - +0.82 / 0.00 ns
+     - 0
+     - 18,975
+     - 52.1%
+
+Run 6 is the lane that the top is placed on. Its die is 1,480.80 x 997.92 um.
+
 Open items
 ----------
 
-The global route still overflows, by 3,033 over 784,718 tracks, mostly on Metal2 and Metal4 near
-the bank pin edges, where each bank has about 330 pins to join in its channel. The derating of
-Metal2 by 0.65 and Metal3 by 0.5 is the routing configuration meant for detailed routing; its
-effect on this overflow was not separated. Scan chains are not stitched: every flop is a scan
-flop, with ``SCE`` and ``SCD`` unconnected. The clock tree, hold repair and routing were not run.
+Scan chains are stitched and the clock tree, routing and GDS exist (run records Scan chains and Lane back end), but the routed lane is not clean. The figures above are from placement parasitics only.
 
 Floorplan check
 ---------------

@@ -82,7 +82,7 @@ The lane was first mapped with ABC's area script (``strash; dch; map -B 0.9`` wi
      - +2.54
      - ``cfg_offset`` to ``u_search.edge_distance[10]``
 
-With the first RTL the default script reached the ``issue_slot`` loads through a chain of 20 buffers. Once the issue stage read precomputed pair sums through a one-hot select, both scripts left over 2.5 ns, and the default script is the flow's setting for its 24% fewer logic cells. The lane then places with 0.08 ns to spare (run record Lane placement).
+With the first RTL the default script reached the ``issue_slot`` loads through a chain of 20 buffers. Once the issue stage read precomputed pair sums through a one-hot select, both scripts left over 2.5 ns, and the default script is the flow's setting for its 24% fewer logic cells. The lane then places with 0.08 ns to spare, and with 0.82 ns once its floorplan was reworked (run record Lane placement).
 
 Tie cells
 ---------
@@ -103,15 +103,15 @@ Counts after the change
    * - stm_lane
      - 21,864
      - 16,622
-     - 19,709
+     - 18,975
      - 16,000
    * - huangshan_stm
      - 20,400
      - 13,643
-     - 16,522
+     - 17,116
      - 11,000
 
-The placed counts include the SRAMs, the PLL and the port buffers, and the top's count holds each lane as one cell. The design places 95,358 cells, 27% above the planned 75,000. The flops without a reset and the result FIFOs at the top make up most of the difference. GROUP_SIZE stays at 8, because at 6 the lanes resolve about 1,180 pixels per thousand cycles with write steals, below the specification's 1,300, and 7 would need groups that start on an odd pixel, which the feed and merge do not support. The compare array, the part that GROUP_SIZE scales, is about a quarter of the lane, so 7 would save about 3% of the design's cells.
+The placed counts include the SRAMs, the PLL and the port buffers, and the top's count holds each lane as one cell. The design places 93,012 cells, 24% above the planned 75,000 (top placement on the final lane, run record Top placement). The flops without a reset and the result FIFOs at the top make up most of the difference. GROUP_SIZE stays at 8, because at 6 the lanes resolve about 1,180 pixels per thousand cycles with write steals, below the specification's 1,300, and 7 would need groups that start on an odd pixel, which the feed and merge do not support. The compare array, the part that GROUP_SIZE scales, is about a quarter of the lane, so 7 would save about 3% of the design's cells.
 
 Timing before placement
 -----------------------

@@ -90,8 +90,34 @@ Utilization counts the lanes and SRAMs as blocks. The worst path is in the row s
 ``left_name[6]`` to ``u_sequencer.right_queue_paired[5]``. The floorplan check passes on the
 placed database, with no cell in the PLL halo.
 
+Placement on the final lane
+---------------------------
+
+The lane's floorplan was later reworked (run record Lane placement, run 6), which shrank it to 1,480.80 x 997.92 um, and the top was placed again on that lane's abstract with ``make place-top``. The die became 3,895.20 x 2,596.86 um, with the same spine of 555.66 um and strips of 426.72 and 426.56 um, and the floorplan check still passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - TNS
+     - Placed cells
+     - Overflow
+   * - global placement
+     - -0.01 ns
+     - -0.01 ns
+     -
+     -
+   * - repair and detailed placement
+     - +0.13 ns
+     - 0.00 ns
+     - 17,116
+     - 0
+
+The worst path now starts at ``m_axis_tready``, whose budget of 4.3 ns leaves 4.4 ns for the fanout into the four result queues' counters. The placed count includes the four lanes, the four staging SRAMs and the PLL as one cell each. With four lanes of 18,975 cells the design places 93,012 cells.
+
 Not run
 -------
 
 Flat timing across the levels, the clock tree, hold repair, routing and the analog supply's drop
-were not run. Scan chains are not stitched.
+were not run at this stage. The scan chains are stitched after placement (run record Scan chains).

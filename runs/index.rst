@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is the slow corner in functional mode, with placement parasitics unless the stage says extracted, and hold is the fast corner. Area is the placed utilization of the core, SRAMs included, with the lanes counted as blocks at the top. The run records named in the last column hold the reports and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane 1, fenced capture registers
+     - global placement
+     - -4.13
+     -
+     -
+     -
+     -
+     -
+     - Lane placement
+   * - lane 3, area ABC script, one tie a pin
+     - placement
+     - -0.02
+     - -0.04
+     -
+     - 5,777
+     -
+     - 53%
+     - Lane placement
+   * - lane 4, comparator fence removed
+     - placement
+     - +0.30
+     - 0.00
+     -
+     - 3,033
+     -
+     - 53%
+     - Lane placement
+   * - lane 5, default ABC script, shared ties
+     - placement
+     - +0.08
+     - 0.00
+     -
+     - 6,294
+     -
+     - 53%
+     - Lane placement
+   * - lane 6, dead strips and channels kept free
+     - placement
+     - +0.82
+     - 0.00
+     -
+     - 0
+     -
+     - 52.1%
+     - Lane placement
+   * - lane 6, back end
+     - clock tree
+     - +0.46
+     - 0.00
+     - +0.05
+     -
+     -
+     - 56%
+     - Lane back end
+   * - lane 6, back end
+     - routed, extracted
+     - -0.051
+     - -0.051
+     - -0.185
+     - 0
+     - 20
+     - 56%
+     - Lane back end
+   * - top 1, first lane abstract
+     - placement
+     - +0.39
+     - 0.00
+     -
+     - 0
+     -
+     - 72%
+     - Top placement
+   * - top 2, final lane abstract
+     - placement
+     - +0.13
+     - 0.00
+     -
+     - 0
+     -
+     - 72%
+     - Top placement
