@@ -19,6 +19,7 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set lef_files [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 # Add the SRAMs of this level
 set sram_masters {
@@ -45,6 +46,7 @@ proc sram_view {lib} {
 }
 lappend slow_libs [sram_view $platform/lib/${sram_master}_slow_1p08V_125C.lib]
 lappend fast_libs [sram_view $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+lappend typ_libs [sram_view $platform/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # Add the PLL and the lane abstract at the top
 if {$design eq "huangshan_stm"} {

@@ -53,7 +53,8 @@ $(LANE_DIR)/5_place.odb: $(LANE_DIR)/5_1_global_place.odb
 $(LANE_DIR)/stm_lane.lef: $(LANE_DIR)/5_place.odb $(call stamps,flow/lane/abstract.tcl)
 	$(call run_stage,$(lane_env) CORNERS=slow,flow/lane/abstract.tcl,6_abstract_slow)
 	$(call run_stage,$(lane_env) CORNERS=fast,flow/lane/abstract.tcl,6_abstract_fast)
-$(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib: $(LANE_DIR)/stm_lane.lef
+	$(call run_stage,$(lane_env) CORNERS=typ,flow/lane/abstract.tcl,6_abstract_typ)
+$(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib $(LANE_DIR)/stm_lane_typ.lib: $(LANE_DIR)/stm_lane.lef
 
 floorplan-lane: $(LANE_DIR)/2_floorplan.odb
 global-place-lane: $(LANE_DIR)/5_1_global_place.odb

@@ -439,6 +439,8 @@ module huangshan_stm (
     );
 
     // Two slices carry the results along the spine
+    // A lane never marks a result as overrun, since the merge makes overrun lines itself, so bit 30
+    // of its results is not carried. Its port is tied inside the lane and has no timing arc.
     stm_link_slice #(
       .WIDTH(33)
     ) u_result_slice_lane (
@@ -447,7 +449,7 @@ module huangshan_stm (
       .scan_en(scan_en),
       .in_valid(lane_result_valid[lane]),
       .in_ready(lane_result_ready[lane]),
-      .in_data({lane_result_last[lane], lane_result_data[lane]}),
+      .in_data({lane_result_last[lane], lane_result_data[lane][31], 1'b0, lane_result_data[lane][29:0]}),
       .out_valid(spine_result_valid[lane]),
       .out_ready(spine_result_ready[lane]),
       .out_data(spine_result[lane])

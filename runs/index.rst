@@ -89,7 +89,7 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - Top placement
    * - top 2, final lane abstract
      - placement
-     - +0.13
+     - +0.07
      - 0.00
      -
      - 0

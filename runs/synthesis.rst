@@ -107,11 +107,11 @@ Counts after the change
      - 16,000
    * - huangshan_stm
      - 20,400
-     - 13,643
-     - 17,116
+     - 13,667
+     - 16,686
      - 11,000
 
-The placed counts include the SRAMs, the PLL and the port buffers, and the top's count holds each lane as one cell. The design places 93,012 cells, 24% above the planned 75,000 (top placement on the final lane, run record Top placement). The flops without a reset and the result FIFOs at the top make up most of the difference. GROUP_SIZE stays at 8, because at 6 the lanes resolve about 1,180 pixels per thousand cycles with write steals, below the specification's 1,300, and 7 would need groups that start on an odd pixel, which the feed and merge do not support. The compare array, the part that GROUP_SIZE scales, is about a quarter of the lane, so 7 would save about 3% of the design's cells.
+The placed counts include the SRAMs, the PLL and the port buffers, and the top's count holds each lane as one cell. The design places 92,582 cells, 23% above the planned 75,000 (top placement on the final lane, run record Top placement). The flops without a reset and the result FIFOs at the top make up most of the difference. GROUP_SIZE stays at 8, because at 6 the lanes resolve about 1,180 pixels per thousand cycles with write steals, below the specification's 1,300, and 7 would need groups that start on an odd pixel, which the feed and merge do not support. The compare array, the part that GROUP_SIZE scales, is about a quarter of the lane, so 7 would save about 3% of the design's cells.
 
 Timing before placement
 -----------------------

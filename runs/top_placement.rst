@@ -104,17 +104,17 @@ The lane's floorplan was later reworked (run record Lane placement, run 6), whic
      - Placed cells
      - Overflow
    * - global placement
-     - -0.01 ns
-     - -0.01 ns
+     - -0.20 ns
+     - -1.02 ns
      -
      -
    * - repair and detailed placement
-     - +0.13 ns
+     - +0.07 ns
      - 0.00 ns
-     - 17,116
+     - 16,686
      - 0
 
-The worst path now starts at ``m_axis_tready``, whose budget of 4.3 ns leaves 4.4 ns for the fanout into the four result queues' counters. The placed count includes the four lanes, the four staging SRAMs and the PLL as one cell each. With four lanes of 18,975 cells the design places 93,012 cells.
+These figures are from the netlist in which the top no longer carries bit 30 of the lanes' results, which a lane ties low and whose slice registers were unconstrained once the lane's timing view existed. The worst path runs in the row sequencer, from ``u_sequencer.right_head[0]`` to ``u_sequencer.feed_length[9]``. The placed count includes the four lanes, the four staging SRAMs and the PLL as one cell each. With four lanes of 18,975 cells the design places 92,582 cells.
 
 Not run
 -------

@@ -28,9 +28,9 @@ model = ["pll/stm_pll_model.sv"]
 
 [[macro]]
 name = "stm_lane"
-lef = "build/stm_lane/views/stm_lane.lef"
+lef = "build/stm_lane/stm_lane.lef"
 gds = "build/stm_lane/6_final.gds"
-lib = { slow = "build/stm_lane/views/stm_lane_slow_1p08V_125C.lib", typical = "build/stm_lane/views/stm_lane_typ_1p20V_25C.lib", fast = "build/stm_lane/views/stm_lane_fast_1p32V_m40C.lib" }
+lib = { slow = "build/stm_lane/stm_lane_slow.lib", typical = "build/stm_lane/stm_lane_typ.lib", fast = "build/stm_lane/stm_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
