@@ -1085,6 +1085,16 @@ module huangshan_stm_tb;
     void'(plan_frame(SET_DEFAULT, 2, 0, MUST_SEARCH, ROW, 0));
     drain("resets");
     check_status("resets");
+
+    // Reset the core, let the right camera lead the frame after it, whose line names repeat
+    // those of the frame before the reset, and send one more frame once every line has left
+    $display("[bench] cycle %0d: core_rst_n pulse before a frame that the right camera leads", cycle);
+    core_reset_pulse("before a frame that the right camera leads");
+    void'(plan_frame(SET_DEFAULT, 3, -300, MUST_SEARCH, ROW, 0));
+    drain("right camera leading after a reset");
+    void'(plan_frame(SET_DEFAULT, 2, 0, MUST_SEARCH, ROW, 0));
+    drain("frame after the right camera led");
+    check_status("right camera leading after a reset");
   endtask
 
   // Check that READY follows a core reset's release in time
@@ -1405,6 +1415,10 @@ module huangshan_stm_tb;
     drain("short left rows");
     check_status("short left rows");
     clear_status();
+
+    // Reset the core alone after ten short left rows, and check that STATUS keeps its cleared bits
+    $display("[bench] cycle %0d: core_rst_n pulse after ten short left rows", cycle);
+    core_reset_pulse("after ten short left rows");
 
     // Send a right sof too late to join the left camera's frame
     void'(plan_unpaired_frame(SET_WORKLOAD, 3, 3600));

@@ -14,8 +14,8 @@ The design is synthesized and placed at full size at both levels, with all 20 SR
 | --- | --- | --- | --- |
 | Function | bench passes at both levels | 11 of 11 runs pass; lane OPEN on one tool row | sign-off bench, top and lane |
 | Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | bench run workload |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, top |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | sign-off coverage, top |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants, top |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off coverage, top |
 | Core clock, slow corner, func mode, lane placed | WNS at least -0.43 ns at placement | +0.82 ns, TNS 0 | runs/lane_placement.rst, run 6 |
 | Core clock, slow corner, func mode, top placed | WNS at least -0.43 ns at placement | +0.07 ns, TNS 0, lanes by their views | runs/top_placement.rst |
 | Lane utilization | 52% | 52.1% | CI floorplan check |
@@ -38,7 +38,7 @@ The design is synthesized and placed at full size at both levels, with all 20 SR
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model and cases, the RTL of both levels, the bench with its mutants and coverage, the four-state reset check, the PLL's LEF, Liberty and model, the constraints of both levels and modes, and the flow through placement at both levels with floorplan, power grid, scan replacement and tie sharing, meeting the core clock at placement.
 
-Open: the routed lane misses setup by 51 ps and hold by 190 ps after extraction and has 20 DRC markers at bank 3's pin edge; its skew grows to 0.90 ns after extraction. The top's clock tree, routing and GDS, flat timing and the lanes' budgets from it, the forwarded clock's timing on the layout, IR drop, DRC, LVS and the full `signoff run` at both levels are not done. The placed design is 23% above the planned cell count. Six mutants survive within the bars (runs 18, 28, 31, 91, 97 and 108 of the draw), four of them judged unreachable with resets of legal length and two without a test yet. The lane's bench item is open on one row of tb/pending, whose reason starts with 'tool:': sign-off measures the lane's clock over the edges of its four copies together (2.17 ns), while a probe of one copy shows 8.68 ns.
+Open: the routed lane misses setup by 51 ps and hold by 190 ps after extraction and has 20 DRC markers at bank 3's pin edge; its skew grows to 0.90 ns after extraction. The top's clock tree, routing and GDS, flat timing and the lanes' budgets from it, the forwarded clock's timing on the layout, IR drop, DRC, LVS and the full `signoff run` at both levels are not done. The placed design is 23% above the planned cell count. Four mutants of the draw survive within the bars. Numbers 97 (`right_resumed` never reset) and 108 (`read_valid` never reset in the staging) change no port, because each flop is cleared or written before it is read after a legal reset. Number 91 (the line comparison in `right_older`) needs a right row queued ahead of an earlier left row of the same frame, which the pairing rules are believed never to produce, and number 28 (a left queue entry taken as stored) shows only beyond the two-line left lead, where the specification leaves the outcome free. Neither of the last two is proved. The lane's bench item is open on one row of tb/pending, whose reason starts with 'tool:': sign-off measures the lane's clock over the edges of its four copies together (2.17 ns), while a probe of one copy shows 8.68 ns.
 
 ## Using the repository
 
