@@ -96,3 +96,21 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      -
      - 72%
      - Top placement
+   * - top 2, back end
+     - clock tree
+     - +0.048
+     - 0.00
+     - +0.047
+     -
+     -
+     - 72%
+     - Top back end
+   * - top 2, back end
+     - global route, before repair
+     - -7.05
+     -
+     - -0.063
+     - 0
+     -
+     - 72%
+     - Top back end

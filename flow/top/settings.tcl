@@ -60,6 +60,7 @@ set trunk_spacing 250.0
 set tap_buffer sg13g2_buf_16
 set pad_buffer sg13g2_buf_2
 set pad_step 0.04
+set sram_lead 0.3
 set trunk_x 380.0
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -70,6 +71,7 @@ set hold_margin 0.05
 set hold_buffer_percent 10
 
 # Routing
+set repair_displacement {3200 300}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

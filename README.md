@@ -25,7 +25,7 @@ The design is synthesized and placed at full size at both levels, with all 20 SR
 | Right camera lead | the specification's 400 cycles at GROUP_SIZE 8 | no line lost at 400 | bench run skew |
 | Global route overflow | none before detailed routing | lane 0, top 0 | runs/index.rst |
 | Lane routed, extracted | setup and hold met | setup -0.051 ns, hold -0.190 ns, 20 DRC markers | runs/lane_backend.rst, lane without stitched chains |
-| Insertion delay and skew | at most 5.1 ns and 0.7 ns, both levels | lane alone 2.0 ns mean, skew 0.37 ns placed and 0.90 ns extracted; top tree not built | runs/lane_backend.rst |
+| Insertion delay and skew | at most 5.1 ns and 0.7 ns, both levels | across both levels 4.26 to 5.21 ns, skew 0.95 ns at the slow corner, placement parasitics | runs/top_backend.rst |
 | Hold buffers | under 10% of cell area | lane 2.6% | runs/lane_backend.rst |
 | PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | halo free, 3.21 mV, 0.60 mA/um | check-pll on the placed top |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | no line wider than 5 um | check-topmetal2 |
@@ -38,7 +38,7 @@ The design is synthesized and placed at full size at both levels, with all 20 SR
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model and cases, the RTL of both levels, the bench with its mutants and coverage, the four-state reset check, the PLL's LEF, Liberty and model, the constraints of both levels and modes, and the flow through placement at both levels with floorplan, power grid, scan replacement and tie sharing, meeting the core clock at placement.
 
-Open: the routed lane misses setup by 51 ps and hold by 190 ps after extraction and has 20 DRC markers at bank 3's pin edge; its skew grows to 0.90 ns after extraction. The top's clock tree, routing and GDS, flat timing and the lanes' budgets from it, the forwarded clock's timing on the layout, IR drop, DRC, LVS and the full `signoff run` at both levels are not done. The placed design is 23% above the planned cell count. Four mutants of the draw survive within the bars. Numbers 97 (`right_resumed` never reset) and 108 (`read_valid` never reset in the staging) change no port, because each flop is cleared or written before it is read after a legal reset. Number 91 (the line comparison in `right_older`) needs a right row queued ahead of an earlier left row of the same frame, which the pairing rules are believed never to produce, and number 28 (a left queue entry taken as stored) shows only beyond the two-line left lead, where the specification leaves the outcome free. Neither of the last two is proved. The lane's bench item is open on one row of tb/pending, whose reason starts with 'tool:': sign-off measures the lane's clock over the edges of its four copies together (2.17 ns), while a probe of one copy shows 8.68 ns.
+Open: the routed lane misses setup by 51 ps and hold by 190 ps after extraction and has 20 DRC markers at bank 3's pin edge; its skew grows to 0.90 ns after extraction. The top's clock tree misses insertion (5.21 ns) and skew (0.95 ns) at the slow corner, its routing stops at repair after global route because repair buffers land on blocks, and its GDS is not made. Also open are flat timing and the lanes' budgets from it, the forwarded clock's timing on the layout, IR drop, DRC, LVS and the full `signoff run` at both levels. The placed design is 23% above the planned cell count. Four mutants of the draw survive within the bars. Numbers 97 (`right_resumed` never reset) and 108 (`read_valid` never reset in the staging) change no port, because each flop is cleared or written before it is read after a legal reset. Number 91 (the line comparison in `right_older`) needs a right row queued ahead of an earlier left row of the same frame, which the pairing rules are believed never to produce, and number 28 (a left queue entry taken as stored) shows only beyond the two-line left lead, where the specification leaves the outcome free. Neither of the last two is proved. The lane's bench item is open on one row of tb/pending, whose reason starts with 'tool:': sign-off measures the lane's clock over the edges of its four copies together (2.17 ns), while a probe of one copy shows 8.68 ns.
 
 ## Using the repository
 
