@@ -8,7 +8,7 @@ The picture is the top's placement: the four lanes (blue blocks) in two rows aro
 
 ## Status
 
-The design is synthesized and placed at full size at both levels, with all 20 SRAMs and the PLL, and the lane is also taken through clock tree, routing and GDS. Nothing is signed off: the full `signoff run` has not been run at either level. The placement figures come from commit 0ecfcf5, and the bench, mutant and coverage figures from commit 975af45, with the runs named in the last column (runs/index.rst lists them). The lane's back-end figures come from a run of the same scripts before its clock tree read the stitched database.
+The design is synthesized and placed at full size at both levels, with all 20 SRAMs and the PLL, the lane is also taken through clock tree, routing and GDS, and the top through its clock tree and global route. Nothing is signed off: the full `signoff run` has not been run at either level. The placement figures come from commit 0ecfcf5, and the bench, mutant and coverage figures from commit 975af45, with the runs named in the last column (runs/index.rst lists them). The lane's back-end figures come from a run of the same scripts before its clock tree read the stitched database.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
