@@ -87,3 +87,21 @@ proc report_stage_time {stage} {
   puts $stream "$stage $seconds"
   close $stream
 }
+
+# Report timing, area and congestion of a placement
+# Test ports are held at 0 for the report, which is then the functional mode's.
+proc report_placement {stage} {
+  estimate_parasitics -placement
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  puts "== $stage timing, slow corner, func mode"
+  report_worst_slack -max
+  report_tns -max
+  report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {fanout} \
+    > $::build_dir/reports/${stage}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::build_dir/reports/${stage}_electrical.rpt
+  puts "Slew, capacitance and fanout violators: [sta::max_slew_violation_count],\
+    [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
+  report_design_area
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}

@@ -21,24 +21,6 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Report timing, area and congestion of a placement
-# Test ports are held at 0 for the report, which is then the functional mode's.
-proc report_placement {stage} {
-  estimate_parasitics -placement
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  puts "== $stage timing, slow corner, func mode"
-  report_worst_slack -max
-  report_tns -max
-  report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {fanout} \
-    > $::build_dir/reports/${stage}_paths.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::build_dir/reports/${stage}_electrical.rpt
-  puts "Slew, capacitance and fanout violators: [sta::max_slew_violation_count],\
-    [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
-  report_design_area
-  unset_case_analysis [get_ports {test_mode scan_en}]
-}
-
 # Place each register that drives an SRAM's write-data pin beside that pin
 # These rows follow the capture rows, so that a channel carries the 32-bit write bus inward
 # instead of the 128 write-data wires of its two banks.
