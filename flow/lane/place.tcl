@@ -21,80 +21,6 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Place each register that drives an SRAM's write-data pin beside that pin
-# These rows follow the capture rows, so that a channel carries the 32-bit write bus inward
-# instead of the 128 write-data wires of its two banks.
-proc place_write_registers {sram_master skip_rows row_count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set site_dbu [expr {round(0.48 * $dbu)}]
-  set core_lx [[$block getCoreArea] xMin]
-  set row_orient [dict create]
-  foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-  }
-  set rows_y [lsort -integer [dict keys $row_orient]]
-  set row_dbu [expr {round(3.78 * $dbu)}]
-  set placed 0
-  foreach bank [$block getInsts] {
-    if {[[$bank getMaster] getName] ne $sram_master} {
-      continue
-    }
-    set box [$bank getBBox]
-    if {[$bank getOrient] eq "MX"} {
-      set first [lsearch -integer -sorted -bisect $rows_y [expr {[$box yMax] - 1}]]
-      set row_list [lrange $rows_y [expr {$first + 1 + $skip_rows}] end]
-    } else {
-      set last [lsearch -integer -sorted -bisect $rows_y [expr {[$box yMin] - $row_dbu}]]
-      set row_list [lreverse [lrange $rows_y 0 [expr {$last - $skip_rows}]]]
-    }
-    set row_list [lrange $row_list 0 [expr {$row_count - 1}]]
-    set row_end [dict create]
-    foreach y $row_list {
-      dict set row_end $y 0
-    }
-    set pins {}
-    foreach iterm [$bank getITerms] {
-      if {[string match A_DIN* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend pins [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $iterm]
-      }
-    }
-    foreach pin [lsort -integer -index 0 $pins] {
-      lassign $pin pin_x iterm
-      foreach driver [[$iterm getNet] getITerms] {
-        set flop [$driver getInst]
-        if {![[$flop getMaster] isSequential] || ![$driver isOutputSignal]} {
-          continue
-        }
-        set width [[$flop getMaster] getWidth]
-        set x [expr {$core_lx + $site_dbu * max(0, round(($pin_x - $width / 2 - $core_lx) / double($site_dbu)))}]
-        set chosen ""
-        foreach y $row_list {
-          if {$x >= [dict get $row_end $y]} {
-            set chosen $y
-            break
-          }
-        }
-        if {$chosen eq ""} {
-          set chosen [lindex $row_list 0]
-          foreach y $row_list {
-            if {[dict get $row_end $y] < [dict get $row_end $chosen]} {
-              set chosen $y
-            }
-          }
-          set x [dict get $row_end $chosen]
-        }
-        $flop setOrient [dict get $row_orient $chosen]
-        $flop setLocation $x $chosen
-        $flop setPlacementStatus FIRM
-        dict set row_end $chosen [expr {$x + $width}]
-        incr placed
-      }
-    }
-  }
-  puts "Placed $placed write registers beside their pins"
-}
-
 # Split located pins into groups of at most fanout, halving the longer side each time
 proc split_by_location {pins fanout} {
   if {[llength $pins] <= $fanout} {
@@ -186,10 +112,10 @@ proc regroup_tie_cells {masters fanout} {
 
 if {$step eq "global"} {
   # Place each capture register beside the read-data pin that it loads
-  place_capture_registers $sram_master $capture_free_rows $capture_rows
+  place_sram_registers $sram_master A_DOUT $capture_free_rows $capture_rows
 
   # Place each write-data register beside its pin, past the capture rows
-  place_write_registers $sram_master [expr {$capture_free_rows + $capture_rows}] $write_rows
+  place_sram_registers $sram_master A_DIN [expr {$capture_free_rows + $capture_rows}] $write_rows
 
   # Buffer the ports, then place by wire length, timing and congestion
   buffer_ports -inputs -outputs

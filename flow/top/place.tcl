@@ -23,7 +23,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 if {$step eq "global"} {
   # Place each capture register beside the read-data pin that it loads
-  place_capture_registers $sram_master $capture_free_rows $capture_rows
+  place_sram_registers $sram_master A_DOUT $capture_free_rows $capture_rows
 
   # Buffer the ports, then place by wire length, timing and congestion
   buffer_ports -inputs -outputs
