@@ -105,7 +105,7 @@ set column_ux [expr {$column_x + $bank_width}]
 set column_uy [expr {$column_y + $column_height}]
 
 # Cut the rows under the banks and keep cells off their flanks
-cut_rows -halo_width_x $bank_halo -halo_width_y 0
+cut_rows -halo_width_x $bank_halo -halo_width_y $bank_row_halo
 set gap_ly [expr {$column_y + 2 * $bank_height + $capture_channel}]
 create_blockage -region [list $core_lx $gap_ly [expr {$column_ux + $bank_halo}] \
   [expr {$gap_ly + $bank_back_gap}]]

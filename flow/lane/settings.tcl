@@ -12,8 +12,13 @@ set bank_width 784.48
 set bank_height 118.78
 set capture_channel 113.40
 set channel_density 10
-set bank_back_gap 7.56
+# The back gap puts bank 3 on the rows as bank 1 sits. With 7.56 um its pin edge came 1.0 um above
+# a rail whose TopMetal1 via stacks then shorted the bank's Metal2 pin wires.
+set bank_back_gap 8.14
 set bank_halo 7.68
+# Rows within 2.2 um of a bank's top or bottom edge are cut beside the bank. A row's Metal1 rail on
+# a bank edge broke M1.b, and a row's N-well 1.0 um below a bank's corner broke NW.b1.
+set bank_row_halo 2.2
 set pin_access_gap 3.78
 set pin_layer Metal4
 set pin_edge_clearance 60.0
@@ -47,20 +52,28 @@ set capture_rows 3
 set write_rows 3
 set setup_margin 0.0
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_layers {Metal2 Metal5}
+# Ties are shared four to a cell once placed. At eight, the banks' A_BM pins saw 0.51 ns of slew
+# against their limit of 0.38 ns.
+set tie_fanout 4
 
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer sg13g2_buf_8
+set cts_delay_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_branch_diameter 300
+set cts_buffer_distance 600
+# A delay buffer in a chain takes about 0.13 ns at the slow corner.
+set cts_delay_step 0.13
+set cts_balance_passes 5
 set hold_margin 0.05
 set hold_buffer_percent 10
 
 # Routing
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 10
+set antenna_margin 30
 set route_iterations 20
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
