@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-lane early xcheck lock cases
+.PHONY: all ci bench bench-lane early xcheck lock cases views signoff
 
 all: place-top
 
@@ -39,3 +39,31 @@ ci:
 	$(MAKE) synth-top
 	signoff run signoff/huangshan_stm.toml --early build/huangshan_stm/1_synth.v --out build/signoff/early_top
 	@echo "ci: every check passed"
+
+# Four-state reset check on the RTL
+xcheck:
+	sh scripts/xcheck.sh
+
+# Hand-off views of both levels and the PLL
+views: views-lane views-top $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
+	@echo "views: lane $(LANE_HANDOFF), $(LANE_DIR)/8_final.v, $(LANE_DIR)/8_final.spef, $(LANE_SDC)"
+	@echo "views: top $(TOP_DIR)/6_final.gds, $(TOP_DIR)/8_final.v, $(TOP_DIR)/8_final.spef, $(TOP_SDC)"
+	@echo "views: PLL $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)"
+
+# Build both levels to GDS, sign each off, and run the project's own checks
+# Every step runs, so that one failure does not hide the next; make fails at the end if any did.
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own xcheck
+
+signoff: views
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-lane signoff-top
+signoff-lane: views-lane
+	signoff run signoff/stm_lane.toml -j $(THREADS)
+signoff-top: views
+	signoff run signoff/huangshan_stm.toml -j $(THREADS)

@@ -12,17 +12,31 @@ LANE_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_std
 LANE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-.PHONY: cts-lane route-lane final-lane gds-lane route-picture-lane
+.PHONY: cts-lane route-lane eco-lane final-lane gds-lane views-lane route-picture-lane
 
-backend_common = $(call stamps,flow/common.tcl flow/lane/settings.tcl flow/lane/report.tcl)
+backend_common = $(call stamps,flow/common.tcl flow/lane/settings.tcl flow/lane/report.tcl flow/detail_route.tcl)
 
 $(LANE_DIR)/6_cts.odb: $(LANE_DIR)/5_stitch.odb $(call stamps,flow/lane/cts.tcl $(LANE_SDC)) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/cts.tcl)
 $(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_cts.odb $(call stamps,flow/lane/route.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/route.tcl)
-$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_route.odb $(call stamps,flow/lane/final.tcl) $(backend_common)
+$(LANE_DIR)/7_route.spef: $(LANE_DIR)/7_route.odb $(call stamps,flow/extract.tcl flow/common.tcl)
+	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
+$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.spef $(call stamps,flow/eco.tcl) $(backend_common)
+	$(call run_stage,$(lane_env),flow/eco.tcl,7_eco)
+$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_eco.odb $(call stamps,flow/lane/final.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/final.tcl)
-$(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.spef: $(LANE_DIR)/8_final.odb
+$(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.spef $(LANE_DIR)/8_final.v: $(LANE_DIR)/8_final.odb
+
+# Write the routed lane's hand-off views, one corner a session
+LANE_HANDOFF ?= $(LANE_DIR)/handoff
+final_abstract = $(lane_env) ABSTRACT_STAGE=8_final VIEW_DIR=$(LANE_HANDOFF)
+$(LANE_HANDOFF)/stm_lane.lef: $(LANE_DIR)/8_final.odb $(call stamps,flow/lane/abstract.tcl)
+	$(call run_stage,$(final_abstract) CORNERS=slow,flow/lane/abstract.tcl,8_abstract_slow)
+	$(call run_stage,$(final_abstract) CORNERS=fast,flow/lane/abstract.tcl,8_abstract_fast)
+	$(call run_stage,$(final_abstract) CORNERS=typ,flow/lane/abstract.tcl,8_abstract_typ)
+$(LANE_HANDOFF)/stm_lane_slow.lib $(LANE_HANDOFF)/stm_lane_fast.lib $(LANE_HANDOFF)/stm_lane_typ.lib: \
+  $(LANE_HANDOFF)/stm_lane.lef
 
 # Stream the final DEF with the cells' and the SRAM's layouts
 $(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(call stamps,flow/lane/gds.py)
@@ -32,8 +46,10 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(call stamps,flow/lane/gds.py)
 
 cts-lane: $(LANE_DIR)/6_cts.odb
 route-lane: $(LANE_DIR)/7_route.odb
+eco-lane: $(LANE_DIR)/7_eco.odb
 final-lane: $(LANE_DIR)/8_final.odb
 gds-lane: $(LANE_DIR)/6_final.gds
+views-lane: $(LANE_HANDOFF)/stm_lane.lef $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef $(LANE_DIR)/6_final.gds
 
 # Routed picture for the run records
 runs/stm_lane_route.png: $(LANE_DIR)/8_final.odb scripts/layout_png.py

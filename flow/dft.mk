@@ -5,14 +5,14 @@
 LANE_DIR ?= build/stm_lane
 TOP_DIR ?= build/huangshan_stm
 
-.PHONY: stitch-lane stitch-top scan-shift
+.PHONY: stitch-lane stitch-top scan-shift scan-shift-final
 .SECONDEXPANSION:
 
 # Stitch the chains of each placed level
 $(LANE_DIR)/5_stitch.odb: $(LANE_DIR)/5_place.odb $$(call stamps,flow/lane/stitch.tcl flow/scan_stitch.tcl) \
   $$(lane_common)
 	$(call run_stage,$(lane_env),flow/lane/stitch.tcl)
-$(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/5_place.odb $$(call stamps,flow/top/stitch.tcl flow/scan_stitch.tcl) \
+$(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/5_place.odb $$(call stamps,flow/top/stitch.tcl flow/top/blocks.tcl flow/scan_stitch.tcl) \
   $$(top_common)
 	$(call run_stage,$(top_env),flow/top/stitch.tcl)
 
@@ -22,3 +22,8 @@ stitch-top: $(TOP_DIR)/5_stitch.odb
 # Shift patterns through every chain of the lane and of the flat design
 scan-shift: $(LANE_DIR)/5_stitch.odb $(TOP_DIR)/5_stitch.odb
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(THREADS) sh scripts/scan_shift.sh
+
+# Shift the same patterns through the final netlists
+scan-shift-final: $(LANE_DIR)/8_final.v $(TOP_DIR)/8_final.v
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) THREADS=$(THREADS) OUT=build/scan_shift_final \
+	  LANE_VERILOG=$(LANE_DIR)/8_final.v TOP_VERILOG=$(TOP_DIR)/8_final.v sh scripts/scan_shift.sh

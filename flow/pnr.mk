@@ -50,11 +50,17 @@ $(LANE_DIR)/5_1_global_place.odb: $(LANE_DIR)/4_pdn.odb $(call stamps,flow/lane/
 	$(call run_stage,$(lane_env) PLACE_STEP=global,flow/lane/place.tcl)
 $(LANE_DIR)/5_place.odb: $(LANE_DIR)/5_1_global_place.odb
 	$(call run_stage,$(lane_env) PLACE_STEP=detail,flow/lane/place.tcl)
+# Write the placed lane's abstract, one corner a session
+placed_abstract = $(lane_env) ABSTRACT_STAGE=5_place VIEW_DIR=$(LANE_DIR)
 $(LANE_DIR)/stm_lane.lef: $(LANE_DIR)/5_place.odb $(call stamps,flow/lane/abstract.tcl)
-	$(call run_stage,$(lane_env) CORNERS=slow,flow/lane/abstract.tcl,6_abstract_slow)
-	$(call run_stage,$(lane_env) CORNERS=fast,flow/lane/abstract.tcl,6_abstract_fast)
-	$(call run_stage,$(lane_env) CORNERS=typ,flow/lane/abstract.tcl,6_abstract_typ)
+	$(call run_stage,$(placed_abstract) CORNERS=slow,flow/lane/abstract.tcl,6_abstract_slow)
+	$(call run_stage,$(placed_abstract) CORNERS=fast,flow/lane/abstract.tcl,6_abstract_fast)
+	$(call run_stage,$(placed_abstract) CORNERS=typ,flow/lane/abstract.tcl,6_abstract_typ)
 $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib $(LANE_DIR)/stm_lane_typ.lib: $(LANE_DIR)/stm_lane.lef
+
+# Stamp the abstract by content, so that a rewritten but equal view does not place the top again
+$(STAMPS)/$(LANE_DIR)/stm_lane.lef.md5 $(STAMPS)/$(LANE_DIR)/stm_lane_slow.lib.md5 \
+  $(STAMPS)/$(LANE_DIR)/stm_lane_fast.lib.md5: $(LANE_DIR)/stm_lane.lef
 
 floorplan-lane: $(LANE_DIR)/2_floorplan.odb
 global-place-lane: $(LANE_DIR)/5_1_global_place.odb
@@ -63,8 +69,8 @@ abstract-lane: $(LANE_DIR)/stm_lane.lef
 
 # Top stages
 top_common = $(call stamps,flow/common.tcl flow/top/settings.tcl)
-top_views = $(LANE_DIR)/stm_lane.lef $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib \
-  $(call stamps,$(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST))
+top_views = $(call stamps,$(LANE_DIR)/stm_lane.lef $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib \
+  $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST))
 $(TOP_DIR)/2_floorplan.odb: $(call stamps,$(TOP_NETLIST) flow/top/floorplan.tcl flow/ties.tcl) $(top_views) $(top_common)
 	$(call run_stage,$(top_env),flow/top/floorplan.tcl)
 $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_floorplan.odb $(call stamps,flow/scan.tcl) $(top_common)

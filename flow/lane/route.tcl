@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../detail_route.tcl
 
 # Load the clock tree, the constraints with the built tree and the wire model
 read_db $build_dir/6_cts.odb
@@ -23,8 +24,12 @@ report_corners 7_global_route
 report_stage_time global_route
 
 # Repair slew, load and timing on the routed wires, and reroute what changed
+# Global-route wires read nets that detour round the bank column up to 45% below their extracted
+# load, so slew and load are repaired with wide margins.
+set repair_slew_margin 40
+set repair_cap_margin 40
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -41,14 +46,7 @@ report_stage_time antennas
 # Route in detail
 # The router stops after a set number of iterations: on this lane the markers stayed between 14
 # and 34 from the 12th iteration to the 46th, at up to 5 minutes an iteration.
-detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set markers 0
-if {[file exists $build_dir/reports/7_route_drc.rpt]} {
-  set stream [open $build_dir/reports/7_route_drc.rpt]
-  set markers [regexp -all {violation type} [read $stream]]
-  close $stream
-}
-puts "Detailed routing left $markers markers"
+route_in_detail 7_route
 check_antennas
 report_stage_time detailed_route
 

@@ -1,0 +1,122 @@
+# Timing ECO on a routed level
+
+source [file dirname [info script]]/common.tcl
+set level [dict get {stm_lane lane huangshan_stm top} $design]
+source [file dirname [info script]]/$level/settings.tcl
+source [file dirname [info script]]/$level/report.tcl
+source [file dirname [info script]]/detail_route.tcl
+
+# Load the routed level with its extracted parasitics
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+report_corners 7_eco_before
+
+# Record each net's pins and places
+proc net_pins {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+set block [ord::get_db_block]
+set before [net_pins]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Repair slew, load and fanout, then setup and hold, on the extracted wires
+# Antenna diodes added after the last repair count as loads, so some nets are over the fanout limit.
+# Repair judges slew and load on its own global-route estimate, which read nets that detour round
+# the bank column up to 45% below their extracted load, hence the wide margins.
+set eco_slew_margin 40
+set eco_cap_margin 40
+set antenna_rounds 3
+remove_fillers
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Legalize only the new and resized cells
+# Cells that the repair left as they were are locked, so that their routes stay valid.
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Locked [llength $locked] unchanged cells during legalization"
+
+# Unroute every signal net, and route them again along the updated guides
+# A detailed route over the old wires stopped on pins of untouched cells that had lost their access
+# points (DRT-1231), whether the clock nets kept their wires or not, so every wire is routed afresh.
+set after [net_pins]
+set changed 0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "Unrouted $unrouted nets, of which $changed changed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+report_corners 7_eco_repair
+report_stage_time eco_repair
+
+# Repair antennas and route every net in detail on the signal layers
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+route_in_detail 7_eco
+
+# Repair antennas that the detailed routes broke, and route again
+# The diodes placed before detailed routing judge the global routes, and some detailed routes
+# climb higher and break the ratio again. One diode a round is enough for these small excesses,
+# while five iterations put up to 22 diodes on one net and broke its slew limit.
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+  puts "Antenna round $round"
+  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  route_in_detail 7_eco
+}
+check_antennas
+report_stage_time eco_route
+
+# Fill the empty sites again
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $build_dir/7_eco.odb
+report_stage_time eco
