@@ -49,10 +49,14 @@ set_input_delay {*}$core -max 4.3 [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
 # Scan ports at half the core period, the clock of the chains' registers in functional use
-set_input_delay {*}$core -max 4.3403 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4.3403 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The flow's constraints time these ports against the scan clock instead, and OpenSTA cannot
+# replace a delay with a reference pin, so they skip this step.
+if {![info exists ::scan_ports_on_scan_clock]} {
+  set_input_delay {*}$core -max 4.3403 [get_ports scan_in*]
+  set_input_delay {*}$core -min 0 [get_ports scan_in*]
+  set_output_delay {*}$core -max 4.3403 [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+}
 
 # Register port
 set register_inputs [get_ports {reg_req reg_wr reg_addr* reg_wdata*}]

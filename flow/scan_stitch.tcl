@@ -198,17 +198,18 @@ proc add_lockup_latch {name launch_flop data_net} {
 }
 
 # Order each clock domain's flops by location and cut it into pieces, one a chain
-# Piece k of every domain goes into chain k, with the domain named last at the chain's end.
-proc domain_pieces {flops roots last_root count} {
+# Piece k of every domain goes into chain k, with the domain named first at the chain's start. A
+# scan input is timed against that domain's clock in functional use, and a chain that began in
+# another domain read as a crossing from the port, over its one-period bound.
+proc domain_pieces {flops roots first_root count} {
   set domains {}
   foreach flop $flops {
     dict lappend domains [dict get $roots $flop] $flop
   }
-  if {![dict exists $domains $last_root]} {
-    error "no flop is clocked from $last_root"
+  if {![dict exists $domains $first_root]} {
+    error "no flop is clocked from $first_root"
   }
-  set order [lsearch -all -inline -exact -not [lsort [dict keys $domains]] $last_root]
-  lappend order $last_root
+  set order [concat [list $first_root] [lsearch -all -inline -exact -not [lsort [dict keys $domains]] $first_root]]
   set chains [lrepeat $count {}]
   foreach root $order {
     set domain_flops [dict get $domains $root]
@@ -223,7 +224,8 @@ proc domain_pieces {flops roots last_root count} {
 }
 
 # Stitch one chain through its flops, with a lockup latch where the clock root changes
-proc stitch_chain {name scan_in_net scan_en_net flops roots} {
+# A last latch hands the chain on to the end domain where the last flop is clocked from another root.
+proc stitch_chain {name scan_in_net scan_en_net flops roots end_root} {
   set previous_net $scan_in_net
   set previous_flop ""
   set previous_root ""
@@ -249,6 +251,12 @@ proc stitch_chain {name scan_in_net scan_en_net flops roots} {
     lappend elements [list flop [$flop getName] $root]
     set previous_flop $flop
     set previous_root $root
+  }
+  if {$previous_root ne $end_root} {
+    set latch [add_lockup_latch ${name}_lockup$latch_count $previous_flop $previous_net]
+    set previous_net [output_net $latch Q]
+    lappend elements [list lockup [$latch getName] $previous_root]
+    incr latch_count
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [dict create end_net $previous_net elements $elements length [llength $flops] \
@@ -280,7 +288,9 @@ proc drive_port {name net} {
   }
   set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+  # Name the buffer without brackets, which the parasitics readers fail to match once escaped
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
+    "[string map {[ _ ] {}} $name]_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   set driver [net_driver $net]

@@ -10,8 +10,8 @@ stamps = $(foreach file,$(1),$(STAMPS)/$(file).md5)
 TOP_CTS_INPUT ?= $(TOP_DIR)/5_stitch.odb
 
 # The lane's insertion at each corner, from its clock tree report, and the lane's layout
-LANE_TREE_REPORT ?= build/lane_be/reports/6_cts_insertion.rpt
-LANE_GDS_FILE ?= build/lane_be/6_final.gds
+LANE_TREE_REPORT ?= $(LANE_DIR)/reports/6_cts_insertion.rpt
+LANE_GDS_FILE ?= $(LANE_DIR)/6_final.gds
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -19,7 +19,9 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcel
 TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: cts-top route-top final-top gds-top route-picture-top
+.PHONY: cts-top route-top eco-top final-top gds-top views-top route-picture-top
+
+$(LANE_DIR)/reports/6_cts_insertion.rpt: $(LANE_DIR)/6_cts.odb
 
 # Time the lanes with their measured insertion
 # The top's back-end stages read these copies of the lane views in place of the placed lane's own.
@@ -31,31 +33,43 @@ $(tree_views)/stm_lane_fast.lib: $(tree_views)/stm_lane_slow.lib
 
 top_backend_env = $(top_env) LANE_LIB_SLOW=$(tree_views)/stm_lane_slow.lib \
   LANE_LIB_FAST=$(tree_views)/stm_lane_fast.lib LANE_TREE_REPORT=$(LANE_TREE_REPORT)
-top_backend_common = $(call stamps,flow/common.tcl flow/top/settings.tcl flow/top/report.tcl flow/lane/report.tcl) \
+top_backend_common = $(call stamps,flow/common.tcl flow/top/settings.tcl flow/top/report.tcl flow/lane/report.tcl \
+  flow/detail_route.tcl) \
   $(tree_views)/stm_lane_slow.lib
 
 $(TOP_DIR)/6_1_cts_tree.odb: $(TOP_CTS_INPUT) $(call stamps,flow/top/cts.tcl $(TOP_SDC)) $(top_backend_common)
 	$(call run_stage,$(top_backend_env) CTS_INPUT=$(TOP_CTS_INPUT) CTS_STEP=tree,flow/top/cts.tcl,6_1_cts_tree)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_1_cts_tree.odb
 	$(call run_stage,$(top_backend_env) CTS_STEP=balance,flow/top/cts.tcl,6_cts)
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl) $(top_backend_common)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl flow/top/blocks.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/route.tcl)
-$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_route.odb $(call stamps,flow/top/final.tcl) $(top_backend_common)
-	$(call run_stage,$(top_backend_env),flow/top/final.tcl)
-$(TOP_DIR)/8_final.def: $(TOP_DIR)/8_final.odb
+
+# Extract, repair and time the routed top with the routed lane's views
+top_final_env = $(top_backend_env) LANE_LIB_SLOW=$(LANE_HANDOFF)/stm_lane_slow.lib \
+  LANE_LIB_FAST=$(LANE_HANDOFF)/stm_lane_fast.lib
+$(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call stamps,flow/extract.tcl flow/common.tcl)
+	$(call run_stage,$(top_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(LANE_HANDOFF)/stm_lane_slow.lib $(call stamps,flow/eco.tcl) \
+  $(top_backend_common)
+	$(call run_stage,$(top_final_env),flow/eco.tcl,7_eco)
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_eco.odb $(call stamps,flow/top/final.tcl) $(top_backend_common)
+	$(call run_stage,$(top_final_env),flow/top/final.tcl)
+$(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb
 
 # Stream the final DEF with the cells', the SRAMs' and the lanes' layouts
 # The PLL is a black box without a layout, so the GDS holds its outline only.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(call stamps,flow/lane/gds.py)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds"
 	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top huangshan_stm --tech $(TOP_PLATFORM)/sg13g2.lyt \
-	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(wildcard $(LANE_GDS_FILE)) 2>&1 | tee $(TOP_DIR)/logs/6_final_gds.log; \
+	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(LANE_GDS_FILE) 2>&1 | tee $(TOP_DIR)/logs/6_final_gds.log; \
 	  exit $${PIPESTATUS[0]}
 
 cts-top: $(TOP_DIR)/6_cts.odb
 route-top: $(TOP_DIR)/7_route.odb
+eco-top: $(TOP_DIR)/7_eco.odb
 final-top: $(TOP_DIR)/8_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
+views-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef
 
 # Routed picture for the run records
 runs/huangshan_stm_route.png: $(TOP_DIR)/8_final.odb scripts/layout_png.py

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 
 # Write the final database and DEF
 # Both are written before extraction, which drops the router's patches from the database.

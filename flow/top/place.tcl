@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../capture.tcl
+source [file dirname [info script]]/../ties.tcl
 set step $::env(PLACE_STEP)
 
 # Load the checkpoint, the constraints and the wire model
@@ -16,7 +17,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Derate routing resources for the congestion estimate
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,6 +30,9 @@ if {$step eq "global"} {
   buffer_ports -inputs -outputs
   global_placement -density $place_density -routability_driven -timing_driven \
     -pad_left $place_pad -pad_right $place_pad
+
+  # Regroup the tie cells by location
+  regroup_tie_cells {sg13g2_tiehi sg13g2_tielo} $tie_fanout
   report_placement 5_1_global_place
   write_db $build_dir/5_1_global_place.odb
   report_stage_time global_place

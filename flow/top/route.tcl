@@ -3,6 +3,8 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../detail_route.tcl
+source [file dirname [info script]]/blocks.tcl
 
 # Load the clock tree, the constraints with the built tree and the wire model
 read_db $build_dir/6_cts.odb
@@ -50,8 +52,10 @@ detailed_placement
 check_placement
 
 # Route globally on Metal2 to Metal5 with the derated layers
+# With Metal5 as the global router's top layer, the spine between the SRAMs overflowed and long
+# nets were sent round the lanes, so the settings name an empty TopMetal1 as the top layer.
 # The route stops here on any overflow, since detailed routing would not close it.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -60,70 +64,37 @@ estimate_parasitics -global_routing
 report_corners 7_global_route
 report_stage_time global_route
 
-# Repair slew and load on the routed wires, then route again
-# Within an incremental route, repair_design legalizes its own buffers with the placer's short
-# search, which fails on the buffers that it puts over the lanes, so it runs outside one.
-repair_design
-
-# Move the repair's buffers off the blocks, then legalize
-# Repair buffers long wires at points along their route, some of which lie over a lane, an SRAM or
-# a channel blockage, where the detailed placer finds no row within its search.
-proc move_off_blocks {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set margin [expr {4 * [$block getDbUnitsPerMicron]}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    for {set pass 0} {$pass < 4} {incr pass} {
-      lassign [$inst getLocation] x y
-      set inside ""
-      foreach box $boxes {
-        lassign $box lx ly ux uy
-        if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
-          set inside $box
-          break
-        }
-      }
-      if {$inside eq ""} {
-        break
-      }
-      lassign $inside lx ly ux uy
-      set exits [list [list [expr {$x - $lx}] [expr {$lx - $margin}] $y] [list [expr {$ux - $x}] [expr {$ux + $margin}] $y] \
-        [list [expr {$y - $ly}] $x [expr {$ly - $margin}]] [list [expr {$uy - $y}] $x [expr {$uy + $margin}]]]
-      lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  puts "Moved $moved cells off the blocks"
+# Repair slew, load and wire length on the routed wires, then legalize and reroute what changed
+# Repair legalizes its own buffers with the placer's short search. A buffer on a net that detours
+# round a lane can land over the lane beyond that search (DPL-0036), so the buffers are moved to
+# the nearest block edge and legalized with a wider search.
+if {[catch {repair_design} message]} {
+  puts "Repair left cells that its legalization could not place: $message"
 }
 move_off_blocks
+global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
-global_route -congestion_report_file $build_dir/reports/7_route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_route_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_corners 7_global_design
 
 # Repair setup and hold at both corners, and reroute what changed
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
+move_off_blocks
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_route_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corners 7_global_repair
 report_top_insertion 7_global_repair $::env(LANE_TREE_REPORT)
+
+# Stop on an illegal cell or one over a block
+check_placement
+set misplaced [cells_on_blocks]
+if {$misplaced > 0} {
+  error "$misplaced cells lie over a block or blockage after repair"
+}
 write_db $build_dir/7_1_global_route.odb
 report_stage_time global_repair
 
@@ -132,15 +103,9 @@ repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $anten
 check_antennas
 report_stage_time antennas
 
-# Route in detail
-detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
-set markers 0
-if {[file exists $build_dir/reports/7_route_drc.rpt]} {
-  set stream [open $build_dir/reports/7_route_drc.rpt]
-  set markers [regexp -all {violation type} [read $stream]]
-  close $stream
-}
-puts "Detailed routing left $markers markers"
+# Route in detail on the signal layers alone
+# The detailed router takes its layers from set_routing_layers, which names TopMetal1 until here.
+route_in_detail 7_route
 check_antennas
 report_stage_time detailed_route
 
@@ -149,6 +114,10 @@ report_stage_time detailed_route
 filler_placement $filler_cells
 global_connect
 check_placement
+set misplaced [cells_on_blocks]
+if {$misplaced > 0} {
+  error "$misplaced cells lie over a block or blockage after fill"
+}
 
 write_db $build_dir/7_route.odb
 report_stage_time route

@@ -50,7 +50,14 @@ set place_pad 1
 set capture_free_rows 1
 set capture_rows 3
 set setup_margin 0.0
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep more capacity than in the lane. With the lane's 0.65 and 0.5 the stitched
+# top's global route sent 32 rounds of overflow repair round the lanes, adding 900 mm of wire.
+set routing_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 1.0}
+# The global router blocks its top layer over a macro wherever the macro obstructs the layer below,
+# and the staging SRAMs' Metal4 obstructions cross every Metal5 track. TopMetal1 is named as the top
+# layer with no capacity, so that Metal5 over the SRAMs counts and no signal uses TopMetal1.
+set global_route_layers {Metal2 TopMetal1}
+set tie_fanout 4
 
 # Clock tree
 set clock_wire_layer Metal4
@@ -74,5 +81,6 @@ set hold_buffer_percent 10
 set repair_displacement {3200 300}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 10
+set antenna_margin 30
+set route_iterations 64
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

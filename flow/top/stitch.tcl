@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../scan_stitch.tcl
+source [file dirname [info script]]/blocks.tcl
 
 # Load the placed top, the constraints and the wire model
 read_db $build_dir/5_place.odb
@@ -20,7 +21,7 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_root [clock_root [instance_pin u_lane0 clk]]
 puts "Scan flops [llength $flops], clock roots: [lsort -unique [dict values $roots]], lanes on $lane_root"
 
-# Order each domain by location and cut four chains, ending in the lanes' domain
+# Order each domain by location and cut four chains, starting in the lanes' domain
 set chain_count 4
 set pieces [domain_pieces $flops $roots $lane_root $chain_count]
 
@@ -34,7 +35,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     error "scan_in\[$k\] does not reach u_lane0/scan_in\[$k\]"
   }
   $lane_input disconnect
-  set chain [stitch_chain chain$k $scan_in_net $scan_en_net [lindex $pieces $k] $roots]
+  set chain [stitch_chain chain$k $scan_in_net $scan_en_net [lindex $pieces $k] $roots $lane_root]
   $lane_input connect [dict get $chain end_net]
   puts "Chain $k: [dict get $chain length] top flops, [dict get $chain latches] lockup latches,\
     [dict get $chain wire] um between flops"
@@ -58,10 +59,19 @@ write_chains $build_dir/scan_chains.txt $chains
 global_connect
 
 # Buffer the scan enable and the new loads, then legalize
+# A chain's last link runs from the control domain in the west strip to the first lane, and its
+# buffers can land over a lane beyond the legalizer's short search (DPL-0036). They are moved to
+# the lane's nearest edge and legalized with a wider search.
 estimate_parasitics -placement
-repair_design
-detailed_placement
+if {[catch {repair_design} message]} {
+  puts "Repair left cells that its legalization could not place: $message"
+}
+move_off_blocks
+detailed_placement -max_displacement $repair_displacement
 check_placement
+if {[cells_on_blocks] > 0} {
+  error "cells lie over a block or blockage after stitching"
+}
 report_stage_time stitch_repair_design
 
 # Report setup in functional mode, then with both test ports free as the flow constrains them
