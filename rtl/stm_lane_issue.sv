@@ -67,6 +67,16 @@ module stm_lane_issue
     always_ff @(posedge clk) begin
       if (slot_enable) begin
         slot_first[slot] <= group_first;
+      end
+    end
+
+    // Hold each slot's last index, from a full group's at reset
+    // At GROUP_SIZE 8 every group is full and synthesis turns these registers into that constant,
+    // which the proof against the netlist pairs only if the RTL starts from it too.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_last_index[slot] <= INDEX_BITS'(GROUP_SIZE - 1);
+      end else if (slot_enable) begin
         slot_last_index[slot] <= group_last_index;
       end
     end
