@@ -17,6 +17,36 @@ foreach corner $corners {
 }
 report_corners 7_eco_before
 
+# Upsize the buffers that drive pins over their slew or load limit on the extracted wires
+# Repair judges slew and load on its own global-route estimate, which can miss a net's detour round
+# the banks. One sg13g2_buf_1 was left driving 1.1 mm to two bank address pins at 2.0 ns of slew.
+proc upsize_violating_drivers {report master} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set strong [[ord::get_db] findMaster $master]
+  set section ""
+  set upsized 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
+      continue
+    }
+    if {$section eq "fanout" || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] \
+        && [[$inst getMaster] getName] ne $master} {
+        $inst swapMaster $strong
+        incr upsized
+      }
+    }
+  }
+  puts "Upsized $upsized drivers of pins over their slew or load limit"
+}
+
 # Record each net's pins and places
 proc net_pins {} {
   set result [dict create]
@@ -39,12 +69,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew, load and fanout, then setup and hold, on the extracted wires
-# Antenna diodes added after the last repair count as loads, so some nets are over the fanout limit.
-# Repair judges slew and load on its own global-route estimate, which read nets that detour round
-# the bank column up to 45% below their extracted load, hence the wide margins.
-set eco_slew_margin 40
-set eco_cap_margin 40
+# Buffer each input port that meets logic directly
+# A chain's first flop takes its scan input straight from the port where no repair put a buffer
+# between them.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $diode_cell} {
+      continue
+    }
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    puts "Buffer input [$bterm getName]"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
+      -buffer_name input_[string map {[ _ ] {}} [$bterm getName]] -net_name input_net
+    incr port_buffers
+  }
+}
+puts "Buffered $port_buffers input ports"
+
+# Upsize the extracted violators' drivers
+upsize_violating_drivers $build_dir/reports/7_eco_before_electrical.rpt sg13g2_buf_8
+
+# Repair setup and hold on the extracted wires
+# Slew and load are repaired at global route with margins, and the extracted violators are
+# upsized above. Repair of slew and load here put new buffers on its own estimate of a detour,
+# in the wrong channel, so it is left out.
 set antenna_rounds 3
 remove_fillers
 set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
@@ -52,7 +113,6 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

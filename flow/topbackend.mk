@@ -23,19 +23,13 @@ TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
 
 $(LANE_DIR)/reports/6_cts_insertion.rpt: $(LANE_DIR)/6_cts.odb
 
-# Time the lanes with their measured insertion
-# The top's back-end stages read these copies of the lane views in place of the placed lane's own.
-tree_views = $(TOP_DIR)/lane_tree_views
-$(tree_views)/stm_lane_slow.lib: $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib $(LANE_TREE_REPORT) \
-  $(call stamps,flow/top/lane_views.tcl)
-	tclsh flow/top/lane_views.tcl $(LANE_TREE_REPORT) $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib $(@D)
-$(tree_views)/stm_lane_fast.lib: $(tree_views)/stm_lane_slow.lib
-
-top_backend_env = $(top_env) LANE_LIB_SLOW=$(tree_views)/stm_lane_slow.lib \
-  LANE_LIB_FAST=$(tree_views)/stm_lane_fast.lib LANE_TREE_REPORT=$(LANE_TREE_REPORT)
+# Time the lanes by the routed lane's views, whose clock arcs hold the lane's own tree and whose
+# clock pin has the routed lane's load
+top_backend_env = $(top_env) LANE_LIB_SLOW=$(LANE_HANDOFF)/stm_lane_slow.lib \
+  LANE_LIB_FAST=$(LANE_HANDOFF)/stm_lane_fast.lib LANE_TREE_REPORT=$(LANE_TREE_REPORT)
 top_backend_common = $(call stamps,flow/common.tcl flow/top/settings.tcl flow/top/report.tcl flow/lane/report.tcl \
   flow/detail_route.tcl) \
-  $(tree_views)/stm_lane_slow.lib
+  $(LANE_HANDOFF)/stm_lane_slow.lib
 
 $(TOP_DIR)/6_1_cts_tree.odb: $(TOP_CTS_INPUT) $(call stamps,flow/top/cts.tcl $(TOP_SDC)) $(top_backend_common)
 	$(call run_stage,$(top_backend_env) CTS_INPUT=$(TOP_CTS_INPUT) CTS_STEP=tree,flow/top/cts.tcl,6_1_cts_tree)
@@ -44,16 +38,13 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_1_cts_tree.odb
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl flow/top/blocks.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/route.tcl)
 
-# Extract, repair and time the routed top with the routed lane's views
-top_final_env = $(top_backend_env) LANE_LIB_SLOW=$(LANE_HANDOFF)/stm_lane_slow.lib \
-  LANE_LIB_FAST=$(LANE_HANDOFF)/stm_lane_fast.lib
+# Extract, repair and time the routed top
 $(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call stamps,flow/extract.tcl flow/common.tcl)
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(LANE_HANDOFF)/stm_lane_slow.lib $(call stamps,flow/eco.tcl) \
-  $(top_backend_common)
-	$(call run_stage,$(top_final_env),flow/eco.tcl,7_eco)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl) $(top_backend_common)
+	$(call run_stage,$(top_backend_env),flow/eco.tcl,7_eco)
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_eco.odb $(call stamps,flow/top/final.tcl) $(top_backend_common)
-	$(call run_stage,$(top_final_env),flow/top/final.tcl)
+	$(call run_stage,$(top_backend_env),flow/top/final.tcl)
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb
 
 # Stream the final DEF with the cells', the SRAMs' and the lanes' layouts

@@ -1,11 +1,12 @@
 Lane back end
 =============
 
-The lane ``stm_lane`` was taken from its synthesized netlist through placement, clock tree,
-routing and GDS at 8 threads, with ``make place-lane cts-lane route-lane final-lane gds-lane``.
-Timing is in functional mode, with both the slow (1.08 V, 125 C) and the fast corner loaded from
-the clock tree on. The clock tree, route, final and GDS stages are in ``flow/backend.mk``, one
-script per stage in ``flow/lane/``, each writing its database.
+The lane ``stm_lane`` is taken from its synthesized netlist through placement, scan stitching,
+clock tree, routing, extraction, a timing ECO, the final database, its hand-off views and GDS with
+``make views-lane``. Timing is in functional mode, with both the slow (1.08 V, 125 C) and the fast
+corner loaded from the clock tree on. The stages are in ``flow/pnr.mk``, ``flow/dft.mk`` and
+``flow/backend.mk``, one script per stage, each writing its database. Runs 1 and 2 below found the
+floorplan; run 3 is the current flow, from commit d22858e, at 6 threads.
 
 Congestion
 ----------
@@ -113,68 +114,131 @@ Results
 Run 1 cut the wire length from 3,348 mm to 2,592 mm but left the overflow, which pointed to the
 channels. The cell area counts the SRAMs, as ``report_design_area`` does.
 
-Routing and final timing
-------------------------
+Run 2: routing and final timing
+------------------------------
 
-Run 2 was routed with ``make route-lane final-lane gds-lane``: global route with the layer
-adjustments, repair of slew, load, setup and hold on global-route parasitics, antenna repair with
-diodes, detailed routing stopped after 20 iterations, and plain fill. The final timing uses
-parasitics extracted with the kit's rules, read at both corners.
+Run 2 was routed with global route, repair of slew, load, setup and hold on global-route
+parasitics, antenna repair with diodes, 20 iterations of detailed routing and plain fill, on a lane
+whose chains were not stitched. With parasitics extracted by the kit's rules it missed setup by
+51 ps and hold by 190 ps, its skew grew from 0.37 ns at the tree to 0.90 ns, and detailed routing
+left 20 markers, all within 1 um of the pin edge of bank 3.
+
+Run 3: bank edges, the tree by region and the ECO
+-------------------------------------------------
+
+**Shorts at bank 3.** Bank 3's pin edge stood 1.0 um above a row boundary, whose Metal1 rail takes a
+TopMetal1 via stack every 50.4 um, and the 20 markers were shorts between those stacks' Metal2 and
+the bank's pin wires (their x positions step by exactly the 50.4 um stripe pitch). Bank 1 stands
+1.6 um above its rail and was clean. A back gap of 8.14 um instead of 7.56 um puts bank 3 on the rows
+as bank 1 sits, and detailed routing now ends with no marker.
+
+**Rows at the bank edges.** The first full sign-off of this lane found 518 M1.b and 258 M1.e markers
+along bank 2's lower edge, where the row below ended exactly on the bank and its rail ran 0.22 um
+into it, and two NW.b1 markers where a row's N-well came within 1.0 um of a bank's corner. Rows
+within 2.2 um of a bank's upper or lower edge are now cut beside the bank. The lost rows are the
+free rows next to the pins, so the capture registers keep their places.
+
+**Clock tree.** The stock builder put every clock gate and bank on one macro tree, clustered four
+to a buffer over a 1,569 um diameter, and hung the pixel gate's 600 registers on five further
+levels. Its nets crossed the bank column, which has no vertical track, so the routed wires detoured
+round it and read 0.14 ns slower a stage than the builder's estimate. ``flow/lane/cts.tcl`` now
+builds the tree itself: every net stays inside one channel or the east rows, each channel gets a tap
+at its mouth, clusters hold at most 8 loads, and the branches are padded with sg13g2_buf_2 delay
+cells over five passes against global-route parasitics. The stage runs global routing six times,
+which adds about three minutes.
+
+**Repair margins.** Nets that feed both channels, such as a write-data bit to all four banks'
+registers, run 1.5 mm round the column. Global routing read their load up to 45% below the
+extracted figure, so repair left 26 capacitance and 31 slew violators for sign-off to find. Repair
+at global route and in the ECO now works with 40% slew and capacitance margins.
+
+**Ties.** Shared eight to a cell, the banks' mask pins (``A_BM``, ``A_BIST_BM``) saw 0.51 ns of slew
+against their 0.38 ns limit. Ties are now shared four to a cell, by location.
+
+**ECO.** ``flow/eco.tcl`` reads the routed database with its extracted parasitics, repairs slew, load,
+setup and hold on them, legalizes only new and resized cells, and routes again. A detailed route
+over the old wires stopped on pins of untouched cells that had lost their access points
+(DRT-1231), first with only the changed nets unrouted and again with the clock nets kept, so every
+wire is routed afresh along the updated guides. After that route, antennas are checked and repaired
+in up to three rounds of one diode a violation. With five iterations a round, 22 diodes landed on
+one net and broke its slew limit.
 
 ::
 
-    Detailed routing left 20 markers
-    8_final slow: setup WNS -0.051 ns, TNS -0.051 ns; hold WNS -0.190 ns, TNS -0.608 ns
-    8_final fast: setup WNS 3.871 ns, TNS 0.000 ns; hold WNS -0.185 ns, TNS -11.633 ns
-    8_final slew, capacitance and fanout violators: 21, 13, 13
-    8_final slow: skew over flops and banks 0.901 ns
+    7_eco_before slow: setup WNS 0.332 ns, TNS 0.000 ns; hold WNS 0.022 ns, TNS 0.000 ns
+    7_eco_before slew, capacitance and fanout violators: 0, 1, 14
+    Inserted 56 buffers in 75 nets.  Inserted 74 hold buffers.
+    Detailed routing left 0 markers
+    Antenna round 1
+    [INFO ANT-0002] Found 0 net violations.
+    8_final slow: setup WNS 0.444 ns, TNS 0.000 ns; hold WNS 0.076 ns, TNS 0.000 ns
+    8_final fast: setup WNS 4.180 ns, TNS 0.000 ns; hold WNS 0.049 ns, TNS 0.000 ns
+    8_final slow: skew over flops and banks 0.273 ns
 
-The 20 markers are Metal2 shorts and spacing (11 shorts, 7 Metal2 and 2 Metal3 spacing), every one of
-them within 1 um of the pin edge of bank 3 (y 733 to 734.5 um), spread along its length. An earlier route of the same placement ran 46 iterations
-and stayed between 14 and 34 markers, so the limit of 20 iterations costs little. The GDS is
-streamed from ``8_final.def`` with the kit's cell and SRAM layouts (``6_final.gds``, 190 cells).
+The fanout violators of the flow's own report are antenna diodes, which sign-off does not count as
+loads.
 
-Clock tree
-----------
-
-The tree is built from ``clk`` with sg13g2_buf_16 at the root, sg13g2_buf_2, 4 and 8 below, and
-leaf clusters of at most 8 sinks. The builder left no buffer at the branch points of two small
-gated nets, so their roots drove 16 buffers (``clkbuf_0_u_array.array_clk``, and one branch of
-``u_feed.compare_clk``). Each such net gets one more level of sg13g2_buf_8, 8 loads to a buffer,
-and no clock net is now over the fanout limit. After the tree, ``::clock_tree_built`` is set and
-the SDC is read again, so that the port budgets count from the built tree. Setup and hold are
-then repaired with both corners loaded and a hold margin of 50 ps. Hold repair added 678 buffers
-(11,071 um2, 2.6% of the cell area); the tree has 1,434 cells (36,212 um2).
-
-Insertion delay from the ``clk`` pin, placement parasitics:
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Flops, min / mean / max (ns)
-     - Bank ``A_CLK``, min / mean / max (ns)
-     - Skew (ns)
-   * - slow
-     - 1.815 / 1.998 / 2.185
-     - 2.016 / 2.048 / 2.081
-     - 0.370
-   * - fast
-     - 0.799 / 0.924 / 1.004
-     - 0.946 / 0.977 / 1.001
-     - 0.205
+   * - Run and stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow, fast (ns)
+     - Slew, capacitance violators
+     - Markers
+     - Insertion slow, min to max (ns)
+     - Skew slow, fast (ns)
+   * - 2, extracted
+     - -0.051
+     - -0.190, -0.185
+     - 21, 13
+     - 20
+     - 1.786 to 2.687
+     - 0.901, 0.475
+   * - 3, clock tree, placement parasitics
+     - +0.685
+     - +0.085, +0.051
+     -
+     -
+     - 1.718 to 2.028
+     - 0.311, 0.231
+   * - 3, routed and extracted, before the ECO
+     - +0.332
+     - +0.022, +0.036
+     - 0, 1
+     - 0
+     -
+     -
+   * - 3, final, extracted
+     - +0.444
+     - +0.076, +0.049
+     - 2, 0
+     - 0
+     - 1.729 to 2.002
+     - 0.273, 0.166
+
+In run 3 the tree holds 2,019 cells, 933 of them delay cells, and 535 hold buffers were added at the
+tree, 67 at global route and 74 in the ECO. The cell area including the SRAMs is 801,236 um2, 56% of
+the core, against the 52% at which the floorplan is sized (cells and SRAMs at placement: 52.3%).
+Detailed routing took 8 minutes and the ECO's route 9.5 minutes.
+
+Hand-off views
+--------------
+
+``make views-lane`` writes the lane's LEF and its Liberty at the slow, typical and fast corners into
+``build/stm_lane/handoff``, each from the routed lane with its extracted parasitics in a session
+with that corner alone, with the clock port's driver and source latency left out. The netlist
+``8_final.v``, the parasitics ``8_final.spef`` and the GDS ``6_final.gds`` sit beside them, and the
+constraints are ``constraints/stm_lane.sdc`` and ``stm_lane_shift.sdc``.
 
 Open items
 ----------
 
-- 20 router markers, all on the pin edge of bank 3; why only that bank was not worked out.
-- With extracted parasitics, setup misses by 51 ps at the slow corner and hold by 190 ps (slow)
-  and 185 ps (fast, TNS -11.6 ns), and the skew grows from 0.37 ns at the tree to 0.90 ns. The
-  clock tree and hold repair were judged on placement parasitics only.
-- 21 slew, 13 capacitance and 13 fanout violations remain on the final parasitics (four SRAM
-  inputs on ties and address nets were already over their 0.38 ns limit at global route).
-- The clock tree and hold buffers raise the cell area to 56% of the core, against the 52% for
-  which the floorplan is sized.
-- The Metal5 bank straps were thinned without a static drop analysis.
-- ``signoff run --only placement,macros,grid,routing,antenna`` was not run on this database, nor
-  DRC or LVS on the GDS.
+- Two slew violators remain in the flow's report of the final lane. Sign-off's own figures are in
+  the sign-off record.
+- The extracted parasitics come from one rules file, read at both corners. Sign-off extracts its
+  own at maximum and minimum RC.
+- The cell area is 56% of the core after the tree and repairs.

@@ -14,8 +14,9 @@ write_verilog $build_dir/8_final.v
 puts "Wrote $build_dir/8_final.odb, 8_final.def and 8_final.v"
 
 # Extract parasitics with the kit's rules, and read them at both corners
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/8_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/8_final.spef

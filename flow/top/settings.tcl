@@ -63,10 +63,8 @@ set tie_fanout 4
 set clock_wire_layer Metal4
 set clock_root_buffer sg13g2_buf_8
 set trunk_buffer sg13g2_buf_16
-set trunk_spacing 250.0
 set tap_buffer sg13g2_buf_16
 set pad_buffer sg13g2_buf_2
-set pad_step 0.04
 set sram_lead 0.3
 set trunk_x 380.0
 set cts_root_buffer sg13g2_buf_16
