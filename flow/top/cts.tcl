@@ -35,18 +35,43 @@ proc add_buffer {name master x y input_net} {
   return $output_net
 }
 
-# Repeat a net along a straight run, a buffer every trunk_spacing
-proc add_run {name x0 y0 x1 y1 input_net} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+# Repeat a net along a route of straight runs, with a buffer at equal steps and the last at its end
+# Steps of 400 um rather than 250 um brought the lanes' pins 0.44 ns earlier at the slow corner, since
+# the buffer's own delay is most of each stage's.
+set trunk_step 400.0
+proc add_route {name points input_net} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / $::trunk_step - 0.05)))}]
   set net $input_net
   for {set k 1} {$k <= $count} {incr k} {
-    set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
-    set y [expr {$y0 + ($y1 - $y0) * $k / double($count)}]
+    set distance [expr {$length * $k / $count}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $leg + 1e-6} {
+        set share [expr {$leg > 0 ? $distance / $leg : 1.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set distance [expr {$distance - $leg}]
+    }
     set net [add_buffer ${name}_$k $::trunk_buffer $x $y $net]
   }
-  puts [format "Clock run %s: %d buffers over %.0f um" $name $count $length]
+  puts [format "Clock route %s: %d buffers over %.0f um" $name $count $length]
   return $net
+}
+
+# Move loads onto a net
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 # Find a pin's centre in microns
@@ -54,6 +79,25 @@ proc pin_centre {iterm} {
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Find the centre of pins
+proc centre_of {iterms} {
+  set points [lmap iterm $iterms {pin_centre $iterm}]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+# Find the output net of a tree buffer or clock gate, or NULL for a sink or a dummy load
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return NULL
 }
 
 if {$step eq "tree"} {
@@ -88,6 +132,11 @@ if {$step eq "tree"} {
   $core_mux setLocation [expr {round(round(($pll_x + 6.0) / 0.48) * 0.48 * $dbu)}] \
     [expr {round(round($root_y / 3.78) * 3.78 * $dbu)}]
 
+  # Drive the trunk from a buffer beside the mux
+  # Driving the first run itself, the mux took 0.32 ns at the slow corner.
+  set driver_x [expr {$pll_x + 12.0}]
+  set trunk_net [add_buffer clock_trunk_driver $trunk_buffer $driver_x $root_y $core_net]
+
   # Run the trunk north along the west strip to the spine, then east to the spine's centre
   # The centre lies midway between the clock pins of the west and east lane columns, so an H from it
   # reaches all four lanes over equal wire.
@@ -99,52 +148,70 @@ if {$step eq "tree"} {
   lassign [dict get $lane_pins u_lane3] east_x lower_y
   set spine_y [expr {($upper_y + $lower_y) / 2.0}]
   set centre_x [expr {($west_x + $east_x) / 2.0}]
-  set net [add_run clock_trunk_north $trunk_x $root_y $trunk_x $spine_y $core_net]
-  set centre_net [add_run clock_trunk_east $trunk_x $spine_y $centre_x $spine_y $net]
+  set centre_net [add_route clock_trunk [list [list $driver_x $root_y] [list $trunk_x $root_y] \
+    [list $trunk_x $spine_y] [list $centre_x $spine_y]] $trunk_net]
 
   # Branch west and east from the centre, then to each lane's clock pin through its own driver
-  set west_net [add_run clock_trunk_west $centre_x $spine_y $west_x $spine_y $centre_net]
-  set east_net [add_run clock_trunk_east_arm $centre_x $spine_y $east_x $spine_y $centre_net]
-  set lane_drivers [dict create]
+  set west_net [add_route clock_trunk_west [list [list $centre_x $spine_y] [list $west_x $spine_y]] \
+    $centre_net]
+  set east_net [add_route clock_trunk_east [list [list $centre_x $spine_y] [list $east_x $spine_y]] \
+    $centre_net]
   foreach lane $lanes arm [list $west_net $east_net $west_net $east_net] {
     lassign [dict get $lane_pins $lane] x y
     set box [[$block findInst $lane] getBBox]
     set driver_y [expr {$y > $spine_y ? [$box yMin] / double($dbu) - 7.56 : [$box yMax] / double($dbu) + 3.78}]
     set lane_net [add_buffer clock_${lane} $tap_buffer $x $driver_y $arm]
     [[$block findInst $lane] findITerm clk] connect $lane_net
-    dict set lane_drivers $lane [$block findInst clock_${lane}]
   }
 
-  # Split the top's own sinks into a west and an east half, each with a root at its sinks' centre
-  # One tree from the spine's centre reached the east end 0.9 ns after its nearest registers. Each half
-  # is fed from the end of its trunk arm, which also feeds that column's lanes.
-  set halves [dict create west {} east {}]
+  # Sort the top's own sinks into regions of the floorplan
+  # The spine between the lanes' clock pins is cut at the lane columns' pins and the centre, and the
+  # register port below the spine and the camera registers and forwarded clock in the channel above
+  # it are regions of their own. Two trees, one over each half of the top, spread its registers by
+  # 1.2 ns, from the ungated registers beside the east root to the register port 2,000 um from the
+  # west root.
+  set regions [dict create]
   foreach iterm $top_loads {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend halves [expr {$x < $centre_x * $dbu ? "west" : "east"}] $iterm
-  }
-  set top_root_nets {}
-  foreach half {west east} arm [list $west_net $east_net] {
-    set loads [dict get $halves $half]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x / double($dbu)}]
-      set sum_y [expr {$sum_y + $y / double($dbu)}]
+    lassign [pin_centre $iterm] x y
+    if {$y < $lower_y} {
+      set region south
+    } elseif {$y > $upper_y} {
+      set region north
+    } else {
+      set region spine3
+      foreach cut [list $west_x $centre_x $east_x] name {spine0 spine1 spine2} {
+        if {$x < $cut} {
+          set region $name
+          break
+        }
+      }
     }
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
-    set root_net [add_buffer clock_top_${half} $cts_root_buffer $x $y $arm]
-    foreach iterm $loads {
-      $iterm connect $root_net
-    }
-    lappend top_root_nets [$root_net getName]
-    puts [format "Top %s root at (%.0f, %.0f) um: %d loads" $half $x $y [llength $loads]]
+    dict lappend regions $region $iterm
   }
 
-  # List the nets that get a tree: the top root, the gated clocks behind it and the control clock
-  set tree_nets [list {*}$top_root_nets [[[$ctrl_mux findITerm X] getNet] getName]]
+  # Feed each region from the nearest end or centre of the H, through a route to its sinks' centre
+  # The route runs along the spine's middle line first. Every region is fed earlier than its sinks
+  # need, and balancing pads it to the lanes.
+  set taps [list $west_x $west_net $centre_x $centre_net $east_x $east_net]
+  set region_nets {}
+  dict for {region loads} $regions {
+    lassign [centre_of $loads] x y
+    set tap_x ""
+    foreach {point net} $taps {
+      if {$tap_x eq "" || abs($x - $point) < abs($x - $tap_x)} {
+        set tap_x $point
+        set tap_net $net
+      }
+    }
+    set route [list [list $tap_x $spine_y] [list $x $spine_y] [list $x $y]]
+    set root_net [add_route clock_region_$region $route $tap_net]
+    move_loads $loads $root_net
+    lappend region_nets [$root_net getName]
+    puts [format "Region %s: root at (%.0f, %.0f) um, %d loads" $region $x $y [llength $loads]]
+  }
+
+  # List the nets that get a tree: the region roots, the gated clocks below them and the control clock
+  set tree_nets [list {*}$region_nets [[[$ctrl_mux findITerm X] getNet] getName]]
   foreach iterm $top_loads {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -167,168 +234,215 @@ if {$step eq "tree"} {
   exit
 }
 
-# Find the trunk's lane drivers and the top's two roots
-# A session that has just built the tree times it very slowly, so balancing and repair read the
-# saved tree in a session of their own.
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set lane_drivers [dict create]
-foreach lane $lanes {
-  dict set lane_drivers $lane [$block findInst clock_${lane}]
-}
-
-# Pad a branch with one more buffer ahead of a pin, placed at the pin
-# An SRAM's origin lies up to 784 um from its clock pin, so the pin and not the instance sets the place.
-proc add_pad {iterm} {
-  set net [$iterm getNet]
-  lassign [pin_centre $iterm] x y
-  $iterm disconnect
-  set pad_net [add_buffer clock_pad_[incr ::pad_count] $::pad_buffer $x $y $net]
-  $iterm connect $pad_net
-}
-set pad_count 0
-
-# Collect the register clock pins below a net, through the tree's buffers and clock gates
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
-        set output [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
-# Find the mean slow-corner arrival over pins
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Share out the loads of every tree buffer that drives more than the fanout limit
-# The tree builder's first level under each clock gate drives 16 branches. A copy of the buffer
-# beside it, on the same input, takes the loads beyond the eighth.
+# Split the leaves with registers beyond reach, and copy buffers over the fanout limit
+# A session that has just built the tree times it very slowly, so this one reads the saved tree. The
+# tree builder left leaves with registers in two groups up to 860 um apart, and global routing read
+# 2.2 ns more at the far group. Its first level under each clock gate drives 16 branches.
+set leaf_reach 250.0
 set copies 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
   set output [[$inst findITerm X] getNet]
-  set loads {}
+  lassign [pin_centre [$inst findITerm X]] x y
+  set branches {}
+  set near {}
+  set far {}
   foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] load_x load_y
+    if {[tree_output [$iterm getInst]] ne "NULL"} {
+      lappend branches $iterm
+    } elseif {abs($load_x - $x) + abs($load_y - $y) > $leaf_reach} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
     }
   }
-  lassign [$inst getLocation] x y
-  set input [[$inst findITerm A] getNet]
-  while {[llength $loads] > $cts_cluster_size} {
-    set moved [lrange $loads $cts_cluster_size end]
-    set loads [lrange $loads 0 [expr {$cts_cluster_size - 1}]]
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy[incr copies]]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    set copy_net [odb::dbNet_create $block [$copy getName]_out]
-    $copy_net setSigType CLOCK
-    [$copy findITerm X] connect $copy_net
-    foreach iterm [lrange $moved 0 [expr {$cts_cluster_size - 1}]] {
-      $iterm disconnect
-      $iterm connect $copy_net
+
+  # Route the near and far registers of a split leaf from its buffer
+  if {[llength $far]} {
+    set groups [list $near]
+    for {set first 0} {$first < [llength $far]} {incr first $cts_cluster_size} {
+      lappend groups [lrange $far $first [expr {$first + $cts_cluster_size - 1}]]
     }
-    set loads [concat $loads [lrange $moved $cts_cluster_size end]]
+    foreach group $groups {
+      if {[llength $group]} {
+        lassign [centre_of $group] group_x group_y
+        move_loads $group [add_route [$inst getName]_group[incr copies] \
+          [list [list $x $y] [list $group_x $y] [list $group_x $group_y]] $output]
+      }
+    }
+    continue
+  }
+
+  # Copy a buffer beyond the fanout limit
+  set loads [concat $branches $near]
+  for {set first $cts_cluster_size} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+    move_loads [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]] \
+      [add_buffer [$inst getName]_copy[incr copies] [[$inst getMaster] getName] $x $y \
+      [[$inst findITerm A] getNet]]
   }
 }
-puts "Added $copies tree buffer copies for the fanout limit"
+puts "Added $copies tree buffer groups and copies for far registers and the fanout limit"
 global_connect
 
-# Sort the sinks into balancing groups, each with the pin where its pads go
+# Map the sinks' pins to their timing pins, each with the time by which it is aimed early
+# A lane's registers see its clk pin plus the lane's own insertion, so its pin aims that much early.
+# The SRAMs are clocked a little early, since their write inputs need about 1 ns of hold at the
+# slow corner. The forwarded clock's output buffer aims by its output, 50 um from the port.
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set lane_insertion_report $::env(LANE_TREE_REPORT)
-set lane_mean [lindex [dict get [lane_insertion $lane_insertion_report] slow] 1]
+set lane_latest [lindex [dict get [lane_insertion $lane_insertion_report] slow] 2]
 set sinks [core_sinks]
-set flop_pins [dict create]
+set sink_pins [dict create]
+set register_pins [dict create]
 foreach pin [dict get $sinks flops] {
-  dict set flop_pins [sta::sta_to_db_pin $pin] $pin
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  dict set sink_pins $iterm [list $pin 0.0]
+  dict set register_pins $iterm 1
 }
-set groups [dict create]
-foreach half {west east} {
-  set root [$block findInst clock_top_${half}]
-  set pins {}
-  foreach iterm [tree_sinks [[$root findITerm X] getNet]] {
-    if {[dict exists $flop_pins $iterm]} {
-      lappend pins [dict get $flop_pins $iterm]
-    }
-  }
-  puts "Top $half half: [llength $pins] registers"
-  dict set groups $half [list [$root findITerm A] $pins 0.0]
-}
-foreach lane $lanes {
-  dict set groups $lane [list [[dict get $lane_drivers $lane] findITerm A] [get_pins $lane/clk] $lane_mean]
-}
-set sram_groups [dict create]
 foreach pin [dict get $sinks srams] {
-  dict set sram_groups [get_full_name $pin] [list [sta::sta_to_db_pin $pin] [list $pin] 0.0]
+  dict set sink_pins [lindex [sta::sta_to_db_pin $pin] 0] [list $pin $sram_lead]
 }
+foreach pin [dict get $sinks lanes] {
+  dict set sink_pins [lindex [sta::sta_to_db_pin $pin] 0] [list $pin $lane_latest]
+}
+set port_driver [[[[$block findBTerm clk_core_out] getNet] getFirstOutput] getInst]
+dict set sink_pins [$port_driver findITerm A] [list [get_pins [$port_driver getName]/X] 0.0]
 
-# Balance the groups against the latest at the slow corner, a pad buffer at a time
-# A lane's registers see its clk pin plus its own mean insertion. The halves and lanes are balanced
-# first, then each SRAM against the registers, since its pads follow its half's. The SRAMs are
-# clocked a little early, since their write inputs need about 1 ns of hold at the slow corner.
-proc balance {groups stage} {
-  for {set round 0} {$round < 60} {incr round} {
-    estimate_parasitics -placement
-    set means [dict create]
-    dict for {name group} $groups {
-      lassign $group head pins offset
-      dict set means $name [expr {[mean_arrival $pins] + $offset}]
+# Find the latest slow-corner arrival, with its aim, at the sinks below a pin
+# A pin with no sink below, such as a dummy load of the tree builder, gives an empty time. Times are
+# kept until the next pass, since a net that padding changes has no parasitics until the next estimate.
+proc latest_below {iterm} {
+  if {[dict exists $::sink_pins $iterm]} {
+    if {![info exists ::latest($iterm)]} {
+      lassign [dict get $::sink_pins $iterm] pin offset
+      set ::latest($iterm) [expr {[get_property $pin arrival_max_rise] + $offset}]
     }
-    if {$stage eq "srams"} {
-      set target [expr {$::register_mean - $::sram_lead}]
-    } else {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set padded {}
-    dict for {name group} $groups {
-      if {$target - [dict get $means $name] > $::pad_step} {
-        add_pad [lindex $group 0]
-        lappend padded $name
+    return $::latest($iterm)
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![info exists ::latest($name)]} {
+    set times {}
+    set output [tree_output $inst]
+    if {$output ne "NULL"} {
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [set time [latest_below $load]] ne ""} {
+          lappend times $time
+        }
       }
     }
-    puts [format "Balance %s round %d: target %.3f ns, means %s, padded %s" $stage $round $target \
-      [join [lmap {name time} $means {format "%s %.3f" $name $time}] ", "] \
-      [expr {[llength $padded] ? [join $padded " "] : "none"}]]
-    if {![llength $padded]} {
-      return $target
+    set ::latest($name) [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+  }
+  return $::latest($name)
+}
+
+# Find the earliest of the latest arrivals of the branches below a pin
+proc earliest_branch {iterm} {
+  set output [tree_output [$iterm getInst]]
+  if {[dict exists $::sink_pins $iterm] || $output eq "NULL"} {
+    return [latest_below $iterm]
+  }
+  set times {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && [set time [latest_below $load]] ne ""} {
+      lappend times $time
     }
   }
-  return $target
+  return [tcl::mathfunc::min {*}$times]
 }
-set register_mean [balance $groups registers]
-balance $sram_groups srams
+
+# Delay a pin by a chain of pad buffers placed at it
+proc add_delay {iterm count} {
+  lassign [pin_centre $iterm] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set net [add_buffer clock_pad_[incr ::pad_count] $::pad_buffer $x $y $net]
+  }
+  $iterm connect $net
+  incr ::pads_added $count
+}
+set pad_count 0
+
+# Take out up to a count of pad buffers directly ahead of a pin, and return how many went
+proc remove_delay {iterm count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    incr removed
+  }
+  incr ::pads_removed $removed
+  return $removed
+}
+
+# Bring the latest sink below each load of a net to the target, from the root down
+# A load's pads shift everything below it, so its branches aim that much lower. A load is padded
+# from 0.6 of a step short of the target, and unpadded only as far as its earliest branch is late,
+# since one late branch would otherwise take the pads of all the others. A register is padded by
+# its leaf buffer only, so that no leaf drives a mix of registers and pads.
+proc balance_below {net target} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [dict exists $::register_pins $load]} {
+      continue
+    }
+    set latest [latest_below $load]
+    if {$latest eq ""} {
+      continue
+    }
+    set count [expr {int(floor(($target - $latest) / $::pad_delay + 0.4))}]
+    if {$count > 0} {
+      add_delay $load $count
+    } else {
+      set late [expr {int(floor(([earliest_branch $load] - $target) / $::pad_delay + 0.4))}]
+      set count [expr {$late > 0 ? -[remove_delay $load $late] : 0}]
+    }
+    set output [tree_output [$load getInst]]
+    if {![dict exists $::sink_pins $load] && $output ne "NULL"} {
+      balance_below $output [expr {$target - $count * $::pad_delay}]
+    }
+  }
+}
+
+# Balance the whole core tree at the slow corner against the lanes' latest registers
+# Each pass pads or unpads branches by whole pad buffers, legalizes them and times the tree again.
+# Pads stacked at one point and timed before legalization came out 0.13 ns late on average.
+set pad_delay 0.13
+set balance_passes 5
+set core_net [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+set lane_pins [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $lane] findITerm clk}]
+detailed_placement
+estimate_parasitics -placement
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  array unset latest
+  set target [tcl::mathfunc::max {*}[lmap pin $lane_pins {latest_below $pin}]]
+  set pads_added 0
+  set pads_removed 0
+  balance_below $core_net $target
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  array unset latest
+  puts [format "Balance pass %d: target %.3f ns, latest sink %.3f ns, %d pad buffers added, %d removed" \
+    $pass $target [latest_below [[$block findInst clock_trunk_driver] findITerm A]] $pads_added $pads_removed]
+}
 puts "Added $pad_count pad buffers"
 unset_case_analysis [get_ports {test_mode scan_en}]
-global_connect
-
-# Legalize the tree
-detailed_placement
 check_placement
 report_stage_time cts_balance
 
@@ -350,10 +464,16 @@ optimize_mirroring
 check_placement
 report_stage_time cts_repair
 
-# Report timing at each corner, and the insertion across both levels
+# Report timing at each corner, the insertion across both levels and the forwarded clock's edge
 estimate_parasitics -placement
 report_corners 6_cts
 report_top_insertion 6_cts $lane_insertion_report
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach corner $corners {
+  puts [format "6_cts %s clk_core_out: %.3f ns at its output buffer" $corner \
+    [clock_time [get_pins [$port_driver getName]/X] $corner]]
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 report_design_area
 
 write_db $build_dir/6_cts.odb
