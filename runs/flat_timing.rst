@@ -1,0 +1,426 @@
+Flat timing across both levels
+==============================
+
+Sign-off times the top ``huangshan_stm`` with each lane as its Liberty view, so it sees neither
+the paths inside the lanes nor the lanes' own clock trees. ``make flat-timing`` times the whole
+design flat instead, with the lane as a module of the top. It runs ``scripts/flat_timing.tcl`` in
+OpenSTA (``sta``) once for each mode and corner, as sign-off does, at 4 threads, and writes the
+reports to ``build/flat/MODE_CORNER/``. A session takes about 40 s on the 265,000 instances of
+the flat netlist, fill cells included, and 1.3 GB.
+
+How a session times the design
+------------------------------
+
+A session reads the cell, SRAM and PLL Liberty views of its corner, with run-time copies of the
+SRAM views whose ``max_capacitance`` is corrected as in the flow. It links the lane's and the top's
+final netlists, reads the top's SPEF and then the lane's SPEF once for each instance with
+``read_spef -path u_laneN``, so that each port net joins its top part at the lane pin, and then the
+mode's SDC with ``::clock_tree_built`` set. Nothing is constrained beyond the SDC.
+
+Insertion is measured from ``u_pll/CLKOUT`` to every flop and SRAM clock pin on the PLL's tree,
+both levels together, as the late arrival at the slow corner and the early arrival at the fast
+corner, with the SDC's 5% derates. Skew is the greatest less the least of those figures. In
+shift mode the clock mux passes the scan clock into the same tree, so the tree is timed from the
+``scan_clk`` port. Skew is judged there as well, and insertion is only reported, because the
+specification's limit counts from the PLL's output. The 187 control-domain flops lie on a tree of
+their own and are listed but not judged. The SDC sets no clock-path maximum transition, so clock
+slew is not judged. Where it sets one, the session reads the slew at every pin of every clock tree
+against it.
+
+A session passes when setup and hold slack are not negative, insertion is at most 5.1 ns, skew at
+most 0.7 ns, no clock pin is over a clock slew limit, and every loaded net is annotated. It fails
+without a verdict on a missing input, on a bus connection that the Verilog reader drops (it drops
+the whole bus where the widths differ, with a warning only), on a lane pin that has no net at the
+top, or on a report that it cannot read. ``FLAT_TOP_SPEF=none`` times a top without parasitics,
+and every report line then says so. ``FLAT_OPEN_PINS`` names lane pins that may stay open, and
+``FLAT_INSERTION_LIMIT`` and ``FLAT_SKEW_LIMIT`` set the limits.
+
+Development runs
+----------------
+
+The final databases of the current run did not exist yet, so the script was developed on three
+pairs of databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane
+     - Top
+     - Top parasitics
+   * - A
+     - ``build/lane_be/8_final.v`` and ``.spef``, routed and extracted, chains not stitched
+     - ``build/top_be/6_cts.odb``, written out with ``write_verilog``
+     - none (``FLAT_TOP_SPEF=none``)
+   * - B
+     - as A
+     - as A
+     - estimated from the placement (``estimate_parasitics -placement -spef_file``, the flow's
+       wire model with the clock on Metal4)
+   * - C
+     - a copy of ``build/stm_lane/8_final.v`` and ``.spef`` of the current run
+     - a copy of ``build/huangshan_stm/6_cts.odb`` of the current run, stitched
+     - estimated from the placement, as B
+
+The older top's lane abstract had no ``res_data[30]`` and no ``scan_out`` pins, so
+``write_verilog`` wrote a 31-bit concatenation for ``res_data``, and the reader dropped the whole
+result bus of every lane, with only this warning:
+
+::
+
+    Warning 200: build/flat_dev/huangshan_stm_6_cts.v line 67724, instance u_lane0 port res_data size 32 does not match net size 31.
+
+The session now stops there. For A and B the scratch copy of that netlist carries an open net at
+bit 30, and ``FLAT_OPEN_PINS='scan_out*'`` leaves the scan outputs open. The current abstract has
+both pins, and run C needed neither.
+
+Results
+-------
+
+Slack in ns at each session, and insertion and skew of the core tree in ns. Every session fails,
+on hold at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Session
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew
+     - Failing
+   * - A
+     - func slow
+     - -0.051
+     - -0.845
+     - 3.474 to 4.501
+     - 1.027
+     - setup, hold, skew
+   * - A
+     - func fast
+     - +2.875
+     - -0.353
+     - 1.373 to 1.859
+     - 0.486
+     - hold
+   * - A
+     - shift slow
+     - +4.564
+     - -2.466
+     - 3.411 to 4.438
+     - 1.027
+     - hold, skew
+   * - A
+     - shift fast
+     - +6.935
+     - -1.127
+     - 1.346 to 1.832
+     - 0.486
+     - hold
+   * - B
+     - func slow
+     - -0.051
+     - -0.178
+     - 4.261 to 5.207
+     - 0.946
+     - setup, hold, insertion, skew, parasitics
+   * - B
+     - func fast
+     - +2.433
+     - -0.180
+     - 1.698 to 2.185
+     - 0.487
+     - hold, parasitics
+   * - B
+     - shift slow
+     - +4.220
+     - -2.938
+     - 4.698 to 5.643
+     - 0.946
+     - hold, skew, parasitics
+   * - B
+     - shift fast
+     - +6.797
+     - -1.374
+     - 1.894 to 2.381
+     - 0.487
+     - hold, parasitics
+   * - C
+     - func slow
+     - -1.594
+     - -0.091
+     - 4.241 to 5.433
+     - 1.193
+     - setup, hold, insertion, skew, parasitics
+   * - C
+     - func fast
+     - +1.525
+     - -0.020
+     - 1.689 to 2.375
+     - 0.686
+     - hold, parasitics
+   * - C
+     - shift slow
+     - +3.702
+     - -2.795
+     - 4.666 to 5.859
+     - 1.193
+     - hold, skew, parasitics
+   * - C
+     - shift fast
+     - +6.580
+     - -1.282
+     - 1.880 to 2.565
+     - 0.686
+     - hold, parasitics
+
+The verdict lines of run C:
+
+::
+
+    flat func slow: FAIL, setup -1.594 ns, hold -0.091 ns, insertion 5.433 ns of 5.1, skew 1.193 ns of 0.7; failing setup, hold, insertion, skew, parasitics
+    flat func fast: FAIL, setup 1.525 ns, hold -0.020 ns, insertion 2.375 ns of 5.1, skew 0.686 ns of 0.7; failing hold, parasitics
+    flat shift slow: FAIL, setup 3.702 ns, hold -2.795 ns, insertion 5.859 ns from scan_clk, not judged, skew 1.193 ns of 0.7; failing hold, skew, parasitics
+    flat shift fast: FAIL, setup 6.580 ns, hold -1.282 ns, insertion 2.565 ns from scan_clk, not judged, skew 0.686 ns of 0.7; failing hold, parasitics
+
+Run B reproduces the top's own clock tree report exactly (4.261 to 5.207 ns, skew 0.946 ns at
+the slow corner, 1.698 to 2.185 ns at the fast one, in the top's back-end record), since the top's
+flops set both ends, and it reproduces the routed lane's own setup miss of 51 ps inside each lane.
+Flat timing shows that lane's registers at 4.264 to 5.168 ns over the four copies, wider than the
+4.671 to 5.044 ns that the top's report took from the lane's clock tree report. The current lane's tree is
+tighter (4.385 to 4.668 ns in run C), and the skew of run C is the spread of the top's own tree.
+
+The worst paths of run C, from ``endpoints_setup.rpt`` and ``endpoints_hold.rpt``:
+
+- setup, -1.594 ns at the ``SCD`` pins of control-domain flops on the stitched chains, such as
+  ``u_regs.g_event[2].g_bit[1].u_gray_sync.meta``, under the 8.68 ns bound between the core and
+  control clocks, and -0.472 ns at ``scan_out[0]``, which lane 3's chain reaches. Functional mode
+  leaves the scan data inputs timed.
+- hold, -0.091 ns at the right camera's input registers. The SDC counts port delays from the
+  register nearest the mean clock arrival, which it picks over both levels in a flat session
+  (``u_lane1/u_select...entry_next_amplitude[5]``), so the top's ports are timed from an earlier
+  register here than in the top's sign-off, where the lanes are views.
+- hold in shift, -2.795 ns at ``reg_rdata`` and ``reg_ack``, whose control-domain registers are
+  clocked at 1.12 ns, 3.4 ns before the lane register that the SDC picks for the scan clock's
+  mean.
+
+In run B the result links also missed hold by 0.151 ns, from a lane's output register
+(``u_lane3/res_data[17]``, clocked at 3.93 ns early) into the top's slice
+(``g_link[3].u_result_slice_lane.skid_data[17]``). In run C that path has +0.149 ns.
+
+Every run with a top SPEF fails on parasitics for one net: the placement estimate writes nothing
+for the PLL's output net ``u_pll/CLKOUT``. Every lane port net is annotated from both sides (no
+partially annotated driver), which shows that the ``-path`` mapping joins the two SPEFs.
+
+Lane port budgets
+-----------------
+
+``make lane-budgets`` reads ``build/flat/func_slow/lane_ports.tsv`` and compares each lane pin
+group with the budgets in the lane's sign-off configuration (``[[timing.port]]``). The figures are
+in the lane's own terms, as its SDC counts port delays from the mean clock arrival at its
+registers. An input's figure is its latest arrival at the lane's first loads, less the mean late
+clock arrival at that lane's flops, and its least figure uses the early arrivals. An output's
+figure is the period plus that mean, less the setup uncertainty and the required time at the
+lane's port driver, and its least figure is the early mean plus the hold uncertainty, less the hold
+requirement at the driver. The worst of the four lanes is shown. A lane may take an input budget
+down to the flat figure, and an output figure above the budget is time that the top needs beyond
+what the lane leaves. A least figure below the budget's -min means that the top needs the data
+later (inputs) or held longer (outputs) than the lane's SDC assumes.
+
+Run C, functional mode, slow corner, with the top's parasitics estimated from its placement, so
+every figure is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Timed bits
+     - Flat max (ns)
+     - Of period
+     - Budget max (ns)
+     - Flat min (ns)
+     - Budget min (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - State
+   * - cfg_*
+     - input
+     - 104 of 104
+     - 2.661
+     - 31%
+     - 2.0
+     - 1.117
+     - 0.0
+     - 0.648
+     - 1.934
+     - max over
+   * - rw_*
+     - input
+     - 180 of 180
+     - 1.542
+     - 18%
+     - 2.5
+     - 0.204
+     - 0.0
+     - 2.692
+     - 0.801
+     - within
+   * - rw_*
+     - output
+     - 4 of 4
+     - 1.418
+     - 16%
+     - 3.0
+     - -0.109
+     - 0.0
+     - 6.376
+     - 0.375
+     - min under
+   * - lf_*
+     - input
+     - 300 of 300
+     - 1.208
+     - 14%
+     - 2.5
+     - 0.655
+     - 0.0
+     - 4.428
+     - 0.997
+     - within
+   * - lf_*
+     - output
+     - 4 of 4
+     - 2.512
+     - 29%
+     - 3.0
+     - 0.180
+     - 0.0
+     - 5.260
+     - 0.686
+     - within
+   * - res_*
+     - input
+     - 4 of 4
+     - 1.449
+     - 17%
+     - 2.5
+     - 0.579
+     - 0.0
+     - 5.344
+     - 1.087
+     - within
+   * - res_*
+     - output
+     - 132 of 136
+     - 1.460
+     - 17%
+     - 3.0
+     - -0.289
+     - 0.0
+     - 6.428
+     - 0.149
+     - min under
+   * - rst_n
+     - input
+     - 4 of 4
+     - 3.601
+     - 41%
+     - 2.5
+     - 2.861
+     - 0.0
+     - 3.845
+     - 3.517
+     - max over
+   * - scan_en
+     - input
+     - 0 of 4
+     -
+     -
+     - 2.5
+     -
+     - 0.0
+     -
+     -
+     - untimed
+   * - scan_in
+     - input
+     - 16 of 16
+     - 4.136
+     - 48%
+     - 2.5
+     - 1.252
+     - 0.0
+     - 1.503
+     - 2.240
+     - max over
+   * - scan_out
+     - output
+     - 16 of 16
+     - 7.424
+     - 86%
+     - 3.0
+     - 1.539
+     - 0.0
+     - -0.472
+     - 2.240
+     - max over
+   * - test_mode
+     - input
+     - 0 of 4
+     -
+     -
+     - 2.5
+     -
+     - 0.0
+     -
+     -
+     - untimed
+
+The configuration inputs come from registers at the late end of the top's tree, clocked at
+5.0 ns against the lanes' mean of 4.54 ns, and each drives five loads and a long wire. The result outputs need 0.29 ns more hold than the lane's -min of 0, because
+the top's slices are clocked later than the lane's output registers. ``res_data[30]`` is unread at
+the top and untimed. The lane's SDC bounds ``rst_n`` by a maximum delay rather than an input delay,
+so its row is compared with the default entry only. ``scan_en`` and ``test_mode`` are held by case
+analysis. The scan pins are timed in functional mode through the chains, which run from lane to
+lane and to the top's ``scan_out``.
+
+Checks seen to fail
+-------------------
+
+Each of these was run as one session of run B (``func fast``) with one input changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Line
+   * - ``FLAT_INSERTION_LIMIT=2.0 FLAT_SKEW_LIMIT=0.4``
+     - ``flat func fast: FAIL, setup 2.433 ns, hold -0.180 ns, insertion 2.185 ns of 2.0, skew 0.487 ns of 0.4; failing hold, insertion, skew, parasitics``
+   * - an SDC that adds ``set_max_transition -clock_path 0.05 [get_clocks clk_core]``
+     - ``clock slew: greatest 0.344 ns, 1136 pins over`` and ``failing hold, clock slew, parasitics``
+   * - ``FLAT_TOP_NETLIST`` naming a missing file
+     - ``flat func fast: FAIL, input build/flat_dev/missing.v is missing``
+   * - the netlist with the 31-bit ``res_data``
+     - ``flat func fast: FAIL, a connection was dropped at link: Warning 200: ...``
+   * - ``FLAT_OPEN_PINS`` left empty
+     - ``flat func fast: FAIL, pins of u_lane0 without a net at the top: scan_out[0], scan_out[1], scan_out[2], scan_out[3]``
+
+Without ``FLAT_INSERTION_LIMIT`` and ``FLAT_SKEW_LIMIT`` the same session fails on hold and
+parasitics only. Each exits with status 1, and ``make flat-timing`` then exits with status 2. No
+session has passed yet, so the passing branch has not been seen on a design.
+
+Not checked
+-----------
+
+The final top (``build/huangshan_stm/8_final.v`` and ``8_final.spef``) does not exist yet, so no
+session has read extracted parasitics of the top, and every figure above rests on placement
+estimates or, in run A, on none. The flow extracts one SPEF a level, from the first model of the
+kit's rules, and a session reads it at both corners, while sign-off extracts maximum RC for the
+slow corner and minimum RC for the fast one. The typical corner is not timed. The SDC's
+``set_max_delay -from u_pll/LOCK`` is dropped in every session (``Warning 1554: ... 'u_pll/LOCK'
+is not a valid start point``), because the PLL's Liberty gives ``LOCK`` no timing arc, so the lock
+synchronizer's input is unconstrained in flat timing. A lane's reference is the mean of its flops'
+arrivals, where its own SDC takes the register nearest that mean, which differs by a few
+picoseconds.
