@@ -504,3 +504,22 @@ Four cases were found against the plan after its first form, and each changed th
      - ``rw_last`` gives the lane the row's length. The lane masks candidates at or beyond it and writes the partial eight-pixel block.
    * - an unbounded number of owed lines under a long stall of ``m_axis_tready``
      - At most eight lines are owed. Beyond that, lines are dropped until both cameras start a new frame, and DROPPED is set.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit d22858e. From there on an RTL change needs a reason from
+a report, a review or a failing test, and it is listed here with that reason. The layouts are
+built from this RTL, and the netlists that sign-off judges are proved equal to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``slot_last_index`` in ``stm_lane_issue`` is reset to a full group's last index
+     - At GROUP_SIZE 8 every group is full and synthesis replaces the register by the constant 7.
+       Sign-off's proof of the routed lane against the RTL left 79 registers unpaired while the RTL
+       started the register from an unknown value. The change is in commit d22858e, and the lane's
+       layout, synthesized just before it, is proved equal to the changed RTL.
