@@ -133,8 +133,13 @@ module huangshan_stm_tb;
   );
 
   // Generate the clocks
+  // Sign-off passes the period of its level's first clock: the reference clock in the top's runs,
+  // the core clock in the lane's (+clock=core), which the PLL makes from a reference four times slower.
   initial begin
-    void'($value$plusargs("period_ns=%f", ref_period_ns));
+    real given_period_ns;
+    if ($value$plusargs("period_ns=%f", given_period_ns)) begin
+      ref_period_ns = $test$plusargs("clock=core") ? 4.0 * given_period_ns : given_period_ns;
+    end
     forever begin
       #(ref_period_ns / 2.0) ref_clk = 1'b1;
       #(ref_period_ns / 2.0) ref_clk = 1'b0;
