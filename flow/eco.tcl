@@ -13,7 +13,7 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/7_route.spef
+  read_spef -corner $corner $build_dir/7_route_$corner.spef
 }
 report_corners 7_eco_before
 
@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
 # A chain's first flop takes its scan input straight from the port where no repair put a buffer
 # between them.
 set port_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -85,18 +86,29 @@ foreach bterm [$block getBTerms] {
     if {[$master getName] eq $diode_cell} {
       continue
     }
-    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend loads $iterm
     if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
       set direct 1
     }
   }
-  if {$direct} {
-    puts "Buffer input [$bterm getName]"
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
-      -buffer_name input_[string map {[ _ ] {}} [$bterm getName]] -net_name input_net
-    incr port_buffers
+  if {!$direct} {
+    continue
   }
+  set name input_[string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered input [$bterm getName]"
+  incr port_buffers
 }
+global_connect
 puts "Buffered $port_buffers input ports"
 
 # Upsize the extracted violators' drivers

@@ -13,11 +13,17 @@ read_db $build_dir/$stage.odb
 source $platform/setRC.tcl
 
 # Time the placed lane with an ideal clock, or the routed lane with its tree and extracted wires
+# The slow and fast views take the extreme-capacitance copies of the parasitics, the typical one the
+# nominal file.
 if {$stage eq "8_final"} {
-  read_spef $build_dir/8_final.spef
+  set spef $build_dir/8_final.spef
+  if {$corner in {slow fast}} {
+    set spef $build_dir/8_final_$corner.spef
+  }
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc $sdc_file
-  read_spef $build_dir/8_final.spef
+  read_spef $spef
 } else {
   read_sdc $sdc_file
   estimate_parasitics -placement

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../extraction.tcl
 
 read_db $build_dir/7_eco.odb
 
@@ -14,12 +15,9 @@ write_verilog $build_dir/8_final.v
 puts "Wrote $build_dir/8_final.odb, 8_final.def and 8_final.v"
 
 # Extract parasitics with the kit's rules, and read them at both corners
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/8_final.spef
+extract_with_kit_rules $build_dir/8_final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_final.spef
+  read_spef -corner $corner $build_dir/8_final_$corner.spef
 }
 
 # Time the top with the built tree
@@ -28,7 +26,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_final.spef
+  read_spef -corner $corner $build_dir/8_final_$corner.spef
 }
 report_corners 8_final
 report_top_insertion 8_final $::env(LANE_TREE_REPORT)
