@@ -52,7 +52,7 @@ $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds"
 	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top huangshan_stm --tech $(TOP_PLATFORM)/sg13g2.lyt \
-	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(LANE_GDS_FILE) 2>&1 | tee $(TOP_DIR)/logs/6_final_gds.log; \
+	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(LANE_GDS_FILE) --black-box stm_pll 2>&1 | tee $(TOP_DIR)/logs/6_final_gds.log; \
 	  exit $${PIPESTATUS[0]}
 
 cts-top: $(TOP_DIR)/6_cts.odb

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--tech", required=True, help="the platform's .lyt")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--black-box", nargs="*", default=[], help="macros that have no layout of their own")
     args = parser.parse_args()
 
     # Read the DEF with the platform's layer map and every LEF named in full
@@ -57,7 +58,9 @@ def main():
     # Check that every cell has a layout and none is left over
     errors = 0
     for cell in output.each_cell():
-        if cell.is_empty() and not EMPTY_ALLOWED.match(cell.name):
+        if cell.is_empty() and cell.name in args.black_box:
+            print(f"gds: cell {cell.name} is a black box and stays empty")
+        elif cell.is_empty() and not EMPTY_ALLOWED.match(cell.name):
             print(f"gds: cell {cell.name} has no layout")
             errors += 1
         if cell.cell_index() != output_top.cell_index() and cell.parent_cells() == 0:
