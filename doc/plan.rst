@@ -462,7 +462,7 @@ The PLL's 150 ps of peak-to-peak jitter lies inside the 260 ps setup uncertainty
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-The lane is timed alone against these budgets, counted from the clock at its ``clk`` pin. They are first figures, and the figures derived from flat timing replace them.
+The lane is timed alone against these budgets, counted from the mean clock arrival at its registers. They come from flat timing of the routed design at the slow corner in functional mode, where the link inputs arrived by 1.29 ns, the configuration inputs by 2.24 ns and the latest output was taken 2.86 ns after the clock (``lf_ready``). The configuration budget rose from 2.0 ns to 2.5 ns with it, and the lane was signed off again against it. The figures and the run are in runs/flat_timing.rst.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +474,7 @@ The lane is timed alone against these budgets, counted from the clock at its ``c
    * - ``res_valid``, ``res_data``, ``res_last``, and the outputs ``rw_ready`` and ``lf_ready``
      - output delay 3.0 ns
    * - ``cfg_offset``, ``cfg_t1``, ``cfg_t2``
-     - input delay 2.0 ns
+     - input delay 2.5 ns
    * - ``rst_n``
      - asynchronous, synchronized inside the lane
 

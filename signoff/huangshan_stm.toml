@@ -64,12 +64,64 @@ model = ["pll/stm_pll_model.sv"]
 
 [[macro]]
 name = "stm_lane"
-lef = "build/stm_lane/handoff/stm_lane.lef"
+lef = "build/stm_lane/stm_lane.lef"
 gds = "build/stm_lane/6_final.gds"
 lib = { slow = "build/stm_lane/handoff/stm_lane_slow.lib", typical = "build/stm_lane/handoff/stm_lane_typ.lib", fast = "build/stm_lane/handoff/stm_lane_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["chain*_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, added by the stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "every register is at most 16 bits wide, and ID (0x5354_4D31) is the only one with upper bits; these bits of a read are 0 for every address (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits above 15, so a write ignores the upper half of the data (interface, Register port)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_toggle", "ready", "request_toggle", "u_pll.LOCK", "u_regs.g_event[*].g_bit[*].u_gray_sync.async_in"]
+reason = "two-stage synchronizers: the register access handshake toggles, READY, PLL lock and the Gray-coded event counts (design plan, Crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset_sync.held", "u_ctrl_reset_sync.meta"]
+modes = ["func"]
+reason = "the control reset asserts at once and is released through the control domain's reset synchronizer (interface, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.held", "u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through the core domain's reset synchronizer (interface, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["soft_reset", "u_core_reset_sync.held", "u_ctrl_reset_sync.held", "u_pll.LOCK"]
+modes = ["func"]
+reason = "CONTROL.SOFT_RESET, loss of PLL lock and the other domain's reset all assert a domain's reset at once and are released through that domain's reset synchronizer (design plan, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_offset", "held_t1", "held_t2"]
+to = ["loaded_offset", "loaded_t1", "loaded_t2"]
+reason = "the configuration is held in the control domain and loaded into the core on a change of the synchronized request toggle (design plan, Crossings)"
+
+[[crossing]]
+scheme = "other"
+from = ["chain*_lockup*"]
+to = ["u_lane0.scan_in"]
+reason = "scan path only: a chain's lockup latch leaves the control domain for lane 0's first chain flop, which takes it only in shift, where both domains run on the scan clock; in functional use scan_en is 0"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane0/scan_in[0]" = 0, "u_lane0/scan_in[1]" = 0, "u_lane0/scan_in[2]" = 0, "u_lane0/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the flow; the RTL ties the scan outputs low"
+reason = "scan chains are stitched in the flow: the RTL ties the scan outputs low and passes each scan input straight to lane 0, whose scan inputs the layout drives from the end of the top's chains; a lane reads its scan inputs only while scan_en is 1, so they are held for the comparison"

@@ -39,14 +39,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow; the RTL ties the scan outputs low"
 
-# Lane port budgets, first figures until flat timing gives them (design plan, Derivations)
-[[timing.port]]
-name = ["cfg_*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 25
-
+# Lane port budgets from flat timing (design plan, Lane port budgets)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
