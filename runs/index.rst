@@ -114,3 +114,30 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      -
      - 72%
      - Top back end
+   * - lane 7, clear bank edges, tree by region, ECO
+     - routed, extracted, signed off
+     - +0.163
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 56%
+     - Lane back end, Lane sign-off
+   * - top 3, TopMetal1 above Metal5, tree by region
+     - clock tree
+     - +0.140
+     - 0.00
+     - +0.048
+     -
+     -
+     - 73%
+     - Top back end
+   * - top 3
+     - routed, extracted, ECO
+     - -0.155
+     - -0.155
+     - +0.013
+     - 0
+     - 0
+     - 73%
+     - Top back end, Top sign-off

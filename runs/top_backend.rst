@@ -104,3 +104,32 @@ global route before repair went from -7.05 ns to -0.47 ns.
 Global routing takes 44 s and detailed routing 8 minutes, 10 minutes for the stage in all. The
 wire grows from 2,319 mm at placement to 3,069 mm at global route, since the scan chains, the tree
 and the detours round the lanes come on top.
+
+ECO and final timing
+--------------------
+
+The ECO (``flow/eco.tcl``) read the routed top with parasitics extracted at the technology LEF's
+via resistance and written at the slow and fast corners' extreme capacitance, repaired setup and
+hold on them, routed every net again and took two rounds of antenna repair. It found setup at
+-0.213 ns before repair and +0.010 ns after it on its own estimate. Extracted again, the final top
+misses setup by 0.155 ns at one clock-gating check, as sign-off finds too.
+
+::
+
+    7_eco_before slow: setup WNS -0.213 ns, TNS -1.041 ns; hold WNS 0.192 ns, TNS 0.000 ns
+    8_final slow: setup WNS -0.155 ns, TNS -0.155 ns; hold WNS 0.173 ns, TNS 0.000 ns
+    8_final fast: setup WNS 2.592 ns, TNS 0.000 ns; hold WNS 0.013 ns, TNS 0.000 ns
+    8_final slew, capacitance and fanout violators: 10, 8, 37
+    8_final slow across both levels: insertion 3.738 to 4.234 ns, skew 0.496 ns
+
+The top's routing and ECO ran on a lane database from which the lane's final views were later
+rewritten by the lane's own ECO; the top's stages before the ECO were kept (``make -o``), and the
+ECO and final timing read the lane's views of that time. The GDS is streamed with the cells', the
+SRAMs' and the lane's layouts, and the PLL stays an empty black box. The routed picture is
+``runs/huangshan_stm_route.png``.
+
+Not run
+-------
+
+A second round of repair on the extracted top, the stricter antenna deck, and the top's routing
+on the routed lane's abstract (see the sign-off record).

@@ -2,43 +2,44 @@
 
 huangshan-stm is the space-time stereo matcher of a laser-sweep metrology scanner ASIC. It takes the rectified peak-time maps of a left and a right camera, one 32-bit pixel per camera per clock, finds for every left pixel the adjacent right pixel pair on the same row whose peak times bracket its own, and returns one 32-bit result per pixel on a 64-bit AXI4-Stream: the integer disparity, a 6-bit subpixel fraction and a grade from amplitude agreement. It is built in IHP SG13G2 at 115.2 MHz, as a top level `huangshan_stm` with four left-row staging SRAMs, the analog team's PLL and the shared logic, and four hardened lane partitions `stm_lane` with four bank SRAMs each.
 
-![Top-level placement](runs/huangshan_stm_place.png)
+![Top level, routed](runs/huangshan_stm_route.png)
 
-The picture is the top's placement: the four lanes (blue blocks) in two rows around the spine, the four staging SRAMs in the spine, and the PLL in the southwest corner.
+The picture is the routed top: the four lanes (blue) in two rows around the spine, the four staging SRAMs in the spine, and the PLL in the southwest corner, with the power grid and fill over the rest.
 
 ## Status
 
-The design is synthesized and placed at full size at both levels, with all 20 SRAMs and the PLL, the lane is also taken through clock tree, routing and GDS, and the top through its clock tree and global route. Nothing is signed off: the full `signoff run` has not been run at either level. The placement figures come from commit 0ecfcf5, and the bench, mutant and coverage figures from commit 975af45, with the runs named in the last column (runs/index.rst lists them). The lane's back-end figures come from a run of the same scripts before its clock tree read the stitched database.
+Both levels are synthesized, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS at full size. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst, layout and run at commit c454fab). The top `huangshan_stm` has had its first whole sign-off run, on the layout from commit 8ddc772, and fails on the five items listed in signoff/pending; the configuration fixes made after that run were checked with runs of the affected checks alone (runs/signoff_top.rst). Flat timing across both levels was run on the final netlists and sign-off's parasitics (runs/flat_timing.rst). The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Function | bench passes at both levels | 11 of 11 runs pass; lane OPEN on one tool row | sign-off bench, top and lane |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | runs/signoff_lane.rst, commit c454fab |
+| Top sign-off | SIGNOFF PASS | FAIL, five items in signoff/pending | runs/signoff_top.rst, commit 8ddc772 |
+| Function | bench passes at both levels | 16 items at the top, 4 at the lane, all pass | sign-off bench |
 | Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | bench run workload |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants, top |
-| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off coverage, top |
-| Core clock, slow corner, func mode, lane placed | WNS at least -0.43 ns at placement | +0.82 ns, TNS 0 | runs/lane_placement.rst, run 6 |
-| Core clock, slow corner, func mode, top placed | WNS at least -0.43 ns at placement | +0.07 ns, TNS 0, lanes by their views | runs/top_placement.rst |
-| Lane utilization | 52% | 52.1% | CI floorplan check |
-| Top plain channels | at most 40 um | 39.84 um | CI floorplan check, top |
-| Placed cells | about 75,000 | 92,582 (lane 18,975, top 16,686 with each macro as one cell) | runs/synthesis.rst |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20 | sign-off mutants, lane |
+| Coverage | 90% of lines and branches | lane 97.1% and 90.9% | sign-off coverage, lane |
+| Setup and hold, lane, extracted, both modes | met | setup +0.163 ns, hold +0.020 ns | sign-off slack, lane |
+| Setup and hold, top, extracted | met | setup -0.155 ns (func, slow), output hold -2.22 ns (shift, slow) | sign-off slack, top |
+| Setup and hold, flat, extracted | met | func: setup -0.155 ns, hold +0.013 ns; shift: hold -2.21 ns | make flat-timing |
+| Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | 3.74 to 4.23 ns slow, 1.45 to 1.66 ns fast | make flat-timing |
+| Skew, flat | at most 0.7 ns | 0.496 ns slow, 0.204 ns fast | make flat-timing |
+| Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.280 ns slow, 0.132 ns fast | runs/lane_backend.rst |
+| Static IR drop | at most 1.5% a level | lane 0.11% (1.32 mV) | sign-off ir, lane; top passes sign-off ir |
+| DRC and LVS | clean | lane clean; top LVS fails at the lane's edge | sign-off drc, lvs |
+| Router markers | none | lane 0, top 0 | runs/lane_backend.rst, runs/top_backend.rst |
+| Lane utilization | 52% at placement | 52.3% at placement, 56.2% final | check-floorplan-lane, sign-off placement |
+| Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
+| Placed cells | about 75,000 | lane 23,934 final | sign-off placement, lane |
 | Group latency | at most 16 cycles without contention | 14 (17 with contention) | check-latency |
-| Right camera lead | the specification's 400 cycles at GROUP_SIZE 8 | no line lost at 400 | bench run skew |
-| Global route overflow | none before detailed routing | lane 0, top 0 | runs/index.rst |
-| Lane routed, extracted | setup and hold met | setup -0.051 ns, hold -0.190 ns, 20 DRC markers | runs/lane_backend.rst, lane without stitched chains |
-| Insertion delay and skew | at most 5.1 ns and 0.7 ns, both levels | across both levels 4.26 to 5.21 ns, skew 0.95 ns at the slow corner, placement parasitics | runs/top_backend.rst |
-| Hold buffers | under 10% of cell area | lane 2.6% | runs/lane_backend.rst |
-| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | halo free, 3.21 mV, 0.60 mA/um | check-pll on the placed top |
-| TopMetal2 spacing | 5 um where wider than 5 um over 50 um | no line wider than 5 um | check-topmetal2 |
-| Scan | four chains a level, shift without loss | stitched and shifted clean, flat and lane | runs/scan.rst |
-| Setup and hold, both modes, slow and fast, extracted, flat | met | not run | |
-| Static IR drop per digital rail | at most 1.5% a level | not run | |
-| DRC and LVS | clean | not run | |
+| Hold buffers | under 10% of cell area | lane 2.1% at the tree | runs/lane_backend.rst |
+| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 3.21 mV, 0.60 mA/um on the placed top | check-pll, placed top |
+| Scan | four chains a level, shift without loss | stitched, shifted clean on the stitched netlists | runs/scan.rst |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model and cases, the RTL of both levels, the bench with its mutants and coverage, the four-state reset check, the PLL's LEF, Liberty and model, the constraints of both levels and modes, and the flow through placement at both levels with floorplan, power grid, scan replacement and tie sharing, meeting the core clock at placement.
+Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction and a timing ECO, the lane's hand-off views (`make views`), flat timing and the lane budgets derived from it, and the lane's sign-off.
 
-Open: the routed lane misses setup by 51 ps and hold by 190 ps after extraction and has 20 DRC markers at bank 3's pin edge; its skew grows to 0.90 ns after extraction. The top's clock tree misses insertion (5.21 ns) and skew (0.95 ns) at the slow corner, its routing stops at repair after global route because repair buffers land on blocks, and its GDS is not made. Also open are flat timing and the lanes' budgets from it, the forwarded clock's timing on the layout, IR drop, DRC, LVS and the full `signoff run` at both levels. The placed design is 23% above the planned cell count. Four mutants of the draw survive within the bars. Numbers 97 (`right_resumed` never reset) and 108 (`read_valid` never reset in the staging) change no port, because each flop is cleared or written before it is read after a legal reset. Number 91 (the line comparison in `right_older`) needs a right row queued ahead of an earlier left row of the same frame, which the pairing rules are believed never to produce, and number 28 (a left queue entry taken as stored) shows only beyond the two-line left lead, where the specification leaves the outcome free. Neither of the last two is proved. The lane's bench item is open on one row of tb/pending, whose reason starts with 'tool:': sign-off measures the lane's clock over the edges of its four copies together (2.17 ns), while a probe of one copy shows 8.68 ns.
+Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC result is in runs/signoff_top.rst. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
 
 ## Using the repository
 
@@ -60,7 +61,10 @@ Other targets:
 | `make bench` | the bench under sign-off, top level |
 | `make cases` | the bench cases from the reference model |
 | `make stitch-lane stitch-top scan-shift` | scan chains and the scan shift simulation |
-| `make cts-lane route-lane gds-lane` | the lane's clock tree, routing and GDS |
+| `make views-lane views-top` | both levels to GDS, with the lane's hand-off views in build/stm_lane/handoff |
+| `make views` | the hand-off views of both levels and the PLL |
+| `make flat-timing lane-budgets` | flat timing across both levels and the lane budgets, after both sign-off runs |
+| `make signoff` | every level to GDS, sign-off at each level, and the project's own checks |
 | `make check-own` | the PLL, TopMetal2, hold-buffer and latency checks |
 
 `build/` is best made a link to a folder outside the checkout, since the databases are large.
