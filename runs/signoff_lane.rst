@@ -5,6 +5,10 @@ Lane sign-off
 hand-off views from ``make views-lane`` at commit c454fab, and ended in SIGNOFF PASS with 28 checks
 passed and none open. The figures it recorded are in ``runs/signoff.csv``.
 
+After flat timing raised the configuration inputs' budget from 2.0 ns to 2.5 ns (commit 9ccd5c6),
+a second whole run on the same layout, with its own out folder, ended in SIGNOFF PASS with 29 checks
+passed, its figures within 2% of the record.
+
 The lane's layout was made from the netlist synthesized just before commit d22858e reset
 ``slot_last_index``. The netlist synthesized after that commit is the one that sign-off's equiv
 check compares the final netlist with, and its rtl check proves the final netlist against the

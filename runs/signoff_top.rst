@@ -72,5 +72,8 @@ Each has a fix in the flow: a second repair round on the extracted top, padding 
 domain's root to the core's insertion, upsizing or splitting the drivers of the long top nets,
 and floorplanning the top on the routed lane's abstract. None was run in this pass.
 
+The DRC deck was still running on the top's GDS when this record was written, after the checks
+above, so its result and the verdicts of the levels and goals checks are not known.
+
 The IR drop check fed the supplies at the 14 points on the core ring that the configuration names
 for each net, four along each long side and three along each short one, and passed.

@@ -39,7 +39,7 @@ Both levels are synthesized, placed, stitched, clocked, routed, extracted, repai
 
 Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction and a timing ECO, the lane's hand-off views (`make views`), flat timing and the lane budgets derived from it, and the lane's sign-off.
 
-Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC result is in runs/signoff_top.rst. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
+Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC deck had not finished when these records were written, so its result is not known. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
 
 ## Using the repository
 
