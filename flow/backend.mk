@@ -16,7 +16,7 @@ LANE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 backend_common = $(call stamps,flow/common.tcl flow/lane/settings.tcl flow/lane/report.tcl flow/detail_route.tcl)
 
-$(LANE_DIR)/6_cts.odb: $(LANE_DIR)/5_stitch.odb $(call stamps,flow/lane/cts.tcl $(LANE_SDC)) $(backend_common)
+$(LANE_DIR)/6_cts.odb: $(LANE_DIR)/5_stitch.odb $(call stamps,flow/lane/cts.tcl flow/clock_delay.tcl $(LANE_SDC)) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/cts.tcl)
 $(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_cts.odb $(call stamps,flow/lane/route.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/route.tcl)

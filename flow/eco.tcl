@@ -47,21 +47,7 @@ proc upsize_violating_drivers {report master} {
   puts "Upsized $upsized drivers of pins over their slew or load limit"
 }
 
-# Record each net's pins and places
-proc net_pins {} {
-  set result [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set result [$net getName] [lsort $pins]
-  }
-  return $result
-}
 set block [ord::get_db_block]
-set before [net_pins]
 set placed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -118,7 +104,6 @@ upsize_violating_drivers $build_dir/reports/7_eco_before_electrical.rpt sg13g2_b
 # Slew and load are repaired at global route with margins, and the extracted violators are
 # upsized above. Repair of slew and load here put new buffers on its own estimate of a detour,
 # in the wrong channel, so it is left out.
-set antenna_rounds 3
 remove_fillers
 set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
 foreach {layer adjustment} $routing_adjustments {
@@ -147,16 +132,10 @@ puts "Locked [llength $locked] unchanged cells during legalization"
 # Unroute every signal net, and route them again along the updated guides
 # A detailed route over the old wires stopped on pins of untouched cells that had lost their access
 # points (DRT-1231), whether the clock nets kept their wires or not, so every wire is routed afresh.
-set after [net_pins]
-set changed 0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    incr changed
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -164,7 +143,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "Unrouted $unrouted nets, of which $changed changed"
+puts "Unrouted $unrouted nets"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 report_corners 7_eco_repair
 report_stage_time eco_repair
@@ -177,6 +156,7 @@ route_in_detail 7_eco
 # The diodes placed before detailed routing judge the global routes, and some detailed routes
 # climb higher and break the ratio again. One diode a round is enough for these small excesses,
 # while five iterations put up to 22 diodes on one net and broke its slew limit.
+set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   puts "Antenna round $round"
   repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin

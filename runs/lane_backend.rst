@@ -242,3 +242,7 @@ Open items
 - The extracted parasitics come from one rules file, read at both corners. Sign-off extracts its
   own at maximum and minimum RC.
 - The cell area is 56% of the core after the tree and repairs.
+- The ECO buffers input ports that reach logic directly. The two such ports, the first scan
+  inputs, lose their buffer at stitching, where the chain is joined to a port that synthesis left
+  unbuffered, and that is where the buffer belongs. The stitch step was not changed in this run,
+  since it would need the whole back end to be run again.

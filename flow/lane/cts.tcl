@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../clock_delay.tcl
 
 # Load the stitched lane, the constraints and the wire model
 read_db $build_dir/5_stitch.odb
@@ -320,26 +321,6 @@ proc add_delay {iterm count} {
   incr ::delays_added $count
 }
 
-# Take out up to a count of delay buffers directly ahead of a pin, and return how many went
-proc remove_delay {iterm count} {
-  set removed 0
-  while {$removed < $count} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkdelay_lane_* [[$driver getInst] getName]]} {
-      break
-    }
-    set input [[[$driver getInst] findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    $iterm connect $input
-    incr removed
-  }
-  incr ::delays_removed $removed
-  return $removed
-}
-
 # Bring the latest sink below each load of a net to the target, from the root down
 # A load's padding shifts everything below it, so its branches aim that much lower. A branch is
 # padded from 0.6 of a step short of the target and unpadded from 0.4 of a step beyond it, since a
@@ -352,7 +333,7 @@ proc balance_below {net target} {
     if {$count > 0} {
       add_delay $iterm $count
     } elseif {$count < 0} {
-      set count [expr {-[remove_delay $iterm [expr {-$count}]]}]
+      set count [expr {-[remove_delay $iterm [expr {-$count}] clkdelay_lane_ delays_removed]}]
     }
     if {![dict exists $::sink_pins $iterm]} {
       balance_below [[[$iterm getInst] getFirstOutput] getNet] [expr {$target - $count * $::cts_delay_step}]

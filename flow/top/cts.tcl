@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../clock_delay.tcl
 
 set step $::env(CTS_STEP)
 
@@ -371,26 +372,6 @@ proc add_delay {iterm count} {
 }
 set pad_count 0
 
-# Take out up to a count of pad buffers directly ahead of a pin, and return how many went
-proc remove_delay {iterm count} {
-  set removed 0
-  while {$removed < $count} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} {
-      break
-    }
-    set input [[[$driver getInst] findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    $iterm connect $input
-    incr removed
-  }
-  incr ::pads_removed $removed
-  return $removed
-}
-
 # Bring the latest sink below each load of a net to the target, from the root down
 # A load's pads shift everything below it, so its branches aim that much lower. A load is padded
 # from 0.6 of a step short of the target, and unpadded only as far as its earliest branch is late,
@@ -410,7 +391,7 @@ proc balance_below {net target} {
       add_delay $load $count
     } else {
       set late [expr {int(floor(([earliest_branch $load] - $target) / $::pad_delay + 0.4))}]
-      set count [expr {$late > 0 ? -[remove_delay $load $late] : 0}]
+      set count [expr {$late > 0 ? -[remove_delay $load $late clock_pad_ pads_removed] : 0}]
     }
     set output [tree_output [$load getInst]]
     if {![dict exists $::sink_pins $load] && $output ne "NULL"} {

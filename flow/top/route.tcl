@@ -24,7 +24,7 @@ set diodes 0
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   foreach iterm [[$block findInst $lane] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set targets {}
@@ -69,6 +69,9 @@ report_stage_time global_route
 # round a lane can land over the lane beyond that search (DPL-0036), so the buffers are moved to
 # the nearest block edge and legalized with a wider search.
 if {[catch {repair_design} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
   puts "Repair left cells that its legalization could not place: $message"
 }
 move_off_blocks

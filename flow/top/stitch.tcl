@@ -64,6 +64,9 @@ global_connect
 # the lane's nearest edge and legalized with a wider search.
 estimate_parasitics -placement
 if {[catch {repair_design} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
   puts "Repair left cells that its legalization could not place: $message"
 }
 move_off_blocks
