@@ -72,8 +72,19 @@ Each has a fix in the flow: a second repair round on the extracted top, padding 
 domain's root to the core's insertion, upsizing or splitting the drivers of the long top nets,
 and floorplanning the top on the routed lane's abstract. None was run in this pass.
 
-The DRC deck was still running on the top's GDS when this record was written, after the checks
-above, so its result and the verdicts of the levels and goals checks are not known.
+The run ended in SIGNOFF FAIL with 20 checks passed, levels and goals among them. Its DRC, the
+last check, took 36 minutes and found 16 markers on Metal5 and TopVia1, all along x 443.7 to
+444.1 um, the west edge of the lanes, where the top's TopMetal1-to-TopMetal2 vias meet the lane's
+own grid. They are listed in signoff/pending and were not traced further in this pass.
+
+::
+
+    FAIL  drc          3 of 6 items passed, 2187 s
+            fail rule/TV1.b: 12 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (444.13, 1062.43) ...
+    SIGNOFF FAIL huangshan_stm (not signed off): 20 passed; failed: equiv, rtl, structure, crossings, macros, drc, lvs, slack, clocks, electrical
+
+The run was made with ``--record``, so runs/signoff.csv holds the top's figures of this failing
+run as well as the lane's.
 
 The IR drop check fed the supplies at the 14 points on the core ring that the configuration names
 for each net, four along each long side and three along each short one, and passed.

@@ -8,12 +8,12 @@ The picture is the routed top: the four lanes (blue) in two rows around the spin
 
 ## Status
 
-Both levels are synthesized, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS at full size. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst, layout and run at commit c454fab). The top `huangshan_stm` has had its first whole sign-off run, on the layout from commit 8ddc772, and fails on the five items listed in signoff/pending; the configuration fixes made after that run were checked with runs of the affected checks alone (runs/signoff_top.rst). Flat timing across both levels was run on the final netlists and sign-off's parasitics (runs/flat_timing.rst). The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+Both levels are synthesized, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS at full size. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst, layout and run at commit c454fab). The top `huangshan_stm` has had its first whole sign-off run, on the layout from commit 8ddc772, and fails on the six items listed in signoff/pending; the configuration fixes made after that run were checked with runs of the affected checks alone (runs/signoff_top.rst). Flat timing across both levels was run on the final netlists and sign-off's parasitics (runs/flat_timing.rst). The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Lane sign-off | SIGNOFF PASS | PASS, 28 checks | runs/signoff_lane.rst, commit c454fab |
-| Top sign-off | SIGNOFF PASS | FAIL, five items in signoff/pending | runs/signoff_top.rst, commit 8ddc772 |
+| Top sign-off | SIGNOFF PASS | FAIL, six items in signoff/pending | runs/signoff_top.rst, commit 8ddc772 |
 | Function | bench passes at both levels | 16 items at the top, 4 at the lane, all pass | sign-off bench |
 | Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | bench run workload |
 | Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20 | sign-off mutants, lane |
@@ -25,7 +25,7 @@ Both levels are synthesized, placed, stitched, clocked, routed, extracted, repai
 | Skew, flat | at most 0.7 ns | 0.496 ns slow, 0.204 ns fast | make flat-timing |
 | Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.280 ns slow, 0.132 ns fast | runs/lane_backend.rst |
 | Static IR drop | at most 1.5% a level | lane 0.11% (1.32 mV) | sign-off ir, lane; top passes sign-off ir |
-| DRC and LVS | clean | lane clean; top LVS fails at the lane's edge | sign-off drc, lvs |
+| DRC and LVS | clean | lane clean; top: 16 DRC markers and 12 LVS faults at the lanes' edges | sign-off drc, lvs |
 | Router markers | none | lane 0, top 0 | runs/lane_backend.rst, runs/top_backend.rst |
 | Lane utilization | 52% at placement | 52.3% at placement, 56.2% final | check-floorplan-lane, sign-off placement |
 | Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
@@ -39,7 +39,7 @@ Both levels are synthesized, placed, stitched, clocked, routed, extracted, repai
 
 Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction and a timing ECO, the lane's hand-off views (`make views`), flat timing and the lane budgets derived from it, and the lane's sign-off.
 
-Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC deck had not finished when these records were written, so its result is not known. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
+Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC finds 16 markers on Metal5 and TopVia1 along the lanes' west edge, where the top's grid meets the lane's. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
 
 ## Using the repository
 
