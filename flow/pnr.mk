@@ -30,9 +30,11 @@ $(STAMPS)/$(TOP_NETLIST).md5: $(TOP_NETLIST)
 # Run one stage of one level
 lane_env = DESIGN=stm_lane BUILD_DIR=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) \
   THREADS=$(THREADS)
+# The top takes the routed lane's abstract, whose obstructions reach the lane's routed metal at its edge,
+# and the placed lane's timing views, whose clock arcs hold no tree, until the top's own tree is built.
 top_env = DESIGN=huangshan_stm BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   THREADS=$(THREADS) PLL_LEF=$(PLL_LEF) PLL_LIB_SLOW="$(PLL_LIB_SLOW)" PLL_LIB_FAST="$(PLL_LIB_FAST)" \
-  LANE_LEF=$(LANE_DIR)/stm_lane.lef LANE_LIB_SLOW=$(LANE_DIR)/stm_lane_slow.lib \
+  LANE_LEF=$(LANE_HANDOFF)/stm_lane.lef LANE_LIB_SLOW=$(LANE_DIR)/stm_lane_slow.lib \
   LANE_LIB_FAST=$(LANE_DIR)/stm_lane_fast.lib
 run_stage = @mkdir -p $(dir $@)logs && echo "== $(or $(3),$(basename $(notdir $@)))" && \
   $(1) $(OPENROAD) -no_init -exit -log $(dir $@)logs/$(or $(3),$(basename $(notdir $@))).log $(2)
@@ -50,7 +52,7 @@ $(LANE_DIR)/5_1_global_place.odb: $(LANE_DIR)/4_pdn.odb $(call stamps,flow/lane/
 	$(call run_stage,$(lane_env) PLACE_STEP=global,flow/lane/place.tcl)
 $(LANE_DIR)/5_place.odb: $(LANE_DIR)/5_1_global_place.odb
 	$(call run_stage,$(lane_env) PLACE_STEP=detail,flow/lane/place.tcl)
-# Write the placed lane's abstract, one corner a session
+# Write the placed lane's abstract and timing views, one corner a session
 placed_abstract = $(lane_env) ABSTRACT_STAGE=5_place VIEW_DIR=$(LANE_DIR)
 $(LANE_DIR)/stm_lane.lef: $(LANE_DIR)/5_place.odb $(call stamps,flow/lane/abstract.tcl)
 	$(call run_stage,$(placed_abstract) CORNERS=slow,flow/lane/abstract.tcl,6_abstract_slow)
@@ -59,8 +61,8 @@ $(LANE_DIR)/stm_lane.lef: $(LANE_DIR)/5_place.odb $(call stamps,flow/lane/abstra
 $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib $(LANE_DIR)/stm_lane_typ.lib: $(LANE_DIR)/stm_lane.lef
 
 # Stamp the abstract by content, so that a rewritten but equal view does not place the top again
-$(STAMPS)/$(LANE_DIR)/stm_lane.lef.md5 $(STAMPS)/$(LANE_DIR)/stm_lane_slow.lib.md5 \
-  $(STAMPS)/$(LANE_DIR)/stm_lane_fast.lib.md5: $(LANE_DIR)/stm_lane.lef
+$(STAMPS)/$(LANE_DIR)/stm_lane_slow.lib.md5 $(STAMPS)/$(LANE_DIR)/stm_lane_fast.lib.md5: $(LANE_DIR)/stm_lane.lef
+$(STAMPS)/$(LANE_HANDOFF)/stm_lane.lef.md5: $(LANE_HANDOFF)/stm_lane.lef
 
 floorplan-lane: $(LANE_DIR)/2_floorplan.odb
 global-place-lane: $(LANE_DIR)/5_1_global_place.odb
@@ -69,7 +71,7 @@ abstract-lane: $(LANE_DIR)/stm_lane.lef
 
 # Top stages
 top_common = $(call stamps,flow/common.tcl flow/top/settings.tcl)
-top_views = $(call stamps,$(LANE_DIR)/stm_lane.lef $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib \
+top_views = $(call stamps,$(LANE_HANDOFF)/stm_lane.lef $(LANE_DIR)/stm_lane_slow.lib $(LANE_DIR)/stm_lane_fast.lib \
   $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST))
 $(TOP_DIR)/2_floorplan.odb: $(call stamps,$(TOP_NETLIST) flow/top/floorplan.tcl flow/ties.tcl) $(top_views) $(top_common)
 	$(call run_stage,$(top_env),flow/top/floorplan.tcl)

@@ -15,7 +15,7 @@ LANE_GDS_FILE ?= $(LANE_DIR)/6_final.gds
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef pll/stm_pll.lef $(LANE_DIR)/stm_lane.lef
+  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef pll/stm_pll.lef $(LANE_HANDOFF)/stm_lane.lef
 TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 

@@ -64,7 +64,7 @@ model = ["pll/stm_pll_model.sv"]
 
 [[macro]]
 name = "stm_lane"
-lef = "build/stm_lane/stm_lane.lef"
+lef = "build/stm_lane/handoff/stm_lane.lef"
 gds = "build/stm_lane/6_final.gds"
 lib = { slow = "build/stm_lane/handoff/stm_lane_slow.lib", typical = "build/stm_lane/handoff/stm_lane_typ.lib", fast = "build/stm_lane/handoff/stm_lane_fast.lib" }
 

@@ -423,6 +423,44 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     $pass $target [latest_below [[$block findInst clock_trunk_driver] findITerm A]] $pads_added $pads_removed]
 }
 puts "Added $pad_count pad buffers"
+
+# Pad the control tree to the core registers' arrival in shift
+# In shift both clock muxes pass the scan clock, and the register port's budgets count from the mean
+# arrival over all of the top's registers, most of them on the core's tree. The control tree alone
+# reached its registers 3 ns before the core's at the slow corner, so a chain of pads at the control
+# mux's output brings them to the core registers' mean. In functional use the pads only delay the
+# control clock, whose ports count from its own registers' mean.
+set control_pins [get_pins [all_registers -clock_pins -clock clk_ctrl]]
+set core_pins [dict get [core_sinks] flops]
+set control_output [[$block findInst u_ctrl_clock_mux.u_cell] findITerm X]
+set control_net [$control_output getNet]
+set control_loads {}
+foreach iterm [$control_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend control_loads $iterm
+  }
+}
+lassign [pin_centre $control_output] control_x control_y
+set core_pad_count $pad_count
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  estimate_parasitics -placement
+  set control_mean [lindex [arrival_spread $control_pins slow] 1]
+  set core_mean [lindex [arrival_spread $core_pins slow] 1]
+  set count [expr {int(floor(($core_mean - $control_mean) / $pad_delay))}]
+  puts [format "Control pass %d: control registers %.3f ns, core registers %.3f ns, %d pads to add" \
+    $pass $control_mean $core_mean [expr {max($count, 0)}]]
+  if {$count <= 0} {
+    break
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set control_net [add_buffer clock_pad_[incr pad_count] $pad_buffer $control_x $control_y $control_net]
+  }
+  move_loads $control_loads $control_net
+  global_connect
+  detailed_placement
+}
+puts "Added [expr {$pad_count - $core_pad_count}] pad buffers ahead of the control tree"
 unset_case_analysis [get_ports {test_mode scan_en}]
 check_placement
 report_stage_time cts_balance

@@ -30,5 +30,25 @@ foreach corner $corners {
 }
 report_corners 8_final
 report_top_insertion 8_final $::env(LANE_TREE_REPORT)
+
+# Report the forwarded clock's edge against the mean arrival at the core's registers
+# The camera and stream budgets count from that mean, so this offset goes to chip integration with them.
+# The edge is read at the output buffer 50 um from the port, since the port's generated clock mixes the
+# two corners' latencies in one session.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set stream [open $build_dir/reports/8_final_forwarded_clock.rpt w]
+set core_flops [dict get [core_sinks] flops]
+set port_driver [[[[ord::get_db_block] findBTerm clk_core_out] getNet] getFirstOutput]
+set port_driver_pin [get_pins [[$port_driver getInst] getName]/[[$port_driver getMTerm] getName]]
+foreach corner $corners {
+  set edge [clock_time $port_driver_pin $corner]
+  set mean [lindex [arrival_spread $core_flops $corner] 1]
+  set line [format "8_final %s clk_core_out: %.3f ns at the port's buffer, core registers' mean %.3f ns, offset %+.3f ns" \
+    $corner $edge $mean [expr {$edge - $mean}]]
+  puts $line
+  puts $stream $line
+}
+close $stream
+unset_case_analysis [get_ports {test_mode scan_en}]
 report_design_area
 report_stage_time final

@@ -63,7 +63,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset [expr {$tm1_pitch / 2}] \
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
   -spacing $ring_spacing -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset [expr {$tm2_pitch / 2}] \
   -spacing $ring_spacing -extend_to_core_ring
@@ -104,6 +104,41 @@ foreach {net_name pin_name} {avdd AVDD avss AVSS} {
   odb::dbSBox_create $wire $layer [$pin_box xMin] 0 [$pin_box xMax] [$pin_box yMax] STRIPE
   puts [format "Analog supply %s: Metal4, %.2f um wide, %.2f um long" $net_name \
     [expr {[$pin_box dx] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu)}]]
+}
+
+# Stop where a TopMetal1 stripe crosses a block's west or east edge
+# Such a stripe draws its vias to the cell rails beside the block over the vias of the block's own
+# grid, and the deck's TopVia1 rules fail there.
+set tm1_layer [$tech findLayer TopMetal1]
+set straddles 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm1_layer} {
+        continue
+      }
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set edge_box [$inst getBBox]
+        if {[$box yMax] <= [$edge_box yMin] || [$box yMin] >= [$edge_box yMax]} {
+          continue
+        }
+        foreach edge [list [$edge_box xMin] [$edge_box xMax]] {
+          if {[$box xMin] < $edge && [$box xMax] > $edge} {
+            puts [format "TopMetal1 stripe of %s at x %.2f to %.2f um crosses the edge of %s at %.2f um" $net_name \
+              [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$inst getName] \
+              [expr {$edge / double($dbu)}]]
+            incr straddles
+          }
+        }
+      }
+    }
+  }
+}
+if {$straddles > 0} {
+  error "$straddles TopMetal1 stripe crossings of a block edge"
 }
 
 check_power_grid -net VDD

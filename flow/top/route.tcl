@@ -68,7 +68,7 @@ report_stage_time global_route
 # Repair legalizes its own buffers with the placer's short search. A buffer on a net that detours
 # round a lane can land over the lane beyond that search (DPL-0036), so the buffers are moved to
 # the nearest block edge and legalized with a wider search.
-if {[catch {repair_design} message]} {
+if {[catch {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin} message]} {
   if {![string match *DPL-0036* $message]} {
     error $message
   }

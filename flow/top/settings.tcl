@@ -35,6 +35,10 @@ set ring_spacing 5.0
 set ring_offset 2.0
 set tm1_width 4.0
 set tm1_pitch 75.6
+# The stock half-pitch offset put a VDD stripe 0.08 um over the lanes' west edge, where its rail vias met
+# the staging SRAMs' Metal5 straps (TV1.a, TV1.b, M5.b). This offset keeps every stripe pair at least
+# 4.7 um from each block's west and east edge.
+set tm1_offset 33.0
 set tm2_width 4.0
 set tm2_pitch 75.6
 set staging_strap_width 2.0
@@ -76,6 +80,11 @@ set hold_margin 0.05
 set hold_buffer_percent 10
 
 # Routing
+# Without margins the routed top kept 3.03 ns of slew at antenna diodes on long nets (limit 2.51 ns)
+# and 346 fF on the write links' slice outputs (limit 300 fF), and a nand4 drove 107 fF at 1.9 ns of
+# slew on the worst setup path.
+set repair_slew_margin 50
+set repair_cap_margin 40
 set repair_displacement {3200 300}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
