@@ -109,6 +109,11 @@ set_routing_layers -signal [join $global_route_layers -] -clock [join $global_ro
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Route globally afresh, so that every net's guide reaches the antenna diodes added after the first
+# global route. Repair builds its buffer trees on these guides, and on a net whose guide missed a
+# diode it could not buffer (RSZ-0075) and then stopped (RSZ-0074).
+global_route -congestion_report_file $build_dir/reports/7_eco_congestion_before.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -58,6 +58,38 @@ foreach layer {TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $keep_lx $keep_ly $keep_ux $keep_uy
 }
 
+# Offset the TopMetal1 stripes as far as the pitch allows from every block's west and east edge
+# The stock half-pitch offset put a VDD stripe 0.08 um over the lanes' west edge, where its rail vias
+# met the staging SRAMs' Metal5 straps (TV1.a, TV1.b, M5.b). Each VSS stripe is centred at the offset
+# from the core's west edge, and its VDD partner follows at the spacing.
+set block_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  }
+}
+set core_box [$block getCoreArea]
+set core_lx [expr {[$core_box xMin] / double($dbu)}]
+set core_ux [expr {[$core_box xMax] / double($dbu)}]
+set pair_width [expr {2 * $tm1_width + $ring_spacing}]
+set tm1_clearance -1.0
+for {set step 0} {$step * 0.1 < $tm1_pitch} {incr step} {
+  set offset [expr {$step * 0.1}]
+  set clearance 1e9
+  for {set west [expr {$core_lx + $offset - $tm1_width / 2}]} {$west < $core_ux} {set west [expr {$west + $tm1_pitch}]} {
+    set east [expr {$west + $pair_width}]
+    foreach edge $block_edges {
+      set distance [expr {$edge >= $west && $edge <= $east ? 0.0 : min(abs($edge - $west), abs($edge - $east))}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+  }
+  if {$clearance > $tm1_clearance} {
+    set tm1_clearance $clearance
+    set tm1_offset $offset
+  }
+}
+puts [format "TopMetal1 stripes at an offset of %.1f um, %.2f um from the nearest block edge" $tm1_offset $tm1_clearance]
+
 # Build the ring, the rails and the TopMetal1 and TopMetal2 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \

@@ -35,10 +35,6 @@ set ring_spacing 5.0
 set ring_offset 2.0
 set tm1_width 4.0
 set tm1_pitch 75.6
-# The stock half-pitch offset put a VDD stripe 0.08 um over the lanes' west edge, where its rail vias met
-# the staging SRAMs' Metal5 straps (TV1.a, TV1.b, M5.b). This offset keeps every stripe pair at least
-# 4.7 um from each block's west and east edge.
-set tm1_offset 33.0
 set tm2_width 4.0
 set tm2_pitch 75.6
 set staging_strap_width 2.0
