@@ -109,14 +109,25 @@ set_routing_layers -signal [join $global_route_layers -] -clock [join $global_ro
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Route globally afresh, so that every net's guide reaches the antenna diodes added after the first
-# global route. Repair builds its buffer trees on these guides, and on a net whose guide missed a
-# diode it could not buffer (RSZ-0075) and then stopped (RSZ-0074).
-global_route -congestion_report_file $build_dir/reports/7_eco_congestion_before.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Run a repair, and report the fault that can stop it
+# Repair builds its buffer trees on the global routes, and on one top net, whose driver shares a
+# routing cell with one of its loads, it stopped on the first move there (RSZ-0074), in a fresh global
+# route as well. The moves made until then stand, so the ECO reports the stop and goes on, and any
+# other fault stops it.
+proc repair_and_report {args} {
+  with_output_to_variable output [list repair_timing {*}$args]
+  puts $output
+  foreach {line code} [regexp -all -inline {\[ERROR (\S+)\][^\n]*} $output] {
+    if {$code ne "RSZ-0074"} {
+      error $line
+    }
+    puts "Repair stopped early: $line"
+  }
+}
+repair_and_report -setup -setup_margin $setup_margin -repair_tns 100
+repair_and_report -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize only the new and resized cells
 # Cells that the repair left as they were are locked, so that their routes stay valid.

@@ -83,7 +83,7 @@ report_corners 7_global_design
 
 # Repair setup and hold at both corners, and reroute what changed
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 move_off_blocks
 detailed_placement -max_displacement $repair_displacement

@@ -81,6 +81,9 @@ set hold_buffer_percent 10
 # slew on the worst setup path.
 set repair_slew_margin 50
 set repair_cap_margin 40
+# The clock gates' enable paths read 0.74 ns slower extracted than at global route, where their repair
+# had left them 0.016 ns to spare, so repair at global route keeps a margin.
+set route_setup_margin 0.3
 set repair_displacement {3200 300}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
