@@ -52,7 +52,8 @@ views: views-lane views-top $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 
 # Build both levels to GDS, sign each off, and run the project's own checks
 # Every step runs, so that one failure does not hide the next; make fails at the end if any did.
-SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own xcheck
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own \
+  check-antenna xcheck
 
 signoff: views
 	@status=0; \

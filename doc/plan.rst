@@ -142,7 +142,7 @@ Clocks
 
 The PLL multiplies the 28.8 MHz ``ref_clk`` by four. Its output ``u_pll/CLKOUT`` drives one root buffer just outside the PLL halo, then ``stm_clock_mux``, which selects ``scan_clk`` in test mode, then the core tree. The core tree is a designed trunk that runs from the southwest root north along the west strip and east along the spine. Its taps are matched to each lane's clock pin and the lane's internal insertion, so that the registers of all five partitions see one mean arrival. The top's own registers and the staging SRAMs are clocked from the same trunk. Each lane builds its own tree from its ``clk`` pin to its registers and bank clock pins.
 
-The control domain has its own small tree behind its own ``stm_clock_mux``, in the west strip. ``ref_clk`` reaches only the PLL. The core clock leaves the block on ``clk_core_out`` (section Derivations, Forwarded core clock).
+The control domain has its own small tree behind its own ``stm_clock_mux``, in the west strip. In shift both muxes pass ``scan_clk``, and the register port's budgets then count from the mean arrival over all of the top's registers, most of them on the core tree. The control tree therefore starts with a chain of delay buffers that brings its registers to the core registers' mean arrival in shift. In functional use the chain only delays ``clk_ctrl``, whose ports count from its own registers. ``ref_clk`` reaches only the PLL. The core clock leaves the block on ``clk_core_out`` (section Derivations, Forwarded core clock).
 
 Setup uncertainty is 260 ps and hold uncertainty 50 ps on every clock. The limits on insertion delay and skew, and how the tree meets them, are given in section Derivations, Clock budget.
 
@@ -266,7 +266,7 @@ These outlines are the first estimates. The placed lane is 1,480.80 x 997.92 um 
 Power and routing
 -----------------
 
-Lane signals route on Metal1 to Metal5. The lane grid has Metal1 rails, Metal5 straps over the banks' Metal4 supply pins, and TopMetal1 stripes, which are the lane's power pins. Top signals also route on Metal1 to Metal5. The top grid is TopMetal1 and TopMetal2, with TopMetal2 joining the lanes' TopMetal1 stripes and Metal5 straps over the staging SRAMs. The top's supplies enter from a core ring on all four sides. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in straps and rings as well.
+Lane signals route on Metal1 to Metal5. The lane grid has Metal1 rails, Metal5 straps over the banks' Metal4 supply pins, and TopMetal1 stripes, which are the lane's power pins. Top signals also route on Metal1 to Metal5. The top grid is TopMetal1 and TopMetal2, with TopMetal2 joining the lanes' TopMetal1 stripes and Metal5 straps over the staging SRAMs. The top's TopMetal1 stripes are offset so that none lies over the west or east edge of a lane or staging SRAM, since a stripe there puts the rails' vias on top of the block grid's own. The top's supplies enter from a core ring on all four sides. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in straps and rings as well.
 
 The digital grid stops at the PLL halo, and no wire of any net crosses the PLL on any layer. The PLL's AVDD and AVSS come from their own south-edge pins as dedicated wires and never touch the digital grid. The static drop limit of 3% per digital rail is shared between the levels, and the PLL supply has its own limit (section Derivations, IR drop and the PLL supply).
 

@@ -13,7 +13,7 @@ TOPMETAL2_LAYOUT ?= $(firstword $(wildcard $(TOP_DIR)/6_final.gds) $(call latest
 HOLD_DBS ?= $(call latest_db,$(LANE_DIR)) $(call latest_db,$(TOP_DIR))
 LATENCY_LIMIT ?= 16
 
-.PHONY: check-pll check-topmetal2 check-hold-buffers check-latency check-own
+.PHONY: check-pll check-topmetal2 check-hold-buffers check-latency check-antenna check-own
 
 # PLL halo, routing over the PLL and its analog supply
 check-pll:
@@ -30,6 +30,11 @@ check-hold-buffers:
 	  CHECK_DB=$$database $(OPENROAD) -no_init -exit scripts/check_hold_buffers.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Antennas in the top's layout, nets into the lanes included, with the stricter copy of the kit's deck
+# It takes about half an hour, so check-own leaves it out and make signoff runs it.
+check-antenna:
+	LAYOUT=$(TOP_DIR)/6_final.gds sh scripts/check_antenna.sh
 
 # Group latency on the RTL
 check-latency:
