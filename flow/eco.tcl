@@ -17,14 +17,16 @@ foreach corner $corners {
 }
 report_corners 7_eco_before
 
-# Upsize the buffers that drive pins over their slew or load limit on the extracted wires
+# Upsize the drivers of pins over their slew or load limit on the extracted wires
 # Repair judges slew and load on its own global-route estimate, which can miss a net's detour round
 # the banks. One sg13g2_buf_1 was left driving 1.1 mm to two bank address pins at 2.0 ns of slew.
-proc upsize_violating_drivers {report master} {
+# A buffer becomes sg13g2_buf_8, and another cell of strength 1 its strength-2 twin, which doubles its
+# load limit. No driver is made weaker, and the clock trees and the ports are left as they are.
+proc upsize_violating_drivers {report} {
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set strong [[ord::get_db] findMaster $master]
+  set db [ord::get_db]
   set section ""
   set upsized 0
   foreach line [split $text "\n"] {
@@ -34,12 +36,28 @@ proc upsize_violating_drivers {report master} {
     if {$section eq "fanout" || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
       continue
     }
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
     foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
       set inst [$driver getInst]
-      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] \
-        && [[$inst getMaster] getName] ne $master} {
-        $inst swapMaster $strong
+      set master [[$inst getMaster] getName]
+      set stronger NULL
+      if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 8} {
+        set stronger [$db findMaster sg13g2_buf_8]
+      } elseif {[regexp {^(sg13g2_\w+)_1$} $master -> base]} {
+        set stronger [$db findMaster ${base}_2]
+      }
+      if {$stronger ne "NULL"} {
+        $inst swapMaster $stronger
         incr upsized
       }
     }
@@ -98,7 +116,7 @@ global_connect
 puts "Buffered $port_buffers input ports"
 
 # Upsize the extracted violators' drivers
-upsize_violating_drivers $build_dir/reports/7_eco_before_electrical.rpt sg13g2_buf_8
+upsize_violating_drivers $build_dir/reports/7_eco_before_electrical.rpt
 
 # Repair setup and hold on the extracted wires
 # Slew and load are repaired at global route with margins, and the extracted violators are

@@ -25,9 +25,10 @@ report_stage_time global_route
 
 # Repair slew, load and timing on the routed wires, and reroute what changed
 # Global-route wires read nets that detour round the bank column up to 45% below their extracted
-# load, so slew and load are repaired with wide margins.
+# load, so slew and load are repaired with wide margins. Capture registers' nets that this left
+# under 180 fF read up to 340 fF extracted (limit 300 fF), so load has the wider margin.
 set repair_slew_margin 40
-set repair_cap_margin 40
+set repair_cap_margin 60
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -56,7 +56,7 @@ Other targets:
 | Target | Result |
 | --- | --- |
 | `make synth-lane synth-top` | netlists in build/stm_lane and build/huangshan_stm |
-| `make place-lane place-top` | placed databases of both levels, with the lane's abstract for the top |
+| `make place-lane place-top` | placed databases of both levels; the top's is placed on the routed lane's abstract |
 | `make check-floorplan-lane check-floorplan-top` | the floorplan and scan checks of the placed levels |
 | `make bench` | the bench under sign-off, top level |
 | `make cases` | the bench cases from the reference model |
@@ -66,6 +66,7 @@ Other targets:
 | `make flat-timing lane-budgets` | flat timing across both levels and the lane budgets, after both sign-off runs |
 | `make signoff` | every level to GDS, sign-off at each level, and the project's own checks |
 | `make check-own` | the PLL, TopMetal2, hold-buffer and latency checks |
+| `make check-antenna` | the antenna check of the top's GDS with a stricter copy of the kit's deck, about 20 minutes |
 
 `build/` is best made a link to a folder outside the checkout, since the databases are large.
 
