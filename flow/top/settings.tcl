@@ -78,9 +78,10 @@ set hold_buffer_percent 10
 # Routing
 # Without margins the routed top kept 3.03 ns of slew at antenna diodes on long nets (limit 2.51 ns)
 # and 346 fF on the write links' slice outputs (limit 300 fF), and a nand4 drove 107 fF at 1.9 ns of
-# slew on the worst setup path.
+# slew on the worst setup path. With a load margin of 40%, twelve slice outputs that global routing
+# left under 180 fF still read 300 to 350 fF extracted.
 set repair_slew_margin 50
-set repair_cap_margin 40
+set repair_cap_margin 60
 # The clock gates' enable paths read 0.74 ns slower extracted than at global route, where their repair
 # had left them 0.016 ns to spare, so repair at global route keeps a margin.
 set route_setup_margin 0.3
