@@ -144,7 +144,12 @@ proc repair_and_report {args} {
     puts "Repair stopped early: $line"
   }
 }
-repair_and_report -setup -setup_margin $setup_margin -repair_tns 100
+
+# Repair setup and hold, the top's setup with a margin
+# Routing every net again moved the top's worst clock-gate enable path by up to 0.23 ns (from
+# +0.196 ns before the ECO to -0.031 ns after it), so the top is repaired to 0.25 ns of slack.
+set eco_setup_margin [dict get [list lane $setup_margin top 0.25] $level]
+repair_and_report -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_and_report -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize only the new and resized cells
