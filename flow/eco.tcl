@@ -75,14 +75,15 @@ foreach inst [$block getInsts] {
 
 # Buffer each input port that meets logic directly
 # A chain's first flop takes its scan input straight from the port where no repair put a buffer
-# between them.
+# between them, and the scan clock meets the two clock muxes directly. A clock port gets a strong
+# buffer at the port, which drives the wire to the muxes.
 set port_buffers 0
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set loads {}
   set direct 0
   foreach iterm [$net getITerms] {
@@ -91,7 +92,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     lappend loads $iterm
-    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] && !($clock && [$master isBlock])} {
       set direct 1
     }
   }
@@ -99,7 +100,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name input_[string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set master [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_8" : "sg13g2_buf_2"}]]
+  set buffer [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
@@ -107,7 +109,15 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $inner
-  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  if {$clock} {
+    $inner setSigType CLOCK
+    set port [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  } else {
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  }
   $buffer setPlacementStatus PLACED
   puts "Buffered input [$bterm getName]"
   incr port_buffers
