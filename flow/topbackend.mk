@@ -19,7 +19,7 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcel
 TOP_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: cts-top route-top eco-top final-top gds-top views-top route-picture-top
+.PHONY: cts-top route-top eco-top fix-top final-top gds-top views-top route-picture-top
 
 $(LANE_DIR)/reports/6_cts_insertion.rpt: $(LANE_DIR)/6_cts.odb
 
@@ -43,7 +43,11 @@ $(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call stamps,flow/extract.tcl f
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/eco.tcl,7_eco)
-$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_eco.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
+$(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(top_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/top/fix.tcl) $(top_backend_common)
+	$(call run_stage,$(top_backend_env),flow/top/fix.tcl,7_fix)
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_fix.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/final.tcl)
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb
 
@@ -58,6 +62,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(LANE_GDS_FILE) $(call stamps,fl
 cts-top: $(TOP_DIR)/6_cts.odb
 route-top: $(TOP_DIR)/7_route.odb
 eco-top: $(TOP_DIR)/7_eco.odb
+fix-top: $(TOP_DIR)/7_fix.odb
 final-top: $(TOP_DIR)/8_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
 views-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef

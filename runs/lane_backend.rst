@@ -234,6 +234,58 @@ with that corner alone, with the clock port's driver and source latency left out
 ``8_final.v``, the parasitics ``8_final.spef`` and the GDS ``6_final.gds`` sit beside them, and the
 constraints are ``constraints/stm_lane.sdc`` and ``stm_lane_shift.sdc``.
 
+Rebuild from the frozen RTL
+---------------------------
+
+``make signoff`` from a clean checkout synthesized the lane from the frozen RTL (commit d22858e),
+whose netlist has slightly less cell area than the one the first layout was made from. The
+floorplan sizes the core from the cell area, so the rebuilt lane is 1,480.32 x 994.14 um
+(core 1,460.16 x 971.46 um) against 1,480.80 x 997.92 um before. Its layout is new, and so are its
+hand-off views.
+
+The first rebuild (clean run 1, commit ee3d46b) routed clean and met timing, but sign-off's
+electrical check failed on three pins at 311 to 312 fF against the 300 fF limit: a ``sg13g2_buf_1``
+and two capture registers beside the banks. Global routing had left these nets below the 180 fF at
+which a 40% margin starts repair, so they read about twice their estimate once extracted, and the
+ECO upsized only buffers. Two changes went into the second rebuild (clean run 2, commit 0761548):
+load is repaired at global route with a 60% margin, and the ECO gives a violating strength-1 gate
+or flop its strength-2 twin. Upsizing every driver over 240 fF as well was tried on a copy of the
+first rebuild and left setup at -0.172 ns and hold at -0.022 ns after the ECO's reroute, so it was
+dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clean run 1
+     - Clean run 2
+   * - global route, repaired: setup slow, hold fast (ns)
+     - +0.094, +0.022
+     - +0.095, +0.021
+   * - extracted, before the ECO: setup slow, hold fast (ns)
+     - -0.678, +0.003
+     - -0.621, -0.011
+   * - extracted, before the ECO: capacitance violators
+     - 2
+     - 0
+   * - final, extracted: setup slow, hold fast (ns)
+     - +0.101, +0.018
+     - +0.051, +0.034
+   * - final: capacitance violators (flow), sign-off electrical
+     - 3, FAIL
+     - 0, see the sign-off record
+   * - final skew over flops and banks, slow and fast (ns)
+     - 0.312, 0.127
+     - 0.248, 0.106
+
+::
+
+    8_final slow: setup WNS 0.051 ns, TNS 0.000 ns; hold WNS 0.129 ns, TNS 0.000 ns
+    8_final fast: setup WNS 3.814 ns, TNS 0.000 ns; hold WNS 0.034 ns, TNS 0.000 ns
+    8_final slew, capacitance and fanout violators: 0, 0, 21
+    8_final slow flops: 3422 pins, insertion min 1.748 mean 1.867 max 1.996 ns
+    8_final fast flops: 3422 pins, insertion min 0.727 mean 0.773 max 0.833 ns
+
 Open items
 ----------
 
