@@ -66,3 +66,58 @@ lane's core at a quarter period. The last was first taken for a fault of sign-of
 Not judged by sign-off at this level: flat timing across both levels (runs/flat_timing.rst) and
 the scan shift through the final netlist (runs/scan.rst). Density was not checked by the DRC
 deck, and the SRAMs are checked only at their boundary.
+
+Rebuilt lane
+------------
+
+``make signoff`` from a clean checkout rebuilt the lane from the frozen RTL (run record Lane back
+end, section Rebuild from the frozen RTL). Its first rebuild failed sign-off's electrical check on
+three pins at 311 to 312 fF (limit 300 fF) and passed every other check that ran. The second
+rebuild (clean run 2, commit 0761548) ended in SIGNOFF PASS with 28 checks passed. Its lock check
+was not applicable there, because the clean checkout stood outside the folder that holds the
+locked limits; ``signoff lock`` passes in the project's own checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout (c454fab)
+     - Rebuilt (clean run 2)
+   * - die
+     - 1480.80 x 997.92 um
+     - 1480.32 x 994.14 um
+   * - placed cells, without fill
+     - 23,934
+     - 23,857
+   * - cell area and utilization, SRAMs included
+     - 428,480 um2, 56.2%
+     - 428,641 um2, 56.5%
+   * - setup and hold slack, worst over modes and corners
+     - +0.163 ns, +0.020 ns
+     - +0.051 ns, +0.034 ns
+   * - clock skew and port skew (sign-off clocks)
+     -
+     - 0.237 ns, 0.113 ns
+   * - power on the workload at 8.68 ns
+     - 19.13 mW
+     - 19.27 mW
+   * - static IR drop
+     - 1.32 mV, 0.11%
+     - 0.77 mV, 0.06%
+   * - coverage, lines and branches
+     - 97.1%, 90.9%
+     - 97.1%, 90.9%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - router markers, DRC and LVS
+     - none
+     - none
+
+::
+
+    PASS  electrical   19 of 19 items passed, 103 s
+    PASS  slack        42 of 42 items passed, 103 s
+    PASS  lvs          10 of 10 items passed, 276 s
+    PASS  drc          3 of 3 items passed, 730 s
+    SIGNOFF PASS stm_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../detail_route.tcl
+source [file dirname [info script]]/blocks.tcl
 
 # Load the repaired top with its extracted parasitics
 read_db $build_dir/7_eco.odb
@@ -29,13 +30,53 @@ proc stronger_master {master} {
   return NULL
 }
 
+# Buffer the lane outputs that drive long top wires
+# The lane's views give its outputs no load limit, and repair at global route left the scan outputs
+# that chain the lanes driving up to 600 fF of top wire at 1.3 to 2.1 ns of slew. Lane 3's
+# scan_out[0] then took 4.2 ns from the lane's clock pin and missed its port's budget by 0.23 ns. A
+# sg13g2_buf_8 beside each lane output over 0.6 ns of slew takes the wire. The new nets have no
+# extracted parasitics until the final extraction, so the reports below read them without wires.
+set lane_output_slew 0.6
+set changed [dict create]
+set lane_buffers 0
+set buffer_master [$db findMaster sg13g2_buf_8]
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  foreach pin [get_pins $lane/*] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $lane_output_slew} {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set net [$iterm getNet]
+    set name lane_output_[incr lane_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set outer [odb::dbNet_create $block ${name}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $outer
+      }
+    }
+    foreach port [$net getBTerms] {
+      $port connect $outer
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outer
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set changed $name 1
+    puts [format "Buffered %s at %.2f ns of slew" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+global_connect
+puts "Buffered $lane_buffers lane outputs"
+
 # Upsize the weak drivers on every path short of the margin, a few rounds
 # The ECO's repair cannot move on some of the clock gates' enable paths, since it stops on nets whose
 # global routes it cannot read (RSZ-0074, RSZ-0075), and routing every net again then costs up to
 # 0.24 ns. Here only drivers change size, their wires stay, and only their own nets are routed again.
 set fix_setup_margin 0.1
 set fix_rounds 3
-set changed [dict create]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 for {set round 1} {$round <= $fix_rounds} {incr round} {
   set sized 0
@@ -82,6 +123,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+move_off_blocks
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -107,7 +149,7 @@ dict for {name flag} $changed {
     }
   }
 }
-puts "Unrouted $unrouted nets of [dict size $changed] upsized cells"
+puts "Unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_fix_congestion.rpt
 route_in_detail 7_fix
 check_antennas
