@@ -39,7 +39,8 @@ $(LANE_HANDOFF)/stm_lane_slow.lib $(LANE_HANDOFF)/stm_lane_fast.lib $(LANE_HANDO
   $(LANE_HANDOFF)/stm_lane.lef
 
 # Stream the final DEF with the cells' and the SRAM's layouts
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(call stamps,flow/lane/gds.py)
+# The final database is named too: make keeps the DEF's old date when the final stage rewrites it.
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.odb $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds"
 	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top stm_lane --tech $(LANE_PLATFORM)/sg13g2.lyt \
 	  --lef $(LANE_LEFS) --gds $(LANE_GDS) 2>&1 | tee $(LANE_DIR)/logs/6_final_gds.log; exit $${PIPESTATUS[0]}

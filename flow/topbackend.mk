@@ -53,7 +53,8 @@ $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/
 
 # Stream the final DEF with the cells', the SRAMs' and the lanes' layouts
 # The PLL is a black box without a layout, so the GDS holds its outline only.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
+# The final database is named too: make keeps the DEF's old date when the final stage rewrites it.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.odb $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds"
 	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top huangshan_stm --tech $(TOP_PLATFORM)/sg13g2.lyt \
 	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(LANE_GDS_FILE) --black-box stm_pll 2>&1 | tee $(TOP_DIR)/logs/6_final_gds.log; \
