@@ -30,6 +30,13 @@ proc stronger_master {master} {
   return NULL
 }
 
+# Start the global router's record of changed nets
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Buffer the lane outputs that drive long top wires
 # The lane's views give its outputs no load limit, and repair at global route left the scan outputs
 # that chain the lanes driving up to 600 fF of top wire at 1.3 to 2.1 ns of slew. Lane 3's
@@ -129,12 +136,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the upsized cells' nets again
-set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Route the changed cells' nets again, and every net that has no wire
+# Nets made before the global router's incremental start have no guides: the ECO's clock port
+# buffers left two such nets unrouted. Taking a pin off and on again marks a net for the router.
+set wireless 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr wireless
 }
-global_route -start_incremental
 set unrouted 0
 dict for {name flag} $changed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -149,10 +167,22 @@ dict for {name flag} $changed {
     }
   }
 }
-puts "Unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
+puts "Found $wireless nets without wires, and unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_fix_congestion.rpt
 route_in_detail 7_fix
 check_antennas
+
+# Stop on any net left without a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets have no wire: [lrange $open_nets 0 9]"
+}
 report_stage_time fix_route
 
 # Fill the empty sites again
