@@ -137,21 +137,37 @@ foreach inst $locked {
 }
 
 # Route the changed cells' nets again, and every net that has no wire
-# Nets made before the global router's incremental start have no guides: the ECO's clock port
-# buffers left two such nets unrouted. Taking a pin off and on again marks a net for the router.
-set wireless 0
+# The global router's incremental mode routes only the nets that it loaded with guides or that were
+# made after its start. The ECO's two clock port buffers left nets with neither, which stayed
+# unrouted, so each net without a wire is made again under the same name.
+set wireless {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+    || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
+  lappend wireless $net
+}
+foreach net $wireless {
+  set name [$net getName]
+  set type [$net getSigType]
   set iterms [$net getITerms]
-  if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
-    continue
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
   }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr wireless
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
 }
 set unrouted 0
 dict for {name flag} $changed {
@@ -167,7 +183,7 @@ dict for {name flag} $changed {
     }
   }
 }
-puts "Found $wireless nets without wires, and unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
+puts "Made [llength $wireless] nets without wires again, and unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_fix_congestion.rpt
 route_in_detail 7_fix
 check_antennas
