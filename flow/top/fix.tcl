@@ -118,6 +118,34 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
   }
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Upsize the drivers within a tenth of their load limit
+# Routing the changed cells' nets again moved a link slice's output from under 300 fF to 303.9 fF.
+# A design limit of 270 fF lists the strength-1 drivers near the cells' 300 fF and stronger ones
+# that drive more; only those with a stronger twin change.
+set_max_capacitance 0.27 [current_design]
+report_check_types -max_capacitance -violators > $build_dir/reports/7_fix_near_load.rpt
+set_max_capacitance 1000 [current_design]
+set near_load 0
+set stream [open $build_dir/reports/7_fix_near_load.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set inst [[lindex [sta::sta_to_db_pin $pin] 0] getInst]
+  set stronger [stronger_master [[$inst getMaster] getName]]
+  if {$stronger ne "NULL" && [[[lindex [sta::sta_to_db_pin $pin] 0] getNet] getSigType] ne "CLOCK"} {
+    $inst swapMaster $stronger
+    dict set changed [$inst getName] 1
+    incr near_load
+  }
+}
+close $stream
+puts "Upsized $near_load drivers within a tenth of their load limit"
 report_corners 7_fix_sized
 
 # Legalize the upsized cells alone
