@@ -15,39 +15,41 @@ name = "shift"
 sdc = ["constraints/huangshan_stm_shift.sdc"]
 
 # The supplies enter from the core ring on all four sides, at four points along each long side and
-# three along each short one, on the centre line of each ring wire
+# three along each short one, on the centre line of each ring wire. The points divide each ring wire
+# into eighths and sixths on the die of 3884.16 x 2589.30 um, and must follow the ring when the die
+# changes.
 [power]
 sources.VDD = [
-  ["TopMetal2", 490.77, 9.68],
-  ["TopMetal2", 1461.99, 9.68],
-  ["TopMetal2", 2433.21, 9.68],
-  ["TopMetal2", 3404.43, 9.68],
-  ["TopMetal2", 490.77, 2587.18],
-  ["TopMetal2", 1461.99, 2587.18],
-  ["TopMetal2", 2433.21, 2587.18],
-  ["TopMetal2", 3404.43, 2587.18],
-  ["TopMetal1", 7.16, 437.93],
-  ["TopMetal1", 7.16, 1298.43],
-  ["TopMetal1", 7.16, 2158.93],
-  ["TopMetal1", 3888.04, 437.93],
-  ["TopMetal1", 3888.04, 1298.43],
-  ["TopMetal1", 3888.04, 2158.93],
+  ["TopMetal2", 489.39, 9.68],
+  ["TopMetal2", 1457.85, 9.68],
+  ["TopMetal2", 2426.31, 9.68],
+  ["TopMetal2", 3394.77, 9.68],
+  ["TopMetal2", 489.39, 2579.62],
+  ["TopMetal2", 1457.85, 2579.62],
+  ["TopMetal2", 2426.31, 2579.62],
+  ["TopMetal2", 3394.77, 2579.62],
+  ["TopMetal1", 7.16, 436.67],
+  ["TopMetal1", 7.16, 1294.65],
+  ["TopMetal1", 7.16, 2152.63],
+  ["TopMetal1", 3877.0, 436.67],
+  ["TopMetal1", 3877.0, 1294.65],
+  ["TopMetal1", 3877.0, 2152.63],
 ]
 sources.VSS = [
-  ["TopMetal2", 490.77, 18.68],
-  ["TopMetal2", 1461.99, 18.68],
-  ["TopMetal2", 2433.21, 18.68],
-  ["TopMetal2", 3404.43, 18.68],
-  ["TopMetal2", 490.77, 2578.18],
-  ["TopMetal2", 1461.99, 2578.18],
-  ["TopMetal2", 2433.21, 2578.18],
-  ["TopMetal2", 3404.43, 2578.18],
-  ["TopMetal1", 16.16, 437.93],
-  ["TopMetal1", 16.16, 1298.43],
-  ["TopMetal1", 16.16, 2158.93],
-  ["TopMetal1", 3879.04, 437.93],
-  ["TopMetal1", 3879.04, 1298.43],
-  ["TopMetal1", 3879.04, 2158.93],
+  ["TopMetal2", 489.39, 18.68],
+  ["TopMetal2", 1457.85, 18.68],
+  ["TopMetal2", 2426.31, 18.68],
+  ["TopMetal2", 3394.77, 18.68],
+  ["TopMetal2", 489.39, 2570.62],
+  ["TopMetal2", 1457.85, 2570.62],
+  ["TopMetal2", 2426.31, 2570.62],
+  ["TopMetal2", 3394.77, 2570.62],
+  ["TopMetal1", 16.16, 436.67],
+  ["TopMetal1", 16.16, 1294.65],
+  ["TopMetal1", 16.16, 2152.63],
+  ["TopMetal1", 3868.0, 436.67],
+  ["TopMetal1", 3868.0, 1294.65],
+  ["TopMetal1", 3868.0, 2152.63],
 ]
 
 [[macro]]
