@@ -68,7 +68,7 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
      - The camera front ends and the triangulation block have no clock in phase with the core tree, so the 3.5 ns camera budget and the 4.3 ns stream budget cannot be timed at chip level.
      - serious
      - ``clk_core_out``, forwarded from a tap of the core tree near the mean register arrival
-     - timing of the forwarded clock on the layout, not yet run
+     - the top's final stage on the routed top of clean run 2: the forwarded clock's edge lies 0.013 ns (slow) and 0.020 ns (fast) before the mean register arrival (run record Top back end)
    * - Short right rows leave older pixels readable
      - A right row that ends after 1,003 pixels leaves pixels 1,003 to 1,023 of the row two lines earlier in its half, and pixels 1,000 to 1,002 wait in a block that is never completed. A left pixel near the end of the row can then match a stale pixel.
      - serious
@@ -83,4 +83,4 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
      - The top gains the output ``clk_core_out`` and the lane gains the input ``rw_last``, so each ``rw_`` link grows to 45 bits beside ``rw_ready``. A lane abstract or pin plan without ``rw_last``, or a top SDC without a generated clock on ``clk_core_out``, leaves the port unconnected or untimed.
      - minor
      - Both ports are in the interface specification. ``rw_last`` joins the ``rw_`` pins on the east half of the lane's spine edge, and ``clk_core_out`` has its pin on the north edge between the two cameras' ports.
-     - the CI floorplan check (pin sides), the lane's first placement, flat timing of the forwarded clock (not yet run)
+     - the CI floorplan check (pin sides), the lane's first placement, the forwarded clock's offset on the routed top (run record Top back end)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-huangshan-stm reaches chip integration as one hardened block, ``huangshan_stm``. It contains four instances of the hardened lane ``stm_lane``, the 20 SRAMs and the PLL ``stm_pll``, which is a black box. The ports, registers and their behaviour are given in the interface specification, and the structure, floorplan and budgets in the design plan. The outline is about 3,950 x 2,630 um, and the top's LEF gives the final size.
+huangshan-stm reaches chip integration as one hardened block, ``huangshan_stm``. It contains four instances of the hardened lane ``stm_lane``, the 20 SRAMs and the PLL ``stm_pll``, which is a black box. The ports, registers and their behaviour are given in the interface specification, and the structure, floorplan and budgets in the design plan. The outline is 3,884.16 x 2,589.30 um.
 
 Views
 -----
@@ -69,7 +69,7 @@ Clocks
      - 115.2 MHz
      - forwarded core clock for the camera front ends and the triangulation block
 
-Clock the camera front ends and the triangulation block from ``clk_core_out``. The block's port budgets count from the mean clock arrival at its registers. ``clk_core_out`` is tapped from the core tree so that its edge at the pin lies near that mean, and the remaining offset at each corner is given in the flat timing reports. Add that offset to the budgets below when you time the neighbours' paths.
+Clock the camera front ends and the triangulation block from ``clk_core_out``. The block's port budgets count from the mean clock arrival at its registers. ``clk_core_out`` is tapped from the core tree so that its edge at the pin lies near that mean. On the final layout its edge, read at its output buffer 50 um from the pin, is 0.013 ns before the mean at the slow corner and 0.020 ns before it at the fast corner (run record Top back end, section Rebuild on the routed lane). Add that offset to the budgets below when you time the neighbours' paths.
 
 ``clk_core_out`` is taken after the test-mode clock mux. It therefore carries ``scan_clk`` in test mode, and it stops while the PLL is held in reset (``ctrl_rst_n`` low or CONTROL.PLL_RESET set). Its frequency can be relied on only once STATUS.LOCK is set.
 

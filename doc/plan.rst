@@ -261,7 +261,7 @@ A lane is about 1,470 x 980 um. Its four banks stand in a column along the west 
     +----------------------------------+--------------------------+
              784.48 um                         about 686 um
 
-These outlines are the first estimates. The placed lane is 1,480.80 x 997.92 um at 52.1% utilization, and the placed top is 3,895.20 x 2,596.86 um with a spine of 555.66 um, because the channel between a lane and its staging SRAM came out at 10 um rather than about 38 um (run records Lane placement and Top placement).
+These outlines are the first estimates. Built from the frozen RTL, the lane is 1,480.32 x 994.14 um at 52.4% utilization at placement, and the top is 3,884.16 x 2,589.30 um with a spine of 555.66 um, because the channel between a lane and its staging SRAM came out at 10 um rather than about 38 um (run records Lane placement, Top placement and Lane back end). The floorplan sizes the lane's core from the synthesized cell area, so the outline follows the netlist.
 
 Power and routing
 -----------------
@@ -521,5 +521,6 @@ built from this RTL, and the netlists that sign-off judges are proved equal to i
    * - ``slot_last_index`` in ``stm_lane_issue`` is reset to a full group's last index
      - At GROUP_SIZE 8 every group is full and synthesis replaces the register by the constant 7.
        Sign-off's proof of the routed lane against the RTL left 79 registers unpaired while the RTL
-       started the register from an unknown value. The change is in commit d22858e, and the lane's
-       layout, synthesized just before it, is proved equal to the changed RTL.
+       started the register from an unknown value. The change is in commit d22858e. The lane's first layout,
+       synthesized just before it, was proved equal to the changed RTL, and the layouts built
+       since are synthesized from it.

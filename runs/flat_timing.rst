@@ -530,3 +530,31 @@ is not a valid start point``), because the PLL's Liberty gives ``LOCK`` no timin
 synchronizer's input is unconstrained in flat timing. A lane's reference is the mean of its flops'
 arrivals, where its own SDC takes the register nearest that mean, which differs by a few
 picoseconds.
+
+Clean run 2
+-----------
+
+``make flat-timing`` on clean run 2 read both final netlists and sign-off's parasitics of that
+run (the top's layout of commit 4c00cf3). Three sessions pass and shift mode at the fast corner
+fails on hold by 12 ps.
+
+::
+
+    flat func slow: PASS, setup 0.051 ns, hold 0.129 ns, insertion 4.076 ns of 5.1, skew 0.416 ns of 0.7
+    flat func fast: PASS, setup 2.610 ns, hold 0.009 ns, insertion 1.607 ns of 5.1, skew 0.181 ns of 0.7
+    flat shift slow: PASS, setup 6.536 ns, hold 0.026 ns, insertion 4.314 ns from scan_clk, not judged, skew 0.416 ns of 0.7
+    flat shift fast: FAIL, setup 7.815 ns, hold -0.012 ns, insertion 1.700 ns from scan_clk, not judged, skew 0.181 ns of 0.7; failing hold
+
+The two misses are the removal checks of the control domain's reset synchronizer from
+``ctrl_rst_n`` (-0.012 and -0.011 ns), and one scan path into ``u_event_count.count[13]``
+(-0.001 ns). Sign-off finds the same removal check at +0.027 ns. The input delay counts from the
+mean clock arrival at the registers, and in the flat session that mean takes in the lanes'
+registers too, which moves it by about 0.04 ns. The difference was not traced further, and the
+miss stands.
+
+The lane budgets from this run (``make lane-budgets``) keep the configuration inputs within their
+2.5 ns (2.484 ns), so the lane was not rebuilt for them. Four rows lie outside their budget:
+``rst_n`` arrives by 2.698 ns against 2.5 ns, the scan inputs and outputs exceed theirs in
+functional mode, and the result outputs' earliest arrival is 0.05 ns under the minimum. Flat timing
+covers all four with positive slack (reset recovery, the scan ports' half-period budgets and hold at
+the result ports), and the lane's own constraints were not changed for them.

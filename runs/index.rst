@@ -141,3 +141,39 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 0
      - 73%
      - Top back end, Top sign-off
+   * - lane 8, clean run 1, rebuilt from the frozen RTL
+     - routed, extracted, ECO
+     - +0.101
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - 56%
+     - Lane back end, Lane sign-off
+   * - lane 9, clean run 2, load margin 60%
+     - routed, extracted, signed off
+     - +0.051
+     - 0.00
+     - +0.034
+     - 0
+     - 0
+     - 56%
+     - Lane back end, Lane sign-off
+   * - top 4, clean run 1, routed lane's abstract, control tree padded
+     - routed, extracted, ECO
+     - -0.031
+     - -0.040
+     - +0.034
+     - 0
+     - 0
+     - 73%
+     - Top back end
+   * - top 5, clean run 2, margins, fix stage
+     - routed, extracted, fixed
+     - +0.255
+     - 0.00
+     - +0.042
+     - 0
+     - 0
+     - 73%
+     - Top back end, Top sign-off

@@ -1,11 +1,13 @@
 Own checks
 ==========
 
-Four scripts cover targets that ``signoff`` does not measure. Each has a make target in
+Five scripts cover targets that ``signoff`` does not measure. Each has a make target in
 ``flow/checks.mk`` and reads the latest database of its level unless you name one
-(``PLL_DB``, ``TOPMETAL2_LAYOUT``, ``HOLD_DBS``, ``LATENCY_LIMIT``). ``make check-own`` runs all
-four. Only placed databases existed for this run, so the layout checks read
-``build/huangshan_stm/5_place.odb`` and ``build/stm_lane/5_place.odb``.
+(``PLL_DB``, ``TOPMETAL2_LAYOUT``, ``HOLD_DBS``, ``LATENCY_LIMIT``, ``LAYOUT``). ``make check-own``
+runs the first four, and ``make signoff`` runs ``check-antenna`` too. The table gives the results of
+clean run 2 (run record Top back end, section Rebuild on the routed lane), on the final databases
+and GDS of both levels, and the section Final databases gives their figures. The sections between
+them record the first runs, on placed databases.
 
 .. list-table::
    :header-rows: 1
@@ -17,25 +19,30 @@ four. Only placed databases existed for this run, so the layout checks read
      - Seen to fail on
    * - ``check-pll``
      - the top database and the kit's technology LEF
-     - PASS
+     - PASS on the final top, no routed shape over the PLL
      - a cell moved into the halo, a Metal5 signal wire over the PLL, a VDD strap 5 um from the
        PLL, the ``avdd`` and ``avss`` wires removed, ``avdd`` narrowed to 2 um, ``avdd`` routed
        through two single-cut Via4, a VDD Metal4 wire across both analog wires, and the Metal3
        obstructions of the block and the PLL removed
    * - ``check-topmetal2``
      - the top GDS, or a DEF written from the top database
-     - PASS, no TopMetal2 line wider than 5 um
+     - PASS on the final GDS, no TopMetal2 line wider than 5 um
      - a GDS with two 10 um lines 4 um apart over 100 um, and a database copy with two 10 um
        straps 4 um apart over 300 um
    * - ``check-hold-buffers``
      - the latest lane and top databases
-     - FAIL, no clock tree in either
+     - PASS, lane 2.08%, top 0.48% of the cell area
      - the limit set to 0.5% on a post-tree lane database (2.13% found)
    * - ``check-latency``
      - the RTL, simulated with Verilator
      - PASS, 14 cycles without contention, 17 with it
      - ``LATENCY_LIMIT=13`` (14 cycles), and a copy of the RTL with three more result slices per
        lane (17 cycles). One more slice gives 15 cycles and passes.
+   * - ``check-antenna``
+     - the top GDS, lanes included, with a stricter copy of the kit's antenna deck
+     - FAIL, three nets over the ratio of 200 (201.0, 202.6 and 248.5)
+     - a small GDS with a 1,000 um2 Metal1 plate on one gate (7 markers), and the top GDS of the
+       first top sign-off run (8 markers on one net at a ratio of 201.9, limit 200)
 
 The faulty databases were written by short OpenROAD sessions into ``build/checks/faults/`` from
 copies of the placed top, and each run ended in ``check_pll: FAIL`` or
@@ -127,9 +134,44 @@ The margin is two cycles, so one more result slice per lane (15 cycles) passes a
 (17 cycles) fail. These copies are in ``build/checks/faults/rtl_extra_slice`` and
 ``build/checks/faults/rtl_three_slices``.
 
-Not checked yet
+Final databases
 ---------------
 
-Signal wiring over the PLL on a routed top, TopMetal2 in the final top GDS, and the hold buffer
-share of both levels after their clock trees and hold repair. These need databases that the
-flow does not build yet.
+On the final top no cell stands in the PLL's halo, the nearest grid shape lies 25.12 um from its
+outline, and none of the 22,218 routed signal nets has a shape over it. Each analog supply drops
+3.21 mV at 6 mA (limit 12 mV) at 0.60 mA/um. The narrowest spacing of TopMetal2 lines side by side
+over 50 um is 5.00 um, and none is wider than 5 um. The lane has 545 hold buffers, 8,900 um2 or
+2.08% of its 428,641 um2 of cells, and the top has 179, 2,923 um2 or 0.48% of 607,169 um2.
+
+The antenna check reads the whole top GDS, with the lanes' and SRAMs' layouts, and took about
+20 minutes on the first top's GDS. On that layout it found one net whose cumulative metal reached
+201.9 times its two gates' area against the limit of 200, with no diode joining it below Metal4.
+
+On the final top of clean run 2 it found three nets with no diode below the layer that breaks
+the ratio, each at two gate fingers, and took 16.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates at (um)
+     - Cumulative ratio
+     - Cell there in the database
+   * - 1951.3, 2564
+     - 201.0
+     - hold buffer ``hold7879`` on port ``cam_r_data[15]``
+   * - 1924.9, 2526
+     - 202.6
+     - hold buffer ``hold7852`` on port ``cam_l_data[19]``
+   * - 407.4, 779
+     - 248.5 (238.5 up to Metal3)
+     - only a ``sg13g2_fill_8``
+
+The first two are nets from a north-edge camera port to its first gate, which sign-off's own
+antenna check passes. The third lies where the database holds no gate, only a fill cell, and was
+not traced to a net; the same marker stands in clean run 2's earlier layout. The stricter deck
+is not sign-off's, and its misses stay open in the README.
+
+The grid stage of the top also stops where a TopMetal1 stripe crosses a block's west or east
+edge. It failed on the stock half-pitch offset (four crossings, by the lanes' and staging SRAMs'
+west edge) and in clean run 1 on an offset fixed for the earlier floorplan, and passed once the
+offset was chosen from the block edges.

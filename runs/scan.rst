@@ -107,6 +107,22 @@ The stitching checks were called in a scratch session with a chain that ends on
 message. The lane stitch stopped with ``port scan_out[0] is missing from the database`` on a
 placed lane whose tie regrouping had removed the scan outputs.
 
+Final netlists
+--------------
+
+``make scan-shift-final`` shifted the same patterns through the final netlists of clean run 2
+(``8_final.v`` of both levels), with four top chains of 4,885 to 4,890 cells across both levels.
+Every bit came out, in 172 s at 4 threads, including the flat bench's build of 113 s.
+
+::
+
+    scan_shift: lane chains 856 855 856 855 , top chains 1466 1466 1465 1465
+    scan_shift: chain 0: 29342 bits checked, 0 lost
+    scan_shift: chain 1: 29346 bits checked, 0 lost
+    scan_shift: chain 2: 29343 bits checked, 0 lost
+    scan_shift: chain 3: 29347 bits checked, 0 lost
+    SCAN PASS
+
 Open
 ----
 
@@ -117,6 +133,7 @@ Open
   their ports. The lane then loses ``scan_out[1]`` to ``scan_out[3]`` and the top loses tied
   ``reg_rdata`` bits. Both must skip a tie net that has a port.
 - The clock tree and the lane abstract still read ``5_place.odb``. They must read
-  ``5_stitch.odb``.
+  ``5_stitch.odb``. (Since done: both levels' trees start from ``5_stitch.odb``.)
 - Hold on shift paths, through the lockup latches and across the lane ports, is not yet timed
   after the clock tree. The ``crossings`` check of ``signoff`` was not run on the stitched layout.
+  (Since done: sign-off times shift mode and runs crossings on the final layouts of both levels.)

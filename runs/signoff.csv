@@ -1,19 +1,19 @@
 name,figure,value
 huangshan_stm,bench_cycles,28500
 huangshan_stm,bench_match_px_per_kcycle,1617
-huangshan_stm,cell_area_um2,607644
-huangshan_stm,core_area_um2,9.83573e+06
-huangshan_stm,die_area_um2,1.01153e+07
-huangshan_stm,excepted_endpoints,151
+huangshan_stm,cell_area_um2,607169
+huangshan_stm,core_area_um2,9.7785e+06
+huangshan_stm,die_area_um2,1.00573e+07
+huangshan_stm,excepted_endpoints,153
 huangshan_stm,exceptions,13
-huangshan_stm,hold_slack_ns,-2.21549
+huangshan_stm,hold_slack_ns,0.026679
 huangshan_stm,max_delays_ns,8.68
 huangshan_stm,period_ns,34.7223
-huangshan_stm,power_mw,119.2
-huangshan_stm,setup_slack_ns,-0.155159
+huangshan_stm,power_mw,119.793
+huangshan_stm,setup_slack_ns,0.192098
 huangshan_stm,synth_cells,20332
-huangshan_stm,timed_endpoints,27172
-huangshan_stm,wire_length_um,2.49809e+06
+huangshan_stm,timed_endpoints,27173
+huangshan_stm,wire_length_um,2.48564e+06
 stm_lane,bench_cycles,28500
 stm_lane,bench_match_px_per_kcycle,1617
 stm_lane,cell_area_um2,428480

@@ -75,7 +75,9 @@ end, section Rebuild from the frozen RTL). Its first rebuild failed sign-off's e
 three pins at 311 to 312 fF (limit 300 fF) and passed every other check that ran. The second
 rebuild (clean run 2, commit 0761548) ended in SIGNOFF PASS with 28 checks passed. Its lock check
 was not applicable there, because the clean checkout stood outside the folder that holds the
-locked limits; ``signoff lock`` passes in the project's own checkout.
+locked limits; ``signoff lock`` passes in the project's own checkout. The run did not record, so
+``runs/signoff.csv`` keeps the first layout's lane figures, and its record check found the rebuilt
+lane's figures within their tolerances (17 of 17 items).
 
 .. list-table::
    :header-rows: 1

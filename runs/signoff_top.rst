@@ -88,3 +88,98 @@ run as well as the lane's.
 
 The IR drop check fed the supplies at the 14 points on the core ring that the configuration names
 for each net, four along each long side and three along each short one, and passed.
+
+Clean runs
+----------
+
+``make signoff`` was run twice from a clean checkout, in a checkout of its own beside the
+project's. Clean run 1 (commit ee3d46b) built both levels to GDS in 75 minutes. The lane's
+sign-off failed on load (run record Lane sign-off), and the top's on load at twelve link-slice
+outputs (up to 342.8 fF), on the scan clock's port meeting logic unbuffered, on setup at a clock
+gate's enable (-0.031 ns) and on output setup at ``scan_out[0]`` (-0.230 ns). The register port's
+output hold and the port skew in shift, two rows of the first run, no longer failed. The run was
+stopped by hand during the top's DRC, once clean run 2 had superseded it.
+
+Clean run 2 started at commit 0761548 and built both levels to GDS in 66 minutes, with commits
+6d79191 (the top's load margin), 89303a9 and 3a565f3 (the ECO's setup margin and clock port
+buffer) taken into the checkout before the top stages that read them. The lane's second ECO pass
+was then rerun by make inside the lane's sign-off step, because the ECO script had changed under
+it, and gave the same lane. The make loop was stopped there, and the remaining steps were run by
+hand with the commands of their make targets: the top's fix stage and final stages (commits
+9aa1ae0 to 4c00cf3, three rounds of about 12 minutes each), the top's sign-off, the scan shift
+through the final netlists, the floorplan checks, the own checks, the antenna check, the
+four-state check and flat timing. Run without these stops, ``make signoff`` takes about 2 hours
+40 minutes at 8 threads: 66 minutes to the views, 12 for the fix stage, 13 for the lane's sign-off,
+about 45 for the top's, and about 25 for the rest.
+
+The top's first sign-off on clean run 2 (``signoff run signoff/huangshan_stm.toml -j 10``, on the
+layout of commit 4c00cf3) took 33 minutes, 25 of them in DRC. Every check passed but four kinds
+of item:
+
+- the pending rows of setup, shift-mode output hold, shift-mode port skew, LVS at the lane's edge
+  and DRC at the lanes' west edge no longer matched a failure, and sign-off asked for their
+  removal: the fixes of the run record Top back end closed all five;
+- electrical stayed open on one pin, ``g_link[0].u_write_slice.in_data[11]$_DFF_P_/Q`` at
+  303.9 fF against 300 fF, under the pending row;
+- ir stopped, because the configuration's supply points lay on the ring of the earlier, larger
+  die (``power.sources: ['TopMetal2', 490.77, 2587.18] lies on no wire of VDD``);
+- record found the figures moved from those recorded on the first top layout (hold slack
+  +0.027 ns against -2.216 ns, 153 excepted endpoints against 151).
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 135 s
+    OPEN  electrical   17 of 19 items passed, 136 s
+    PASS  routing      6 of 6 items passed, 519 s
+    PASS  rtl          7 of 7 items passed, 566 s
+    PASS  mutants      2 of 2 items passed, 706 s
+    FAIL  lvs          11 of 12 items passed, 745 s
+            fail pending/macro/stm_lane: nothing fails under the pending row huangshan_stm:lvs:macro/stm_lane: remove the row
+    FAIL  drc          3 of 4 items passed, 1970 s
+            fail pending/*: nothing fails under the pending row huangshan_stm:drc: remove the row
+
+The supply points were moved onto the new ring and the five rows removed (commit 6a728fd), and
+the same layout was signed off again with ``--record``.
+
+That run (``signoff run signoff/huangshan_stm.toml -j 12 --record``) took 47 minutes, 32 of
+them in DRC, and ended in SIGNOFF OPEN: 28 checks pass and electrical stays open on the one load
+under its pending row. The lock check was not applicable in the clean checkout, and the record
+check does not compare in a run that records.
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 98 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_link[0].u_write_slice.in_data[11]$_DFF_P_/Q 303.9 fF (at most 300)
+    PASS  ir           4 of 4 items passed, 522 s
+    PASS  lvs          11 of 11 items passed, 757 s
+    PASS  drc          3 of 3 items passed, 1901 s
+    SIGNOFF OPEN huangshan_stm (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 3884.16 x 2589.30 um
+   * - placed cells of the top, and utilization with the blocks
+     - 23,506, 73.1%
+   * - setup and hold slack, worst over modes and corners
+     - +0.192 ns, +0.027 ns
+   * - clock skew and port skew (sign-off clocks)
+     - 0.335 ns, 0.150 ns
+   * - power on the workload
+     - 119.8 mW, 92.2 mW of it in the SRAMs and lanes
+   * - static IR drop, VDD and VSS
+     - 8.89 mV (0.74%) and 8.73 mV (0.73%)
+   * - analog supply drop
+     - 3.21 mV (0.27%) on each
+   * - coverage, lines and branches
+     - 100%, 98.8%
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+   * - DRC, LVS, router markers
+     - none
+
+The figures are in ``runs/signoff.csv``. The remaining load is fixed by the fix stage's upsizing
+of drivers near their limit (commit 618d02b), whose layout has not been signed off.

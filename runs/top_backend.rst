@@ -128,8 +128,95 @@ ECO and final timing read the lane's views of that time. The GDS is streamed wit
 SRAMs' and the lane's layouts, and the PLL stays an empty black box. The routed picture is
 ``runs/huangshan_stm_route.png``.
 
+Rebuild on the routed lane
+--------------------------
+
+The top was built again from a clean checkout, on the rebuilt lane (run record Lane back end), in
+two clean runs of ``make signoff``. It is now floorplanned on the routed lane's abstract, whose
+obstructions reach the lane's routed metal at its edge, while placement still times the lanes by
+the placed lane's views. The die is 3,884.16 x 2,589.30 um, since the rebuilt lane is smaller.
+
+Each fix below answers a miss of the first top sign-off run or of the clean runs.
+
+- The control tree starts with a chain of 27 pad buffers that brings its registers to the core
+  registers' mean arrival in shift (4.225 ns against 4.345 ns at the slow corner, from 1.240 ns),
+  so the register port's output hold and the clock check's port skew in shift no longer fail.
+- The TopMetal1 stripes take the offset within a pitch that keeps them furthest from every block's
+  west and east edge (29.7 um, 2.74 um clear). The stock offset had put a VDD stripe 0.08 um over
+  the lanes' and staging SRAMs' west edge, where its rail vias met the SRAM grid's Metal5 straps
+  (TV1.a, TV1.b, M5.b). The grid stage now stops on a stripe over a block edge: it did so on the
+  old offset, and in clean run 1 on an offset fixed for the earlier floorplan. A probe of the
+  TopVia1 arrays found 14 overlapping pairs in the old layout and none in either new one.
+- Slew and load are repaired at global route with margins of 50% and 60%, and setup with 0.3 ns,
+  since the clock gates' enable paths read 0.74 ns slower extracted than at global route and
+  twelve link-slice outputs read 300 to 350 fF extracted with a 40% load margin.
+- The ECO's repair stopped on its first move at one clock gate's enable net (RSZ-0074, on a net
+  whose driver shares a routing cell with a load), in a fresh global route too. It now runs
+  through a wrapper that keeps the moves made and reports the stop, and any other fault still
+  stops the stage. It repairs the top's setup to 0.25 ns of slack, upsizes violating flops and
+  gates as well as buffers, and buffers the scan clock's port, which met both clock muxes directly.
+- A fix stage (``flow/top/fix.tcl``) on the ECO's routed and extracted database buffers the 14
+  lane scan outputs that drove up to 600 fF of top wire, and upsizes the weak drivers of every path
+  within 0.1 ns of failing. Only the changed cells move and only their nets are routed again, so
+  the rest of the layout keeps the ECO's wires. Routing every net again in the ECO had moved the
+  worst enable path by up to 0.24 ns. Nets that exist without guides before the router's
+  incremental start are not routed by it, which left the ECO's two clock port nets and the 14 new
+  lane output nets open in a first try (sign-off's parasitics and routing checks failed on them).
+  The stage now makes every net without a wire again, and stops if one remains after routing.
+- After clean run 2's sign-off found one link-slice output at 303.9 fF, a net that the fix stage
+  had routed again, the stage also upsizes every driver within a tenth of its load limit (commit
+  618d02b). On a copy of clean run 2's ECO database it upsized 156 such drivers, and the final
+  extraction found no load violator, setup +0.254 ns and hold +0.017 ns. That layout has not been
+  signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow setup, fast hold)
+     - Clean run 1 (ee3d46b)
+     - Clean run 2 with the fix stage
+   * - clock tree, repaired
+     - +0.198, +0.049
+     - +0.276, +0.055
+   * - global route, repaired
+     - +0.211, +0.050
+     - +0.246, +0.029
+   * - extracted, before the ECO
+     - +0.196, -0.009; 12 load violators
+     - -0.066, -0.031; none
+   * - ECO, on its own estimate
+     - +0.196, +0.051
+     - +0.133, +0.051
+   * - extracted after the ECO
+     - -0.031, +0.034; 12 load violators
+     - -0.110, +0.044; none
+   * - fix stage, extracted
+     - not run
+     - +0.255, +0.042; one load at 300 fF
+
+Global routing with repair took 10 to 11 minutes, detailed routing about 11 and the ECO's full
+reroute about 20. The fix stage took 7.4 minutes, with 0 router markers: it buffered 14 lane
+outputs, upsized 18 drivers on four paths, made the 16 nets without wires again and routed 59 nets
+of the 32 changed cells. The ECO's log of clean run 2 was overwritten by a rerun that was stopped
+at once, so its figures above come from the run's console output. The final layout below is the
+one that sign-off judged (commit 4c00cf3).
+
+::
+
+    8_final slow: setup WNS 0.255 ns, TNS 0.000 ns; hold WNS 0.213 ns, TNS 0.000 ns
+    8_final fast: setup WNS 2.722 ns, TNS 0.000 ns; hold WNS 0.042 ns, TNS 0.000 ns
+    8_final slew, capacitance and fanout violators: 0, 1, 31
+    8_final slow across both levels: insertion 3.660 to 4.076 ns, skew 0.416 ns
+    8_final fast across both levels: insertion 1.426 to 1.734 ns, skew 0.308 ns
+    8_final slow clk_core_out: 3.963 ns at the port's buffer, core registers' mean 3.976 ns, offset -0.013 ns
+    8_final fast clk_core_out: 1.529 ns at the port's buffer, core registers' mean 1.549 ns, offset -0.020 ns
+
+The flow's fanout count includes the antenna diodes, which sign-off counts as load and not as
+fanout. The forwarded clock's edge is read at its output buffer, since the port's generated clock
+mixes the two corners' latencies in a session with both loaded.
+
 Not run
 -------
 
-A second round of repair on the extracted top, the stricter antenna deck, and the top's routing
-on the routed lane's abstract (see the sign-off record).
+The stricter antenna deck on the final top is in the own checks' record. The ECO's input-port
+buffering still sits at the wrong depth for the scan inputs (run record Lane back end).

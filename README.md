@@ -8,38 +8,41 @@ The picture is the routed top: the four lanes (blue) in two rows around the spin
 
 ## Status
 
-Both levels are synthesized, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS at full size. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst, layout and run at commit c454fab). The top `huangshan_stm` has had its first whole sign-off run, on the layout from commit 8ddc772, and fails on the six items listed in signoff/pending; the configuration fixes made after that run were checked with runs of the affected checks alone (runs/signoff_top.rst). Flat timing across both levels was run on the final netlists and sign-off's parasitics (runs/flat_timing.rst). The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+Both levels are built from a clean checkout by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS. The figures below come from the second clean run, started at commit 0761548, into which the top's later script changes (commits 6d79191 to 4c00cf3) were taken before the top stages they change; the run records say which. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst). The top `huangshan_stm`'s sign-off on that run ends in SIGNOFF OPEN: 28 checks pass, DRC, LVS and IR drop among them, and electrical stays open on one load listed in signoff/pending (runs/signoff_top.rst). Only SIGNOFF PASS is signed off, so the top is not yet signed off. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | runs/signoff_lane.rst, commit c454fab |
-| Top sign-off | SIGNOFF PASS | FAIL, six items in signoff/pending | runs/signoff_top.rst, commit 8ddc772 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | runs/signoff_lane.rst, clean run 2 |
+| Top sign-off | SIGNOFF PASS | OPEN, 28 checks pass, one load open (303.9 fF against 300 fF) | runs/signoff_top.rst, clean run 2 |
 | Function | bench passes at both levels | 16 items at the top, 4 at the lane, all pass | sign-off bench |
 | Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | bench run workload |
-| Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20 | sign-off mutants, lane |
-| Coverage | 90% of lines and branches | lane 97.1% and 90.9% | sign-off coverage, lane |
-| Setup and hold, lane, extracted, both modes | met | setup +0.163 ns, hold +0.020 ns | sign-off slack, lane |
-| Setup and hold, top, extracted | met | setup -0.155 ns (func, slow), output hold -2.22 ns (shift, slow) | sign-off slack, top |
-| Setup and hold, flat, extracted | met | func: setup -0.155 ns, hold +0.013 ns; shift: hold -2.21 ns | make flat-timing |
-| Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | 3.74 to 4.23 ns slow, 1.45 to 1.66 ns fast | make flat-timing |
-| Skew, flat | at most 0.7 ns | 0.496 ns slow, 0.204 ns fast | make flat-timing |
-| Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.280 ns slow, 0.132 ns fast | runs/lane_backend.rst |
-| Static IR drop | at most 1.5% a level | lane 0.11% (1.32 mV) | sign-off ir, lane; top passes sign-off ir |
-| DRC and LVS | clean | lane clean; top: 16 DRC markers and 12 LVS faults at the lanes' edges | sign-off drc, lvs |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | lane 97.1% and 90.9%, top 100% and 98.8% | sign-off coverage |
+| Setup and hold, lane, extracted, both modes | met | setup +0.051 ns, hold +0.034 ns | sign-off slack, lane |
+| Setup and hold, top, extracted, both modes | met | setup +0.192 ns, hold +0.027 ns | sign-off slack, top |
+| Setup and hold, flat, extracted | met | func: setup +0.051 ns, hold +0.009 ns; shift: hold -0.012 ns at the fast corner | make flat-timing |
+| Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | 3.660 to 4.076 ns slow, up to 1.607 ns fast | make flat-timing |
+| Skew, flat | at most 0.7 ns | 0.416 ns slow, 0.181 ns fast | make flat-timing |
+| Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.248 ns slow, 0.106 ns fast | runs/lane_backend.rst |
+| Forwarded clock, edge against the mean register arrival | near the mean (plan) | -0.013 ns slow, -0.020 ns fast | runs/top_backend.rst |
+| Static IR drop | at most 1.5% a level | lane 0.06% (0.77 mV), top 0.74% (8.89 mV) | sign-off ir |
+| DRC and LVS | clean | lane clean, top clean | sign-off drc, lvs |
+| Antennas, top GDS with the lanes, stricter deck | none over the limit | FAIL, 3 nets at ratios 201.0, 202.6 and 248.5 (limit 200) | make check-antenna |
 | Router markers | none | lane 0, top 0 | runs/lane_backend.rst, runs/top_backend.rst |
-| Lane utilization | 52% at placement | 52.3% at placement, 56.2% final | check-floorplan-lane, sign-off placement |
+| Lane utilization | 52% at placement | 52.4% at placement, 56.5% final | check-floorplan-lane, sign-off placement |
 | Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
-| Placed cells | about 75,000 | lane 23,934 final | sign-off placement, lane |
+| Placed cells | about 75,000 | lane 23,857 (95,428 for four), top 23,506 | sign-off placement |
 | Group latency | at most 16 cycles without contention | 14 (17 with contention) | check-latency |
-| Hold buffers | under 10% of cell area | lane 2.1% at the tree | runs/lane_backend.rst |
-| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 3.21 mV, 0.60 mA/um on the placed top | check-pll, placed top |
-| Scan | four chains a level, shift without loss | stitched, shifted clean on the stitched netlists | runs/scan.rst |
+| Hold buffers | under 10% of cell area | lane 2.08%, top 0.48% | check-hold-buffers |
+| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 0 cells, 0 shapes, 3.21 mV, 0.60 mA/um | check-pll, final top |
+| TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2, final GDS |
+| Scan | four chains a level, shift without loss | 4 chains of 4,885 to 4,890 cells, no bit lost | make scan-shift-final |
 
 ## What is closed and what is open
 
-Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction and a timing ECO, the lane's hand-off views (`make views`), flat timing and the lane budgets derived from it, and the lane's sign-off.
+Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and the top's fix stage, the hand-off views (`make views`), the lane's sign-off, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, and the project's own checks.
 
-Open: the top's sign-off, on the items of signoff/pending. The top misses setup by 155 ps at one clock-gating check, and a second round of repair on its extracted wires is the next step. In shift mode the control domain's registers see the scan clock 3 ns before the core's, which breaks output hold at the register port and the port skew of the clock check, so the control tree must be padded to the core's insertion. Slew at antenna diodes and load on the write-link slices are over their limits. The top was floorplanned on the placed lane's abstract, whose obstructions stop 10 um inside the lane's edge, and top wires touch the routed lane's metal there (LVS), so the top must be built on the routed lane's abstract. The top's DRC finds 16 markers on Metal5 and TopVia1 along the lanes' west edge, where the top's grid meets the lane's. `make signoff` has not been run from a clean checkout, the scan shift simulation has not been run on the final netlists (`make scan-shift-final`), and the forwarded clock's offset from the mean register arrival has not been measured on the layout. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
+Open: the top's sign-off. On the layout of clean run 2 it stays open on one load (a link-slice output at 303.9 fF against 300 fF, listed in signoff/pending); its other checks pass, and the pending rows that no longer fail were removed. The top's fix stage now also upsizes every driver within a tenth of its load limit (commit 618d02b), which on a copy of that run left no load violator with setup +0.254 ns and hold +0.017 ns; that layout has not been signed off. Flat timing fails hold in shift mode at the fast corner by 12 ps, at the control domain's reset synchronizer from `ctrl_rst_n`, which sign-off finds at +27 ps, and by 1 ps on one scan path (runs/flat_timing.rst). The stricter antenna deck finds three nets over the ratio of 200 in the top's GDS, one of them at a spot that holds only a fill cell (runs/own_checks.rst); sign-off's own antenna check passes, and it cannot see the nets into the lanes, whose abstract has no gate areas. `make signoff` has not yet run unbroken from a clean checkout: both clean runs were stopped by hand, and the second one's remaining steps were run with their make commands (runs/signoff_top.rst). In the clean checkouts, which stood apart from the locked limits, sign-off's lock check was not applicable; `signoff lock` passes in the project's checkout. The ECO's input-port buffering still sits at the wrong depth for the scan inputs. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
 
 ## Using the repository
 
