@@ -215,8 +215,25 @@ The flow's fanout count includes the antenna diodes, which sign-off counts as lo
 fanout. The forwarded clock's edge is read at its output buffer, since the port's generated clock
 mixes the two corners' latencies in a session with both loaded.
 
-Not run
--------
+Open in the flow
+----------------
 
-The stricter antenna deck on the final top is in the own checks' record. The ECO's input-port
-buffering still sits at the wrong depth for the scan inputs (run record Lane back end).
+A reading of this change after the runs found these weaknesses. None was changed, since each
+change alters a stage whose layout has been signed off, and each needs a run of its own.
+
+- The ECO makes its port buffers before the global router's incremental start, so their nets get
+  no guides. At the top, the two clock port nets stayed unrouted and the fix stage now makes them
+  again; the repair belongs in the ECO, which also lacks the fix stage's stop on a net without a
+  wire. The ECO's input-port buffering is also at the wrong depth for the scan inputs (run record
+  Lane back end).
+- The lane outputs are buffered in the fix stage because the lane's views give them no load or
+  slew limit. Buffering them before the repair at global route, or limits in the views, would put
+  the fix where the long wires are made.
+- The drivers' upsizing is written twice, in ``flow/eco.tcl`` (a buffer goes to
+  ``sg13g2_buf_8``) and in ``flow/top/fix.tcl`` (a buffer doubles), each with its own reading of
+  the violator report. One shared procedure would serve both.
+- The ECO's setup margin by level (0.25 ns at the top) sits in ``flow/eco.tcl`` rather than in each
+  level's settings, where a change would rebuild the whole level.
+- The top's supply points for sign-off's IR check are written out in the configuration and went
+  stale once when the die shrank. They are not derived from the ring.
+- The stricter antenna deck's three nets on the final top are in the own checks' record.

@@ -42,7 +42,7 @@ Both levels are built from a clean checkout by `make signoff`: synthesized from 
 
 Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and the top's fix stage, the hand-off views (`make views`), the lane's sign-off, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, and the project's own checks.
 
-Open: the top's sign-off. On the layout of clean run 2 it stays open on one load (a link-slice output at 303.9 fF against 300 fF, listed in signoff/pending); its other checks pass, and the pending rows that no longer fail were removed. The top's fix stage now also upsizes every driver within a tenth of its load limit (commit 618d02b), which on a copy of that run left no load violator with setup +0.254 ns and hold +0.017 ns; that layout has not been signed off. Flat timing fails hold in shift mode at the fast corner by 12 ps, at the control domain's reset synchronizer from `ctrl_rst_n`, which sign-off finds at +27 ps, and by 1 ps on one scan path (runs/flat_timing.rst). The stricter antenna deck finds three nets over the ratio of 200 in the top's GDS, one of them at a spot that holds only a fill cell (runs/own_checks.rst); sign-off's own antenna check passes, and it cannot see the nets into the lanes, whose abstract has no gate areas. `make signoff` has not yet run unbroken from a clean checkout: both clean runs were stopped by hand, and the second one's remaining steps were run with their make commands (runs/signoff_top.rst). In the clean checkouts, which stood apart from the locked limits, sign-off's lock check was not applicable; `signoff lock` passes in the project's checkout. The ECO's input-port buffering still sits at the wrong depth for the scan inputs. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
+Open: the top's sign-off. On the layout of clean run 2 it stays open on one load (a link-slice output at 303.9 fF against 300 fF, listed in signoff/pending); its other checks pass, and the pending rows that no longer fail were removed. The top's fix stage now also upsizes every driver within a tenth of its load limit (commit 618d02b), which on a copy of that run left no load violator with setup +0.254 ns and hold +0.017 ns; that layout has not been signed off. Flat timing fails hold in shift mode at the fast corner by 12 ps, at the control domain's reset synchronizer from `ctrl_rst_n`, which sign-off finds at +27 ps, and by 1 ps on one scan path (runs/flat_timing.rst). The stricter antenna deck finds three nets over the ratio of 200 in the top's GDS, one of them at a spot that holds only a fill cell (runs/own_checks.rst); sign-off's own antenna check passes, and it cannot see the nets into the lanes, whose abstract has no gate areas. `make signoff` has not yet run unbroken from a clean checkout: both clean runs were stopped by hand, and the second one's remaining steps were run with their make commands (runs/signoff_top.rst). In the clean checkouts, which stood apart from the locked limits, sign-off's lock check was not applicable; `signoff lock` passes in the project's checkout. The ECO's port buffers get no guides from the incremental router, so the fix stage reroutes the two clock port nets that the ECO leaves open, and the ECO's input-port buffering sits at the wrong depth for the scan inputs; these and other flow weaknesses found on reading the change are listed in runs/top_backend.rst, section Open in the flow. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
 
 ## Using the repository
 
