@@ -101,3 +101,9 @@ load_ff = 25
 [[goal]]
 figure = "bench_match_px_per_kcycle"
 min = 1300
+
+# outline at RTL freeze: four lanes, the spine and 40 um channels in a 3:2 die
+# (design plan, Top outline), 3884.16 x 2589.30 um, with 1% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 10158000

@@ -45,3 +45,9 @@ name = ["clk_scan"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: the core sized for 52% utilization (design plan, Lane outline),
+# 1480.32 x 994.14 um, with 1% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 1486000
