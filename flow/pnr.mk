@@ -91,8 +91,15 @@ place-top: $(TOP_DIR)/5_place.odb
 # Floorplan checks of the placed levels
 check-floorplan-lane: $(LANE_DIR)/5_1_global_place.odb
 	$(lane_env) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+# Check sign-off's supply points on the ring of the final top, or of the placed top before it
+SUPPLY_CONFIG ?= signoff/huangshan_stm.toml
+SUPPLY_DB ?= $(firstword $(wildcard $(TOP_DIR)/8_final.odb) $(TOP_DIR)/5_place.odb)
 check-floorplan-top: $(TOP_DIR)/5_place.odb
-	$(top_env) CHECK_DB=$(TOP_DIR)/5_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@status=0; \
+	$(top_env) CHECK_DB=$(TOP_DIR)/5_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	SUPPLY_CONFIG=$(SUPPLY_CONFIG) SUPPLY_DB=$(SUPPLY_DB) $(OPENROAD) -no_init -exit scripts/check_supply_points.tcl \
+	  || status=1; \
+	exit $$status
 
 # Placement pictures for the run records
 runs/stm_lane_place.png: $(LANE_DIR)/5_place.odb scripts/layout_png.py
