@@ -3,7 +3,7 @@ huangshan-stm design plan
 
 huangshan-stm is the space-time stereo matcher of a laser-sweep metrology scanner. Two cameras stream their rectified peak-time maps into it, one 32-bit pixel per camera per core clock. For every left pixel the matcher finds the adjacent pair of right pixels on the same row whose peak times bracket the left pixel's own, and it returns one 32-bit result with the integer disparity, a 6-bit subpixel fraction and a grade from amplitude agreement. Results leave on a 64-bit AXI4-Stream, two to a beat.
 
-The block is built in IHP SG13G2 at 115.2 MHz (8.6806 ns) and has two levels. The top level ``huangshan_stm`` holds the shared logic, four left-row staging SRAMs and the PLL, which is a black box. Four identical hardened lane partitions ``stm_lane`` (``u_lane0`` to ``u_lane3``) hold four bank SRAMs each. The design has about 75,000 placed cells and 20 SRAMs.
+The block is built in IHP SG13G2 at 115.2 MHz (8.6806 ns) and has two levels. The top level ``huangshan_stm`` holds the shared logic, four left-row staging SRAMs and the PLL, which is a black box. Four identical hardened lane partitions ``stm_lane`` (``u_lane0`` to ``u_lane3``) hold four bank SRAMs each. The design was first estimated at about 75,000 placed cells, and the corrected plan is about 119,000 (section Rates and sizes). It has 20 SRAMs.
 
 What you see at the ports and registers of both levels is given in the interface specification, and this plan does not repeat it.
 
@@ -111,7 +111,89 @@ Rates and sizes
 
 The cameras deliver 1,024 pixels in 1,152 cycles, 0.89 pixels a cycle. Four lanes search about 1.6 pixels a cycle at G = 8, and the goal is at least 1,300 pixels per thousand cycles of a line's search. The bench reports the figure as ``match_px_per_kcycle``. The search rate and the camera lead limits are derived in section Derivations.
 
-The plan is about 16,000 placed cells a lane and 11,000 of the top's own, 75,000 in all. The first synthesis is counted at G = 8, and G is then set within 6 to 8 to come nearest that total, which the first placement confirms. G = 7 needs the odd-start feed and packing described above. G = 6 reaches only about 1,210 pixels per thousand cycles with write steals, so it is allowed only if the lane hides them.
+The first estimate was about 16,000 placed cells a lane and 11,000 of the top's own, 75,000 in all. The first synthesis is counted at G = 8, and G is then set within 6 to 8 to come nearest that total, which the first placement confirms. G = 7 needs the odd-start feed and packing described above. G = 6 reaches only about 1,210 pixels per thousand cycles with write steals, so it is allowed only if the lane hides them.
+
+The corrected plan is about 23,900 placed cells a lane and 23,500 of the top's own, about 119,000 in all, with the 20 SRAMs and the PLL counted apart. G stays at 8, since at 6 the lanes fall below the rate goal and 7 would save only about 3% of the cells (run record Synthesis). The first estimate split a lane into scan flops, one cell in seven, and logic (section Derivations, Lane outline), and counted none of the cells that the back end adds. The table gives the classes of the final layouts of clean run 2 (layout of commit 4c00cf3), counted without fill by ``make count-cells``, and the synthesized netlists of the same run. A design figure is four lanes and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Lane, first estimate
+     - Lane, synthesized
+     - Lane, placed
+     - Top, synthesized
+     - Top, placed
+     - Design, placed
+   * - logic
+     - about 13,700
+     - 13,098
+     - 13,098
+     - 7,715
+     - 7,715
+     - 60,107
+   * - flops, all scanned after stitching
+     - about 2,300
+     - 3,422
+     - 3,422
+     - 5,862
+     - 5,862
+     - 19,550
+   * - clock gates and lockup latches
+     - not counted
+     - 44
+     - 44
+     - 90
+     - 98
+     - 274
+   * - tie cells
+     - not counted
+     - 4,139
+     - 1,035
+     - 5,943
+     - 1,501
+     - 5,641
+   * - antenna diodes
+     - not counted
+     - none
+     - 487
+     - none
+     - 1,528
+     - 3,476
+   * - clock tree buffers and inverters
+     - not counted
+     - none
+     - 2,087
+     - none
+     - 2,638
+     - 10,986
+   * - repair and port buffers
+     - not counted
+     - 1,098
+     - 3,139
+     - 722
+     - 3,985
+     - 16,541
+   * - hold buffers
+     - not counted
+     - none
+     - 545
+     - none
+     - 179
+     - 2,359
+   * - total, without macros
+     - 16,000
+     - 21,801
+     - 23,857
+     - 20,332
+     - 23,506
+     - 118,934
+
+The synthesized logic, flops and clock gates of the five partitions are 79,923 cells, 4,923 over the first estimate. Each lane holds about 1,100 more flops than one in seven of 16,000, and its logic lies a little under the estimate. The top holds 5,862 flops, more than half of its estimate, 2,188 of them in the result FIFOs and 1,526 in the link slices. Scan stitching replaces each flop with its scan version and adds only the top's eight lockup latches with their tie cells.
+
+Scan stitching and the back end add the other 39,011 cells. The clock trees hold 10,986, among them the lane's 1,007 delay buffers that balance its branches, the top's 620 delay pads that balance its tree against the lanes' registers and the control tree against the core's, and the tree builder's 266 dummy loads at the top. Repair adds 16,541 buffers, most of them during timing-driven placement and on high-fanout nets, in place of the synthesized buffers, which that repair removes. Most of the 5,641 tie cells hold the reset pins of registers without a reset, since every flop in the kit has one, with up to eight pins to a cell. The others tie the SRAMs' test and mask pins. Antenna repair adds 3,476 diodes and hold repair 2,359 delay cells. The kit has no tap cell, and none is placed.
+
+The added cells are small, so the lane's cell area grew less than its count. It is 428,641 um\ :sup:`2` against the 376,000 um\ :sup:`2` of section Derivations, Lane outline, an average of 18.0 um\ :sup:`2` a cell, and the floorplan is sized from the synthesized area.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,11 @@ check-antenna:
 check-latency:
 	LIMIT=$(LATENCY_LIMIT) sh scripts/check_latency.sh
 
+# Placed cells by class at each level and in the whole design
+.PHONY: count-cells
+count-cells:
+	COUNT_DBS="$(LANE_DIR)/8_final.odb $(TOP_DIR)/8_final.odb" $(OPENROAD) -no_init -exit scripts/count_cells.tcl
+
 # Run every own check, and report each one's verdict
 check-own:
 	@status=0; \
