@@ -1,12 +1,16 @@
 Integration notes
 =================
 
-huangshan-stm reaches chip integration as one hardened block, ``huangshan_stm``. It contains four instances of the hardened lane ``stm_lane``, the 20 SRAMs and the PLL ``stm_pll``, which is a black box. The ports, registers and their behaviour are given in the interface specification, and the structure, floorplan and budgets in the design plan. The outline is 3,884.16 x 2,589.30 um.
+huangshan-stm reaches chip integration as one hard block, ``huangshan_stm``, of 3,884.16 x 2,589.30 um. It contains four instances of the hardened lane ``stm_lane``, 20 SRAMs and the PLL ``stm_pll``, which is the analog team's black box. The interface specification gives the ports, registers and their behaviour, and the design plan gives the structure, floorplan and budgets. This guide gives what you need to place the block in the chip, connect it and time its neighbours.
+
+Every measured figure below appears once, in a table that names the run it comes from. The current figures come from clean run 2, the layout of commit 4c00cf3, built by ``make signoff`` from a clean checkout (run record Top sign-off, section Clean runs). A later closure build will replace them in the same rows. Figures that rest on a typical-only or abstract model are marked as estimates.
+
+The block is not signed off. Its sign-off on clean run 2 ends in SIGNOFF OPEN, with one load over its limit (section What was checked).
 
 Views
 -----
 
-Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. SPEF is extracted at each corner, with maximum RC at the slow corner and minimum RC at the fast one. The SDC is written for both modes, ``func`` and ``shift``.
+Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The flow extracts SPEF at the nominal RC and at the slow and fast corners, and the SDC covers both modes, ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +20,22 @@ Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25
      - ``stm_lane``
      - ``stm_pll``
    * - GDS
-     - yes, with the lanes and the PDK's SRAM layouts
+     - yes, with the lanes' and the kit's SRAM layouts, and the PLL as an empty cell
      - yes
-     - no, the analog team's layout is merged at chip level
+     - no, the analog team's layout joins at chip level
    * - LEF
+     - not written
      - yes
-     - yes
-     - yes
+     - yes, written from the specification's figures
    * - Liberty, per corner
+     - not written
      - yes
-     - yes
-     - yes
+     - yes, written from the specification's figures
    * - gate-level netlist
      - yes
      - yes
      - no
-   * - SPEF, per corner
+   * - SPEF, nominal, slow and fast
      - yes
      - yes
      - no
@@ -40,7 +44,154 @@ Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25
      - yes
      - no
 
-The flat timing reports across both levels, the lane port budgets and the measured offset of ``clk_core_out`` are handed off with the views.
+``make views`` writes no LEF and no Liberty model of the top. Until it does, you have to make the block's abstract from its final database, whose DEF (``build/huangshan_stm/8_final.def``) holds the pins, the grid and the obstructions described below. The flat timing reports across both levels (``build/flat``) and the lane budgets are handed off with the views.
+
+Outline and pins
+----------------
+
+The die is 3,884.16 x 2,589.30 um with its origin at the southwest corner. The core is inset by 20.16 um on the west and east and by 22.68 um on the south and north. The PLL stands at (45.12, 47.88) to (305.12, 267.88) um, in orientation R0.
+
+Signal pins sit on the die edge at a pitch of about 4.8 um, on Metal4 on the north and south edges (0.2 um wide and 1 um deep) and on Metal3 on the west and east edges (1 um deep and 0.2 um wide). Bit 0 of every bus lies at the west end of a north or south group and at the south end of a west or east group. The positions are the pin centres along the edge, from the die's west edge for the north and south edges and from its south edge for the west and east edges. They were read from each port's box, layer and edge in the final database of clean run 2 (``8_final.odb``), and agree with the port lists in the floorplan settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``cam_l_valid``, ``cam_l_sol``, ``cam_l_sof``
+     - in
+     - north
+     - Metal4
+     - 1,774.08 to 1,783.68
+   * - ``cam_l_data[31:0]``
+     - in
+     - north
+     - Metal4
+     - 1,788.48 to 1,937.28
+   * - ``clk_core_out``
+     - out
+     - north
+     - Metal4
+     - 1,942.08
+   * - ``cam_r_valid``, ``cam_r_sol``, ``cam_r_sof``
+     - in
+     - north
+     - Metal4
+     - 1,946.88 to 1,956.48
+   * - ``cam_r_data[31:0]``
+     - in
+     - north
+     - Metal4
+     - 1,961.28 to 2,110.08
+   * - ``m_axis_tready``
+     - in
+     - east
+     - Metal3
+     - 1,134.00
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - east
+     - Metal3
+     - 1,138.62 to 1,148.28
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - east
+     - Metal3
+     - 1,152.90 to 1,455.30
+   * - ``ref_clk``
+     - in
+     - south
+     - Metal4
+     - 105.12, below the PLL's ``REF`` pin
+   * - ``avdd``
+     - supply
+     - south
+     - Metal4, 10 um wide
+     - 155.04 to 165.04, below the PLL's ``AVDD`` pin
+   * - ``avss``
+     - ground
+     - south
+     - Metal4, 10 um wide
+     - 175.20 to 185.20, below the PLL's ``AVSS`` pin
+   * - ``ctrl_rst_n``, ``core_rst_n``, ``ctrl_clk``
+     - in
+     - south
+     - Metal4
+     - 332.64 to 342.24
+   * - ``reg_req``, ``reg_wr``
+     - in
+     - south
+     - Metal4
+     - 347.04 to 351.84
+   * - ``reg_addr[7:0]``
+     - in
+     - south
+     - Metal4
+     - 356.64 to 390.24
+   * - ``reg_wdata[31:0]``
+     - in
+     - south
+     - Metal4
+     - 395.04 to 543.84
+   * - ``reg_ack``
+     - out
+     - south
+     - Metal4
+     - 548.64
+   * - ``reg_rdata[31:0]``
+     - out
+     - south
+     - Metal4
+     - 553.44 to 702.24
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     - west
+     - Metal3
+     - 1,270.50 to 1,280.16
+   * - ``scan_in[3:0]``
+     - in
+     - west
+     - Metal3
+     - 1,285.20 to 1,299.48
+   * - ``scan_out[3:0]``
+     - out
+     - west
+     - Metal3
+     - 1,304.10 to 1,318.80
+   * - ``VDD``, ``VSS``
+     - supply, ground
+     - ring on all four sides
+     - TopMetal1 and TopMetal2
+     - VDD ring 5.16 to 9.16 and VSS ring 14.16 to 18.16 in from the west and east edges (TopMetal1), 7.68 to 11.68 and 16.68 to 20.68 in from the south and north edges (TopMetal2)
+
+The ``avdd`` and ``avss`` pins are 2 um deep and belong to the layout only. They are not in the netlist. ``VDD`` and ``VSS`` are pins over the whole ring and the grid's 4 um stripes, TopMetal1 running north and south and TopMetal2 running east and west, each at a pitch of 75.6 um.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um)
+     - Layers
+     - Rule
+   * - the PLL, (45.12, 47.88) to (305.12, 267.88)
+     - Metal1 to TopMetal2
+     - no wire of any net, at block or chip level, except the top's own wires to the PLL's pins
+   * - the PLL with its 25 um halo, (20.12, 22.88) to (330.12, 292.88)
+     - cells, TopMetal1 and TopMetal2
+     - no cell and no grid stripe; only the supply ring passes along its south and west sides
+   * - the core margin between the die edge and the core
+     - cells
+     - no cell. The margin holds the supply ring and the wires to the pins.
+   * - the rest of the block
+     - Metal1 to TopMetal2
+     - the block's signals use Metal2 to Metal5 and its grid TopMetal1 and TopMetal2, every routing layer of the kit, so plan chip-level wires round the block and not over it
+
+The PLL's corner of the block leaves only about 20 um between the halo and the die's south and west edges. Bring ``ref_clk``, ``avdd`` and ``avss`` to their pins from the south, below the PLL, and route nothing of the chip across that corner.
 
 Clocks
 ------
@@ -49,95 +200,363 @@ Clocks
    :header-rows: 1
 
    * - Pin
-     - Edge
      - Frequency
      - Use
    * - ``ref_clk``
-     - south
      - 28.8 MHz
      - PLL reference, multiplied by four for the core clock
    * - ``ctrl_clk``
-     - south
      - 50 MHz
      - register port, asynchronous to the core
    * - ``scan_clk``
-     - west
      - 25 MHz
      - scan shift and capture, in test mode only
    * - ``clk_core_out``
-     - east, north end
      - 115.2 MHz
      - forwarded core clock for the camera front ends and the triangulation block
 
-Clock the camera front ends and the triangulation block from ``clk_core_out``. The block's port budgets count from the mean clock arrival at its registers. ``clk_core_out`` is tapped from the core tree so that its edge at the pin lies near that mean. On the final layout its edge, read at its output buffer 50 um from the pin, is 0.013 ns before the mean at the slow corner and 0.020 ns before it at the fast corner (run record Top back end, section Rebuild on the routed lane). Add that offset to the budgets below when you time the neighbours' paths.
+``clk_core_out`` is taken after the test-mode clock mux, so it carries ``scan_clk`` in test mode. It is low while the PLL is held in reset (``ctrl_rst_n`` low or CONTROL.PLL_RESET set), and you can rely on its frequency only once STATUS.LOCK is set.
 
-``clk_core_out`` is taken after the test-mode clock mux. It therefore carries ``scan_clk`` in test mode, and it stops while the PLL is held in reset (``ctrl_rst_n`` low or CONTROL.PLL_RESET set). Its frequency can be relied on only once STATUS.LOCK is set.
+Forwarded clock and port budgets
+--------------------------------
 
-Port budgets
-------------
-
-The budgets below are the time taken outside the block, counted from the mean clock arrival at the block's registers. They assume a driver like sg13g2_buf_4 and a load of 25 fF at each port.
+The block's port budgets are the time taken outside the block, counted from the mean clock arrival at the block's registers. They are the specification's figures, and the SDC sets them with a driver like sg13g2_buf_4 and a load of 25 fF at each port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Clock
-     - Budget
-   * - ``cam_l_``, ``cam_r_``
-     - north
+     - Budget, counted from the mean register arrival
+   * - ``cam_l_*``, ``cam_r_*``
      - ``clk_core``
-     - input delay 3.5 ns
+     - input delay at most 3.5 ns, at least 0
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-     - east
      - ``clk_core``
-     - output delay 4.3 ns
+     - output delay at most 4.3 ns, at least 0
    * - ``m_axis_tready``
-     - east
      - ``clk_core``
-     - input delay 4.3 ns
-   * - ``reg_``
-     - south
+     - input delay at most 4.3 ns, at least 0
+   * - ``reg_*``
      - ``clk_ctrl``
      - 9 ns each way
    * - every port in shift mode
-     - 
      - ``clk_scan``
      - 10 ns each way
 
-``ctrl_rst_n`` and ``core_rst_n`` are asynchronous. In functional use hold ``test_mode`` and ``scan_en`` at 0.
+The SDC takes its reference register, the one nearest the mean arrival, from sign-off's procedure ``at_mean_arrival``, which it sources from the sign-off installation. To read the SDC in another timer, you need that procedure or the reference pin that it chose. ``ctrl_rst_n`` and ``core_rst_n`` are asynchronous, and in functional use you hold ``test_mode`` and ``scan_en`` at 0.
 
-Resets and start-up
--------------------
+Clock the camera front ends and the triangulation block from ``clk_core_out``. The core tree is tapped for it where its edge at the pin comes nearest the mean register arrival. The remaining offset was measured on the final layout at the port's output buffer, about 60 um from the pin, with the SDC's 25 fF on the port, so a heavier load moves the edge later.
 
-Both resets are active low and must be held low for at least 8 ``clk_ctrl`` cycles (160 ns), as the interface specification gives in its section Resets. READY is set a few tens of core cycles after ``core_rst_n`` is released, once both clocks run and the PLL has locked. The same section gives the bound.
+.. list-table::
+   :header-rows: 1
 
-A start-up runs in this order:
+   * - Corner
+     - Offset of ``clk_core_out`` from the mean register arrival (ns)
+     - Run
+   * - slow_1p08V_125C
+     - -0.013
+     - clean run 2, run record Top back end, section Rebuild on the routed lane
+   * - fast_1p32V_m40C
+     - -0.020
+     - clean run 2, as above
 
-#. Hold ``ctrl_rst_n`` and ``core_rst_n`` low for at least the minimum length, with ``ref_clk`` and ``ctrl_clk`` running.
-#. Release ``ctrl_rst_n``. The PLL starts with PLL_CFG at its reset value.
-#. To change the PLL's setting, set CONTROL.PLL_RESET, write PLL_CFG and clear PLL_RESET.
-#. Release ``core_rst_n``. The core stays in reset until the PLL has locked.
-#. Wait for STATUS.READY, and write WINDOW and GRADE. The interface specification, section Configuration, gives the frame from which a write applies.
+A negative offset means that the forwarded edge leads the mean arrival. Counted from the edge of ``clk_core_out`` at the pin, with the offset as o, the budgets become these. Camera data may arrive up to 3.5 - o ns after the edge, and ``m_axis_tready`` up to 4.3 - o ns. The stream outputs are valid 4.3 + o ns before the next edge. Data on these ports, in either direction, changes no earlier than -o ns after the edge. Your own insertion delay from the pin to your registers and the wire between the blocks come on top.
+
+PLL
+---
+
+The PLL is the analog team's block of 260 x 220 um. The project wrote its LEF and its Liberty at the three corners from the specification's figures, and its simulation model serves the testbench only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - reference
+     - 28.8 MHz on ``ref_clk``, which reaches only the PLL
+     - specification
+   * - multiplication
+     - four, giving 115.2 MHz (8.6806 ns)
+     - specification
+   * - jitter
+     - 150 ps peak to peak, inside the 260 ps setup uncertainty
+     - specification
+   * - load on ``CLKOUT``
+     - at most 0.1 pF
+     - specification
+   * - lock
+     - ``LOCK`` is asynchronous, synchronized in both domains and read as STATUS.LOCK. The PLL's figures give no lock time, and the simulation model locks after 16 reference cycles, so wait for STATUS.LOCK rather than for a fixed time.
+     - specification
+   * - configuration
+     - ``CFG[7:0]`` comes from PLL_CFG and changes only while the PLL is held in reset
+     - specification
+   * - analog supply
+     - 1.2 V, 6 mA on ``avdd`` and ``avss``
+     - specification
+   * - static drop of each analog wire at 6 mA
+     - 3.21 mV (limit 12 mV), at 0.60 mA per um of Metal4 (limit 2.00)
+     - clean run 2, run record Own checks, section Final databases
+   * - halo and wires over the PLL
+     - no cell in the 25 um halo, the nearest grid shape 25.12 um from the PLL, and no shape of any routed signal net over it
+     - clean run 2, as above
+
+Connect ``avdd`` and ``avss`` to a clean analog supply and ground, apart from the digital supply. Inside the block each is one Metal4 wire, 10 um wide, from its pin to the PLL's pin, on its own net and without a via. The 12 mV limit covers that path only, so your analog supply route up to the pins is yours to size.
+
+Joining the PLL's layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's GDS places the cell ``stm_pll`` at (45.12, 47.88) um in R0, and the cell is empty. It holds no shape and no label, and its extent is given only by the LEF's 260 x 220 um outline with its origin at the southwest corner. At chip level you have to do the following:
+
+#. Stream the chip with the analog team's layout in place of the empty cell, under the same name and with the same origin. A merge that keeps the first cell of a name keeps the empty one, so check that the merged cell is not empty and that nothing in it lies beyond the outline.
+#. Check that the layout's pins lie where the project's LEF puts them, all on Metal4. ``REF`` (59.87 to 60.13 um along the south edge), ``AVDD`` (109.92 to 119.92) and ``AVSS`` (130.08 to 140.08) are on the south edge. ``RESET``, ``CFG[7:0]``, ``LOCK`` and ``CLKOUT`` are on the north edge. The top's wires end on those pins.
+#. Compare the analog team's own LEF and Liberty with the project's views, since the top was built and timed with the latter.
+#. Run DRC, LVS and the antenna check at chip level with the PLL's layout and netlist in place. The block's checks never saw the inside of the PLL, its joins to the top's wires or its gate areas.
+
+Lanes and their budgets
+-----------------------
+
+The lanes are placed inside the top's layout, so you need their views only to read the flat timing. Each lane is timed alone against the budgets below, counted from the mean clock arrival at its own registers. They are derived figures, taken from flat timing of the routed and extracted design, and they replace the first figures of the design plan.
+
+The derivation ran as follows. The plan set 2.5 ns for the link inputs, 3.0 ns for the outputs and 2.0 ns for the configuration inputs. ``make flat-timing lane-budgets`` then timed both levels flat with their extracted parasitics at the slow corner in functional mode. For each lane pin group it takes an input's latest arrival at the lane's first loads, less the mean late clock arrival at that lane's flops. An output's figure is the period plus that mean, less the setup uncertainty and the required time at the lane's port driver. The least figures use the early arrivals. The worst of the four lanes is kept. The first flat run on extracted parasitics found the configuration inputs beyond 2.0 ns, so their budget became 2.5 ns and the lane was signed off again against it (run record Flat timing across both levels, section Lane budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ns)
+     - Flat max (ns)
+     - Flat min (ns)
+     - State
+   * - ``cfg_offset``, ``cfg_t1``, ``cfg_t2`` in
+     - input 2.5
+     - 2.484
+     - 0.747
+     - within
+   * - ``rw_*`` in
+     - input 2.5
+     - 0.958
+     - 0.364
+     - within
+   * - ``lf_*`` in
+     - input 2.5
+     - 0.983
+     - 0.273
+     - within
+   * - ``res_ready`` in
+     - input 2.5
+     - 1.134
+     - 0.557
+     - within
+   * - ``rw_ready`` out
+     - output 3.0
+     - 1.911
+     - 0.266
+     - within
+   * - ``lf_ready`` out
+     - output 3.0
+     - 2.743
+     - 0.289
+     - within
+   * - ``res_*`` out
+     - output 3.0
+     - 1.690
+     - -0.050
+     - minimum 0.05 ns under, hold at the top +0.388 ns
+   * - ``rst_n`` in
+     - asynchronous, bounded to 8.68 ns
+     - 2.698
+     - 1.893
+     - within its bound, though the script compares it with its default of 2.5 ns
+   * - ``scan_in``, ``scan_out``
+     - 10 ns each way in shift
+     - 
+     - 
+     - timed in shift by flat timing
+
+The figures are from ``make lane-budgets`` on clean run 2 (run record Flat timing across both levels, section Clean run 2). The result outputs' earliest figure lies under the lane's minimum of 0, and flat timing covers it with the hold slack at the top's slices given in the table. The scan pins' functional-mode figures say nothing about shift and are not shown. ``scan_en`` and ``test_mode`` are held by case analysis.
 
 Power
 -----
 
-The digital supply enters through the core ring on all four sides, and the top's grid runs on TopMetal1 and TopMetal2. The block's own static drop, lane and top together, is at most 3% of 1.2 V (36 mV) on each digital rail, counted from the ring.
+The digital supply enters through the core ring on all four sides, and the top's grid runs on TopMetal1 and TopMetal2. Sign-off fed each net at 14 points on the ring, four along each long side (x = 489.39, 1,457.85, 2,426.31 and 3,394.77 um on TopMetal2) and three along each short side (y = 436.67, 1,294.65 and 2,152.63 um on TopMetal1). Connect the chip's grid to the ring at least at those points, so that the figures below hold.
 
-The PLL's supply pins ``avdd`` and ``avss`` are pins of the layout only and are not in the netlist. They sit on the south edge under the PLL and carry 6 mA at 1.2 V. Connect them to a clean analog supply and ground, apart from the digital supply. Inside the block they reach the PLL over dedicated Metal4 wires, sized for the DC current limit and at most 12 mV of static drop, as derived in the design plan, section Derivations, IR drop and the PLL supply.
+.. list-table::
+   :header-rows: 1
 
-No wire of any net may cross the PLL on any layer, including chip-level routing over the block. The PLL lies in the southwest corner of the block, 260 x 220 um, with a 25 um halo that stays free of cells.
+   * - Part, on the workload at the typical corner (estimate)
+     - Power (mW)
+     - Run
+   * - the top's own cells
+     - 27.6
+     - clean run 2, sign-off power report of the top
+   * - four staging SRAMs
+     - 7.9
+     - clean run 2, as above
+   * - PLL, its 6 mA at 1.2 V from its Liberty
+     - 7.2
+     - clean run 2, as above
+   * - four lanes, 19.27 mW each from the lane's own run
+     - 77.1
+     - clean run 2, sign-off power of the lane
+   * - block
+     - 119.8
+     - clean run 2, run record Top sign-off
 
-Lanes
------
+The power is an estimate. The activity comes from the testbench's workload run without cell delays, so glitch power is left out, and the PLL counts only with the planning figure of its Liberty. The static IR drop below rests on the same power, and is an estimate too.
 
-The lanes are placed inside the top's layout, so you need their views only to read the flat timing. Their port budgets are given in the design plan, section Derivations, Lane port budgets. Those are first figures, and the figures derived from flat timing replace them in the hand-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Lane (mV)
+     - Top, from the ring (mV)
+     - Block (mV)
+     - Left of 36 mV (mV)
+     - Run
+   * - ``VDD``
+     - 0.60
+     - 8.89
+     - 9.49
+     - 26.51
+     - clean run 2, sign-off ir of both levels
+   * - ``VSS``
+     - 0.77
+     - 8.73
+     - 9.50
+     - 26.50
+     - clean run 2, as above
+
+The specification allows 3% of 1.2 V (36 mV) of static drop on each digital rail, and the drops of the levels add. The plan gives 1.5% to each level. If your chip holds the whole path from its supply pads to the cells to that 3%, its grid may drop what is left in the table between the pads and the ring.
+
+Resets and start-up
+-------------------
+
+Both resets are active low and asynchronous. Each must be held low for at least 8 ``clk_ctrl`` cycles (160 ns), with ``ref_clk`` and ``ctrl_clk`` running, which covers the synchronizers of both domains and four reference cycles of the PLL. The interface specification, section Resets, gives each reset's effect and the bound from the release of ``core_rst_n`` to READY.
+
+A start-up runs in this order:
+
+#. Hold ``ctrl_rst_n`` and ``core_rst_n`` low for at least the minimum length, with ``ref_clk`` and ``ctrl_clk`` running and ``test_mode`` and ``scan_en`` at 0.
+#. Release ``ctrl_rst_n``. The PLL leaves reset with PLL_CFG at its reset value and starts to lock, and the register port starts to take requests.
+#. If the PLL needs another setting, set CONTROL.PLL_RESET, write PLL_CFG and clear PLL_RESET.
+#. Write WINDOW and GRADE. The core loads them as it leaves reset.
+#. Wait for STATUS.LOCK, and release ``core_rst_n``. The core stays in reset while the PLL is not locked.
+#. Wait for STATUS.READY. Each camera input then waits for its next ``sof``.
+
+A later write to WINDOW or GRADE applies from a frame start, as the interface specification, section Configuration, describes. A loss of lock resets the core as ``core_rst_n`` does.
+
+Registers you set
+-----------------
+
+The interface specification, section Register port, gives the handshake, every field and the reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - When you set it
+   * - 0x01
+     - CONTROL
+     - PLL_RESET (bit 1) around a change of PLL_CFG, and SOFT_RESET (bit 0) to reset the core without the port
+   * - 0x02
+     - PLL_CFG
+     - the PLL's setting from the analog team, written only while PLL_RESET is set, else the write is rejected and sets CFG_REJECTED
+   * - 0x03
+     - WINDOW
+     - the window offset for your cameras' disparity range, 0 to 896
+   * - 0x04
+     - GRADE
+     - the grade thresholds T1 and T2
+   * - 0x05
+     - STATUS
+     - read LOCK and READY at start-up, and write 1 to clear a sticky bit
+   * - 0x06
+     - OVERRUN_COUNT
+     - any write clears it
 
 Scan chains
 -----------
 
-The block has four scan chains, from ``scan_in[k]`` to ``scan_out[k]``, with the scan ports on the west edge. Chain k runs through the top's flops and then through chain k of lanes 0, 1, 2 and 3. To shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 25 MHz. Capture with ``scan_en`` at 0 and ``test_mode`` still at 1.
+The block has four scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. Chain k runs through the top's core-domain flops, a lockup latch, the top's control-domain flops and a second lockup latch, and then through chain k of lanes 0, 1, 2 and 3 in that order. The lockup latches (sg13g2_dllrq_1) hand the chain from one clock tree to the next and add no flop.
 
-In test mode both clock domains run on ``scan_clk``, the PLL is held in reset, and every internal reset follows its reset port, so a shift never resets a flop. Clock gates pass the clock while ``scan_en`` is 1.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Flops in each lane
+     - Flops in all
+     - Run
+   * - 0
+     - 1,466
+     - 856
+     - 4,890
+     - clean run 2, chain lists of the final databases
+   * - 1
+     - 1,466
+     - 855
+     - 4,886
+     - as above
+   * - 2
+     - 1,465
+     - 856
+     - 4,889
+     - as above
+   * - 3
+     - 1,465
+     - 855
+     - 4,885
+     - as above
+
+To shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 25 MHz, with ``ctrl_rst_n`` and ``core_rst_n`` high. To capture, set ``scan_en`` to 0 with ``test_mode`` still at 1. In test mode both clock domains run on ``scan_clk``, the PLL is held in reset, and every internal reset follows its reset port directly, so a shift never resets a flop as long as the reset ports stay high. Clock gates pass the clock while ``scan_en`` is 1. ``ref_clk`` and ``ctrl_clk`` are not used in test mode.
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - sign-off of the top
+     - SIGNOFF OPEN, 28 checks pass and electrical is open on one load, a link-slice output at 303.9 fF against 300 fF. The block is not signed off.
+     - clean run 2, run record Top sign-off
+   * - sign-off of the lane
+     - SIGNOFF PASS, 28 checks
+     - clean run 2, run record Lane sign-off
+   * - setup and hold of the top, extracted, both modes and three corners
+     - +0.192 ns and +0.027 ns. The lanes are timed by their Liberty views here.
+     - clean run 2, run record Top sign-off
+   * - flat timing across both levels, extracted
+     - func passes at both corners. Shift fails hold at the fast corner by 0.012 ns at the control domain's reset synchronizer from ``ctrl_rst_n``, and by 0.001 ns on one scan path.
+     - clean run 2, run record Flat timing across both levels
+   * - insertion delay and skew, flat, from the PLL's output
+     - 3.660 to 4.076 ns and 0.416 ns skew at the slow corner, up to 1.607 ns and 0.181 ns skew at the fast one
+     - clean run 2, as above
+   * - DRC of the top
+     - clean. The PLL's cell is empty, so only the top's shapes round it were checked. The lanes and SRAMs were checked as black boxes (each lane passed its own DRC), and density was not checked.
+     - clean run 2, run record Top sign-off
+   * - LVS of the top
+     - clean. The PLL is a black box with no transistors drawn, and the lanes and SRAMs are black boxes.
+     - clean run 2, as above
+   * - sign-off's antenna check of the top
+     - passes, but it cannot see the lanes' inputs from the top, because the lane abstract has no gate areas. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, 908 in all.
+     - clean run 2, top routing log
+   * - antenna check of the whole GDS, lanes included, with a stricter copy of the kit's deck
+     - fails on three nets at ratios 201.0, 202.6 and 248.5 (limit 200). Two are camera input nets at their first gate and one lies at a fill cell and was not traced. No gate of the PLL was seen.
+     - clean run 2, run record Own checks, section Final databases
+   * - scan shift through the final netlists of both levels
+     - every bit of every chain comes out, in a zero-delay simulation with the SRAMs and the PLL as stubs
+     - clean run 2, run record Scan chains, section Final netlists
+   * - corner parasitics
+     - estimates, since the kit's extraction rules are nominal only and the slow and fast corners scale their capacitance by 1.12 and 0.88
+     - sign-off corners check, clean run 2
+   * - PLL views
+     - written from the specification's figures, with planning values for the pin capacitances and the load limit on ``LOCK``. They have not been compared with the analog team's views.
+     - not run
+   * - the lock synchronizer's input in flat timing
+     - unconstrained, because the PLL's Liberty gives ``LOCK`` no timing arc
+     - clean run 2, run record Flat timing across both levels

@@ -160,7 +160,7 @@ A camera's row starts at a pixel with ``sol``. Its pixels are indexed from 0. Th
 * A row that ends at a ``sol`` with fewer than 1,024 pixels is short. Its missing pixels read as the word 0, so they never match and never serve as candidates. A short row sets the sticky bit SHORT_ROW_L or SHORT_ROW_R.
 * Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and set LONG_ROW_L or LONG_ROW_R.
 
-Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened if that ``sof`` came at most 3,456 cycles (three line periods) earlier and that frame has no ``sof`` from this camera yet. Otherwise the ``sof`` opens a new frame. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
+Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened if that ``sof`` came at most 3,456 cycles (three line periods) earlier and that frame has no ``sof`` from this camera yet. Otherwise the ``sof`` opens a new frame. A ``sof`` of the other camera in the same core cycle does not count as earlier. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
 
 After a core reset, and until the block is ready (bit READY of STATUS), the camera inputs ignore every pixel. From then on each camera input ignores pixels until its next ``sof``.
 
@@ -171,9 +171,9 @@ For left pixel x of a paired line, with left time tL and amplitude aL, the candi
 
 A pair matches when tL lies between tp and tp+1, both included, in either order. Where several pairs match, the smallest d wins.
 
-The fraction is f = floor(64 |tL - tp| / |tp+1 - tp|), limited to 63. It is 0 where tp = tp+1. The subpixel disparity that the result stands for is d - f/64.
+The fraction is ``f = floor(64 |tL - tp| / |tp+1 - tp|)``, limited to 63. It is 0 where tp = tp+1. The subpixel disparity that the result stands for is d - f/64.
 
-The nearer right pixel of the winning pair is p where |tL - tp| is at most |tp+1 - tL|, and p + 1 otherwise. With its amplitude aR, the grade is 3 where |aL - aR| is at most T1, 2 where it is at most T2, and 1 otherwise.
+The nearer right pixel of the winning pair is p where ``|tL - tp|`` is at most ``|tp+1 - tL|``, and p + 1 otherwise. With its amplitude aR, the grade is 3 where ``|aL - aR|`` is at most T1, 2 where it is at most T2, and 1 otherwise.
 
 Result word
 -----------
@@ -374,7 +374,7 @@ WINDOW takes bits 9:0 of the write data and ignores the rest. A value above 896 
      - sticky
      - a PLL_CFG write while the PLL ran
 
-Writing 1 to a sticky bit clears it. Where the event that sets a bit and the write that clears it meet in one cycle, the bit stays set. Where an overrun line and a write to OVERRUN_COUNT meet, the count becomes 1. A status event in the core reaches STATUS within eight ``clk_ctrl`` cycles.
+Writing 1 to a sticky bit clears it. A status event in the core reaches STATUS within eight ``clk_ctrl`` cycles. Section Requests that meet gives the outcome where an event meets a read or a clearing write.
 
 Resets
 ------
@@ -397,7 +397,7 @@ Each reset must be held low for at least 8 ``clk_ctrl`` cycles (160 ns). That co
 
 While the core is in reset ``m_axis_tvalid`` is 0 and the camera inputs take nothing. After the core's reset ends it loads the held configuration and sets READY. Both camera inputs start together at READY, and each then waits for its next ``sof``. READY follows the release of ``core_rst_n`` by at most 40 core cycles, with both clocks running and the PLL locked.
 
-While the control domain is in reset ``reg_ack`` is 0 and no request is taken. A request that is raised during the reset is answered after it.
+While the control domain is in reset ``reg_ack`` is 0 and no request is taken. A request that is still high when the reset ends is answered after it, as section Requests that meet describes.
 
 A status event of a line whose core reset arrives before the event reaches STATUS may be lost. OVERRUN_COUNT counts a line when it is declared an overrun line, so after a core reset it can exceed the overrun lines that left the stream. The core's reset also resets its end of both crossings, so the next configuration load and status event are right.
 
@@ -504,3 +504,61 @@ Group g of a line covers left pixels x0 = g x GROUP_SIZE to the smaller of x0 + 
 The top changes ``cfg_offset``, ``cfg_t1`` and ``cfg_t2`` only while no group is in the lane, and it feeds a group only after the last pixel of that line's right row has been written.
 
 While the lane is in reset ``rw_ready`` and ``lf_ready`` are 0 and ``res_valid`` is 0. In the lane's scan chains, ``scan_out[k]`` is the end of chain k. In the RTL the scan outputs are tied to 0 and the chains are added in the flow.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, counter, storage or port, the table gives the outcome, or says that the order is free. Cycles are core cycles at the ports unless a row names ``clk_ctrl``. A pixel's cycle is the one in which it is at its camera port, and a beat's cycle is the one in which it is transferred. Bench runs are named by their ``+test=`` argument. Where a row says "not checked by the bench", no run makes that meeting or judges its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Meeting
+     - Outcome
+     - Checked by
+   * - Register write and a control-domain reset
+     - The control domain is in reset from ``ctrl_rst_n`` falling until the second rising ``clk_ctrl`` edge after it rises, or the third where the release lies close to an edge. No access is performed then and ``reg_ack`` is 0. A request that is high when the reset ends is performed at the next edge, even where it was already performed before the reset. A written register therefore holds the written value after the reset if ``reg_req`` was still high when the reset ended, and its reset value otherwise.
+     - ``reset_min`` asserts ``ctrl_rst_n``, alone and with ``core_rst_n``, for 160 ns at 10 ns steps across a WINDOW write, and checks that WINDOW reads either value and that the search uses the value read. Which of the two is kept is not checked by the bench. ``resets`` raises a read in the first cycle after the reset ends, and every run checks ``reg_ack`` low during the reset.
+   * - Register write and a core reset (``core_rst_n``, SOFT_RESET or loss of lock)
+     - The register port and the registers lie outside the core domain, so the access is performed and acknowledged as usual and the register keeps the written value. The control side of the configuration crossing leaves reset two ``clk_ctrl`` edges after the core, copies WINDOW and GRADE in its first cycle out of reset, and the core loads that set and sets READY. A write acknowledged after that copy follows in the next hand-over. The first searched line after READY takes the newest set that has reached the core.
+     - ``reset_min`` asserts ``core_rst_n`` alone across a WINDOW write and checks that the search uses the value that WINDOW reads. It accepts the old value too, so that the write is kept is not checked by the bench. ``resets`` reads WINDOW and GRADE in the first cycle after ``core_rst_n`` and SOFT_RESET end, and ``config_reset`` writes just before each core reset.
+   * - Configuration write during a search
+     - The search in progress and every later line of its frame keep the set that the frame's first searched line adopted. A new set is adopted only when the first searched line of a frame is decided, after every group of the earlier frame has left the lanes. For a write acknowledged less than 2 us before a frame's ``sof``, or after it, whether that frame or the next one takes the new set is free (section Configuration), and every line of the frame uses one set.
+     - ``offsets`` writes WINDOW and GRADE during the search of line 4 and the arrival of line 5 of a six-line frame, checks both lines against the old set and the next frame against the new one. A write less than 2 us before a ``sof`` is not checked by the bench.
+   * - SOFT_RESET and register accesses
+     - The CONTROL write that sets SOFT_RESET is acknowledged as usual. The core's reset, and with it the reset of the control side of both crossings, is asserted from the ``clk_ctrl`` edge that performs the write, so READY reads 0 in the next access, and the sticky bits and OVERRUN_COUNT keep their values. Accesses while SOFT_RESET is 1 are performed as usual, and a WINDOW or GRADE write then is loaded as the core leaves reset. Clearing SOFT_RESET releases the core as the end of ``core_rst_n`` does.
+     - ``resets``, ``registers`` and ``config_reset`` set SOFT_RESET with traffic in flight or a configuration just written, wait up to 20 reads for READY to read 0 and check the searches after it. ``resets`` reads GRADE in the first cycle after the clearing write. That READY reads 0 in the very next access, and a configuration write while SOFT_RESET is 1, are not checked by the bench.
+   * - Status event and an access to STATUS
+     - A read in the ``clk_ctrl`` cycle in which an event arrives returns STATUS before the event. Where an event and a write that clears its bit meet in one ``clk_ctrl`` cycle, the bit stays set.
+     - Not checked by the bench. ``beyond_skew`` reads each row status bit before its event and eight ``clk_ctrl`` cycles after it, and every clearing write comes while no event is in flight.
+   * - Overrun line and an access to OVERRUN_COUNT
+     - A read in the cycle in which a count arrives returns the count before it. A write clears the count before the lines of its ``clk_ctrl`` cycle are added, so the count becomes the number of overrun lines that reach the control domain in that cycle, 1 for a single line.
+     - Not checked by the bench. ``registers`` writes OVERRUN_COUNT with no overrun line in flight.
+   * - Status event and a core reset
+     - As section Resets gives, an event still in the crossing may be lost, and OVERRUN_COUNT can count an overrun line that the reset removes from the stream. Bits and counts that reached STATUS are kept.
+     - ``stall`` resets the core while lines are dropped and accepts OVERRUN set and a higher count. ``resets``, ``beyond_skew`` and ``config_reset`` check that STATUS keeps its bits, set or cleared, across a core reset.
+   * - Core reset and a beat waiting for ``m_axis_tready``
+     - The beat is withdrawn without a transfer: ``m_axis_tvalid`` falls as the reset is asserted, and the line is never completed.
+     - ``stall`` resets the core with ``m_axis_tready`` low and a beat waiting, ``resets`` in the middle of a line. Both check ``m_axis_tvalid`` low through the reset.
+   * - Both cameras' ``sof`` in one cycle
+     - A camera sees the other's ``sof`` from the next cycle on, so two ``sof`` in one cycle do not see each other. Each camera applies the pairing rule to the frames opened before. Where neither joins an earlier frame, both open a frame with the same number, one after the later of the two cameras' last frames, so their rows pair. A ``sof`` one cycle after the other's joins its frame.
+     - ``workload``, ``resets``, ``registers``, ``offsets`` and ``config_reset`` start both rows of most lines in one cycle, and ``frames`` starts the right row 17 cycles after the left or 9 cycles before it.
+   * - Camera ``sof`` and the end of a core reset
+     - The first pixel that the camera inputs can take is the one at the port in the cycle that ends with the edge setting READY. A frame whose ``sof`` comes earlier is ignored until the next ``sof``, on both cameras alike.
+     - ``resets`` starts a frame in the first cycle after ``core_rst_n``, SOFT_RESET and ``ctrl_rst_n`` end and checks that it is ignored, and the bench sends the next ``sof`` only after READY reads 1. A ``sof`` in the cycle in which READY is set is not checked by the bench.
+   * - Owed count and a frame's first row (drop and resume)
+     - The block counts a row as started three cycles after its first pixel, and one cycle later for each cycle without a pixel before its second one. A line leaves the count two cycles after the cycle of its last beat. A row counted in the cycle in which the count falls sees the higher count. With the second pixel right after the first, a frame therefore resumes if its first pixel comes no earlier than one cycle before the last beat that brings the count below eight, and it is dropped whole otherwise. Where a left and a right row of different lines are counted in one cycle with seven lines owed, the left row is counted first and the right row's line is dropped.
+     - ``stall`` drops lines after a long stall, lets the count fall between the two cameras' ``sof`` of a frame, which is dropped whole, and resumes at the next frame. The bench keeps every frame start at least 32 cycles from a change of the owed count, so the meeting within those cycles, and two rows counted in one cycle with seven lines owed, are not checked by the bench.
+   * - Overrun line 0 and the frame's configuration
+     - Line 0 still carries ``m_axis_tuser`` on its first beat. The frame's set is adopted at its first searched line, so the lines after an overrun line 0 use the newest set, as line 0 would have.
+     - ``beyond_skew`` sends a left frame that no right ``sof`` joins and checks ``m_axis_tuser`` on its overrun line 0. A new configuration with an overrun line 0 is not checked by the bench.
+   * - A row and the release of its storage
+     - A staging row is free from the cycle after the last read of its line is issued, and a lane half from two cycles after the merge takes its line's last beat. A row counted in the cycle before that finds its storage held. Where no waiting row can give it up, the row is not stored and its line is an overrun line. This belongs to the free outcome beyond the skew limits.
+     - ``beyond_skew`` checks the order, the 512 beats and the content of every line beyond the skew limits, and accepts either outcome there. ``skew`` requires every line searched within them.
+   * - Lane: right-row write and search read on the banks
+     - A bank write takes the cycle after the lane takes a block's eighth pixel, or the row's last pixel, and the search read of that cycle slips one cycle. Results are unchanged and only the group takes longer.
+     - ``workload``, at the top and at the lane (``+test=workload +clock=core``), searches while right rows arrive and checks every result, and its search rate includes the slips.
+   * - Lane: ``cfg_`` change with a group in the lane
+     - The top never makes it (section Groups). The lane's results for such a group are free.
+     - Not made by the top, so not checked by the bench.
