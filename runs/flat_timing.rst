@@ -558,3 +558,91 @@ The lane budgets from this run (``make lane-budgets``) keep the configuration in
 functional mode, and the result outputs' earliest arrival is 0.05 ns under the minimum. Flat timing
 covers all four with positive slack (reset recovery, the scan ports' half-period budgets and hold at
 the result ports), and the lane's own constraints were not changed for them.
+
+Shift-mode hold at the fast corner
+----------------------------------
+
+Sign-off reads the removal check of ``u_ctrl_reset_sync`` from ``ctrl_rst_n`` at +0.027 ns and flat
+timing reads it at -0.012 ns, on the same netlist and parasitics of clean run 2. The two sessions
+differ only in the register that the port delay counts from. The shift SDC counts every input from
+the register nearest the mean ``clk_scan`` arrival. With the lanes as Liberty views that mean covers
+the top's 5,878 registers, and in the flat session it also covers the 13,700 lane registers, whose
+clock arrives earlier. The mean moves 40 ps earlier, and the chosen register 38 ps. The synchronizer's
+clock, the path from the port and the removal time are the same in both sessions. The scan path from
+``scan_in[0]`` into ``u_event_count.count[13]`` (``SCD``) starts at the port too, not at a lane's
+``scan_out``, and moves by the same 38 ps, from +0.037 ns to -0.001 ns.
+
+You can reproduce the figures with OpenSTA (``sta``, 4 threads) at the fast corner. Read the cell,
+SRAM and PLL views as ``scripts/flat_timing.tcl`` does, the top's sign-off netlist and its
+minimum-RC SPEF, and the shift SDC with ``::clock_tree_built`` set. For the top alone, add the
+lane's view ``stm_lane_fast.lib``. For the flat session, read the lane's netlist and SPEF instead.
+The top-alone session reads the removal check at +0.026 ns, 0.6 ps from sign-off, which reads the
+database rather than the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift, fast corner, clean run 2
+     - Top alone, lane views
+     - Flat
+   * - Mean ``clk_scan`` arrival, midway between early and late (ns)
+     - 1.726, 5,878 registers
+     - 1.686, 19,578 registers
+   * - Reference register, early arrival (ns)
+     - 1.639, ``g_link[2].u_result_slice_merge.out_data[12]``
+     - 1.601, ``u_lane3/u_select.g_slot[1].g_row[0].entry_time[19]``
+   * - Synchronizer clock, early and late arrival (ns)
+     - 1.549, 1.714
+     - 1.549, 1.714
+   * - Arrival at ``u_ctrl_reset_sync.meta`` ``RESET_B`` (ns)
+     - 1.717
+     - 1.679
+   * - Required, with 0.050 ns uncertainty and 0.073 ns removal (ns)
+     - 1.691
+     - 1.691
+   * - Removal slack from ``ctrl_rst_n`` (ns)
+     - +0.026
+     - -0.012
+   * - Hold slack, ``scan_in[0]`` to ``u_event_count.count[13]`` (ns)
+     - +0.037
+     - -0.001
+
+The +27 ps that sign-off reads was never repaired. The functional SDC cuts hold from the reset
+ports, and the flow's SDC, which sources it, timed only the test and scan ports against
+``clk_scan``. In the flow's view ``report_checks -path_delay min -from [get_ports ctrl_rst_n]``
+found no path. The scan path was repaired, since the flow times ``scan_in`` against ``clk_scan``,
+but only against the top's own mean. A fast-corner session of the ECO's database with the flow's
+extraction reads it at +0.046 ns, and the final layout with sign-off's extraction at +0.037 ns. Hold
+repair at the top cannot see the lanes' registers that move the flat mean.
+
+The flow's SDC now times the reset ports' hold against ``clk_scan`` as the shift SDC does. It
+removes the functional hold cut with ``unset_path_exceptions -hold -from``, and it keeps the
+functional 8.68 ns maximum delay with an unclocked maximum input delay of zero. It also gives the
+other shift inputs (``cam_*``, ``m_axis_tready`` and the register port's inputs) their shift hold
+against ``clk_scan``, next to their functional delays. Every shift input's earliest arrival, the
+scan inputs' included, counts from 50 ps before the top's mean, to cover the 38 ps move of flat
+timing. The two mode SDCs are unchanged, and sign-off still counts from zero. On the clean run 2 top,
+the edited SDC reads with the same two warnings as before (``u_pll/LOCK`` is not a valid start
+point). It reads the same whether it is read once or, as the clock-tree stage does, first before and
+then after the tree. Its maximum-delay checks from the reset ports are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's view, top alone, fast corner, clean run 2
+     - Before
+     - After
+   * - Removal slack, ``ctrl_rst_n`` to ``u_ctrl_reset_sync.meta`` (ns)
+     - not timed
+     - -0.024
+   * - Hold slack, ``scan_in[0]`` to ``u_event_count.count[13]`` (ns)
+     - +0.037
+     - -0.013
+   * - Endpoints under the 0.05 ns hold margin
+     - 3
+     - 12
+
+Hold repair with its 0.05 ns margin should raise both paths by about 0.07 ns in the flow's view,
+which puts them near +0.05 ns flat once the 9 ps that the later stages took from the scan path is
+allowed for. That has not been checked yet. It needs a rebuild of the top from the clock-tree stage,
+and then flat timing on that layout.
