@@ -84,3 +84,128 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
      - minor
      - Both ports are in the interface specification. ``rw_last`` joins the ``rw_`` pins on the east half of the lane's spine edge, and ``clk_core_out`` has its pin on the north edge between the two cameras' ports.
      - the CI floorplan check (pin sides), the lane's first placement, the forwarded clock's offset on the routed top (run record Top back end)
+
+Cases and their tests
+---------------------
+
+Each case is covered by the test or run below, and its state is that of clean run 2, the build of both levels whose layout is that of commit 4c00cf3. Its RTL is the frozen RTL of commit d22858e and its bench that of commit 85cae56. Bench runs are the items of the top's sign-off on that run: check bench on the RTL, and check gatesim on the synthesized and final netlists. The closure build renews every figure, so each figure below names the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 30 16
+
+   * - Case
+     - Test or run
+     - Run and figure
+     - State
+   * - DR-1
+     - ``+test=workload`` prints ``match_px_per_kcycle`` against the goal of 1,300, and ``+test=skew`` holds the right camera 400 cycles ahead and requires every line searched
+     - top sign-off of clean run 2, checks bench, gatesim and goals: 1,617 pixels per thousand cycles, 18 of 18 lines searched in ``skew``
+     - covered and passing
+   * - DR-2
+     - ``+test=workload`` checks 512 beats a line with ``tlast`` on the last, and ``+test=offsets`` checks a case of the far set with a valid match at pixel 1,023
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - DR-3
+     - the top's global route without overflow, and ``make check-floorplan-top`` (pin sides, channel widths, macro orientation)
+     - clean run 2: global route overflow 0 on every layer (log of the top's route stage), floorplan check PASS on its placed top with plain channels of 39.84 um
+     - covered and passing
+   * - DR-4
+     - ``+test=config_reset`` resets the core after an odd and after an even number of writes and searches with the register values, ``+test=resets`` reads the status back after a core reset
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - DR-5
+     - ``make scan-shift-final``, the scan shift through every chain of both final netlists with both values in every synchronizer stage
+     - clean run 2: four top chains of 4,885 to 4,890 cells, no bit lost (run record Scan chains, section Final netlists)
+     - covered and passing
+   * - DR-6
+     - ``+test=beyond_skew`` sends a short and a long row on each camera and times their status bits
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - DR-7
+     - ``+test=resets`` resets the core in mid-frame with the left camera 1.5 lines ahead, ``+test=beyond_skew`` loses a ``sol`` on each camera
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - DR-8
+     - ``make check-latency`` measures every group on every lane from its last bank read to its first beat, less contention
+     - clean run 2: 14 cycles without contention, 17 with it, limit 16
+     - covered and passing
+   * - DR-9
+     - slow-corner setup of the staging read paths, from each 512x64 SRAM's ``A_DOUT`` to its capture register, in the top's sign-off on extracted wires
+     - top sign-off of clean run 2, check slack: worst staging read +1.232 ns, ``capture[3][2]`` from slot 3 (sign-off ends OPEN on one load, with every slack item passing)
+     - covered and passing
+   * - Staging slot and lane half from the line number
+     - ``+test=frames`` streams frames of 5, 6, 7, 1, 2 and 3 lines
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - No core clock for the neighbouring blocks
+     - the forwarded clock's offset on the final top, and the generated clock on ``clk_core_out`` in the top's constraints
+     - clean run 2: the edge lies 0.013 ns (slow) and 0.020 ns (fast) before the mean register arrival, no limit beyond the plan's "near the mean"
+     - covered and passing
+   * - Short right rows leave older pixels readable
+     - ``+test=beyond_skew`` sends a short right row whose half held a full row before
+     - top sign-off of clean run 2, checks bench and gatesim
+     - covered and passing
+   * - Owed lines are unbounded under a long stall
+     - ``+test=stall`` holds ``m_axis_tready`` low across more than eight lines, lets the owed count fall between the two cameras' ``sof`` and resets the core while lines are dropped
+     - top sign-off of clean run 2, checks bench and gatesim: lines dropped and resumed at a later frame
+     - covered and passing
+   * - Ports added by the later cases
+     - ``make check-floorplan-lane`` and ``make check-floorplan-top`` (pin sides), the sign-off checks lvs and rtl at both levels, and the forwarded clock's offset
+     - clean run 2: both floorplan checks PASS (lane utilization 52.4%), lvs and rtl pass at both levels
+     - covered and passing
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check on the top draws 30 mutants over all modules and 20 more in control logic. In the top's sign-off of clean run 2 the bench caught 29 of 30 and 17 of 20, within the bars of 26 and 14, and four mutants survived. Each of them now has a bench check that catches it or a proof that no input tells it apart from the design, except mutant 91, which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 44 20
+
+   * - Mutant
+     - Change
+     - Answer
+     - State
+   * - 28, all
+     - ``rtl/stm_row_sequencer.sv`` line 321, ``left_queue_stored[2]`` stuck at 1 in ``left_holder``, so that a left row without storage in queue entry 2 counts as the holder of its slot
+     - ``+test=stall`` ends with rows without storage, after a core reset. The right camera stops after line 0 of a frame, the stream is held while that line waits behind three overrun lines, and the left row that next asks for staging slot 2 arrives while the slot is still read for line 0. The mutant takes the slot for the new row and spoils line 0 from beat 102.
+     - caught by ``+test=stall``
+   * - 91, control
+     - ``rtl/stm_row_sequencer.sv`` line 65, ``first[11:0] < second[11:0]`` stuck at 0 where ``right_older`` compares the queue heads, so that a right row is never older than a left row of the same frame
+     - None. The mutant differs only when the head of the right queue has a lower line number than an unpaired left head of the same frame. No input sequence within the specification was found that leads there, since a row whose partner was already decided is ignored and a dropped row is taken again only at a new frame. A bounded check of the row sequencer alone finds a difference in three steps, because its line names are free inputs there. A proof that includes both camera inputs was not made.
+     - open, survives
+   * - 97, control
+     - ``rtl/stm_row_sequencer.sv`` line 519, ``right_resumed`` is never reset
+     - ``make proofs``, an induction proof on the row sequencer and its mutant. From a start of zeros, with ``rst_n`` and every other input free, every output agrees at every step. ``right_resumed`` is read only during a drop, and a drop always begins by clearing it.
+     - proved equivalent
+   * - 108, control
+     - ``rtl/stm_left_staging.sv`` line 162, ``read_valid`` is never reset
+     - ``+test=resets`` ends in test mode, where every internal reset follows its port. It pulses ``core_rst_n`` for 5 ns between two core edges at four points of a line's search. The mutant keeps a read in flight through the pulse and feeds a stale word to a lane, which spoils the next frame's results. In functional use the reset synchronizer holds the reset for two core edges, and ``read_valid`` then clears through its own input.
+     - caught by ``+test=resets``
+
+You run the proof with ``make proofs``. It writes the mutant from ``rtl/stm_row_sequencer.sv`` with ``tests/proofs/right_resumed.sed``, checks that the edit took, and runs SymbiYosys on ``tests/proofs/right_resumed.sby``. The miter ``tests/proofs/right_resumed_miter.sv`` compares every output and holds every other register equal between the two copies, with ``right_resumed`` free to differ while no drop is in progress, which makes the comparison inductive. The target fails on a failed, undecided or timed-out proof. It ends in PASS, a successful proof by k-induction at depth 4 in about 6 seconds. The same proof fails in its base case at step 3 on a copy whose ``line_push`` is tied to 0, and ends undecided, which fails the target, on a copy whose ``right_resumed`` is set whenever it would hold.
+
+Both bench checks were seen to fail on scratch copies of the RTL with the mutant made by hand, and to pass on the design. Mutant 28 fails ``+test=stall`` at frame 10 line 0, beat 102, and mutant 108 fails ``+test=resets`` at frame 16 line 0, beat 0. Mutants 91 and 97 pass every run.
+
+The top's sign-off run with checks lock, design, bench and mutants on these bench changes gives the figures below. It still counts mutant 97 as a survivor, since sign-off's own prover does not decide it within its minute, and the proof above settles it. The bench's eleven runs took 11.4 seconds of simulation in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Clean run 2
+     - Sign-off run of the bench changes
+     - Survivors
+   * - all
+     - 26 of 30
+     - 29 of 30
+     - 30 of 30
+     - none
+   * - control
+     - 14 of 20
+     - 17 of 20
+     - 18 of 20
+     - 91 (open), 97 (proved equivalent)

@@ -9,6 +9,11 @@ module huangshan_stm_tb;
   localparam int OWED_LIMIT = 8;
   localparam logic [63:0] OVERRUN_BEAT = 64'h4000_0000_4000_0000;
 
+  // Time the right camera's pause and the stream hold in the run of rows without storage
+  localparam int UNSTORED_PAUSE = 8000;
+  localparam int UNSTORED_STALL_START = 4260;
+  localparam int UNSTORED_STALL_END = 15530;
+
   // Case table sizes
   localparam int MAX_CASE_ROWS = 64;
   localparam int MAX_CASE_LINES = 64;
@@ -468,7 +473,18 @@ module huangshan_stm_tb;
     line_state[line] = OPEN;
     owed++;
     owed_changed = cycle;
-    expect_queue.push_back(line);
+    queue_in_order(line);
+  endfunction
+
+  // Expect a line in order of frame and line number, since a camera's row may open its line
+  // before the other camera has finished the lines of an earlier frame
+  function automatic void queue_in_order(int line);
+    int place = expect_queue.size();
+    while (place > 0 && (line_frame[expect_queue[place - 1]] > line_frame[line]
+                         || (line_frame[expect_queue[place - 1]] == line_frame[line]
+                             && line_number[expect_queue[place - 1]] > line_number[line])))
+      place--;
+    expect_queue.insert(place, line);
   endfunction
 
   // Decide whether the block takes a row
@@ -757,13 +773,21 @@ module huangshan_stm_tb;
   endfunction
 
   // Make one four-phase access
+  // Wait for an edge of the control domain's clock, which is scan_clk in test mode
+  task automatic control_edge();
+    if (test_mode)
+      @(posedge scan_clk);
+    else
+      @(posedge ctrl_clk);
+  endtask
+
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input bit raise_now = 1'b0);
     int waited = 0;
     int cycles = 0;
     int hold;
     if (!raise_now) begin
-      @(posedge ctrl_clk);
+      control_edge();
       #1.0;
     end
     reg_req = 1'b1;
@@ -773,7 +797,7 @@ module huangshan_stm_tb;
 
     // Wait for the acknowledge
     while (1) begin
-      @(posedge ctrl_clk);
+      control_edge();
       #1.0;
       cycles++;
       if (reg_ack && ctrl_rst_n)
@@ -791,7 +815,7 @@ module huangshan_stm_tb;
     // Hold the request a little, and check that the answer holds
     hold = draw_below(3);
     for (int count = 0; count < hold; count++) begin
-      @(posedge ctrl_clk);
+      control_edge();
       #1.0;
       if (ctrl_rst_n && (!reg_ack || (!write && reg_rdata != read_data)))
         fail($sformatf("reg_ack or reg_rdata changed while reg_req was held, address %h", address));
@@ -802,7 +826,7 @@ module huangshan_stm_tb;
     waited = 0;
     cycles = 0;
     while (1) begin
-      @(posedge ctrl_clk);
+      control_edge();
       #1.0;
       cycles++;
       if (!reg_ack)
@@ -1100,6 +1124,57 @@ module huangshan_stm_tb;
     void'(plan_frame(SET_DEFAULT, 2, 0, MUST_SEARCH, ROW, 0));
     drain("frame after the right camera led");
     check_status("right camera leading after a reset");
+    run_test_mode_reset();
+  endtask
+
+  // Pulse core_rst_n in test mode, where every internal reset follows its port, for less than a
+  // scan_clk period in mid-search, and check that the block then searches as after any reset
+  task automatic run_test_mode_reset();
+    logic [31:0] data;
+    longint start;
+
+    // Enter test mode with both domains in reset
+    $display("[bench] cycle %0d: test mode with scan_en low", cycle);
+    ctrl_checks_on = 1'b0;
+    core_held = 1'b1;
+    ctrl_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    core_flush();
+    cancel_rows();
+    shadow_reset();
+    wait_ctrl(4);
+    test_mode = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    #5.0;
+    ctrl_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    ctrl_checks_on = 1'b1;
+
+    // Read the identifier and wait for READY, which needs no lock in test mode
+    reg_read(ADDR_ID, data);
+    if (data != ID_VALUE)
+      fail($sformatf("ID reads %h in test mode", data));
+    arm_after_ready("test mode bring-up");
+
+    // Pulse core_rst_n between two core edges at four points of a line's search, and search the
+    // frame after each pulse, which a read left in flight would spoil
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      start = plan_frame(SET_DEFAULT, 1, 0, MUST_SEARCH, ROW, 0);
+      wait_until(start + ROW + 40 + 100 * pulse);
+      @(posedge clk_core_out);
+      #10.0;
+      $display("[bench] cycle %0d: core_rst_n low for 5 ns in test mode, in mid-search", cycle);
+      core_rst_n = 1'b0;
+      core_held = 1'b1;
+      core_flush();
+      cancel_rows();
+      #5.0;
+      core_rst_n = 1'b1;
+      arm_after_ready("after a core_rst_n pulse in test mode");
+    end
+    void'(plan_frame(SET_DEFAULT, 2, 0, MUST_SEARCH, ROW, 0));
+    drain("test mode");
+    check_status("test mode");
   endtask
 
   // Check that READY follows a core reset's release in time
@@ -1642,6 +1717,71 @@ module huangshan_stm_tb;
     void'(plan_frame(SET_WORKLOAD, 3, 0, MUST_SEARCH, ROW, 0));
     drain("stall and reset");
     check_status("stall and reset");
+
+    // Start the left queue afresh, so that its entries are numbered from the first row below
+    core_reset_pulse("before rows without storage");
+    run_unstored_rows();
+  endtask
+
+  // Keep a left row without storage waiting in queue entry 2 while the staging slot that it asked
+  // for is still read for an earlier line, then send the left row that takes that slot next. A row
+  // without storage must never take the slot from the line being searched, whose results would then
+  // mix two left rows.
+  task automatic run_unstored_rows();
+    longint start = frame_start(0, CONFIG_MARGIN);
+    int frame = frames_planned;
+    int searched_entry = 0;
+    frames_planned += 3;
+    check_set_registers(SET_WORKLOAD);
+
+    // Send six left rows in frame A, and only the first three right rows before frame B
+    for (int number = 0; number < 6; number++) begin
+      int entry = pick_case(SET_WORKLOAD);
+      int line = new_line(entry, MAY_OVERRUN, number == 0, frame, number);
+      queue_row(0, start + longint'(number) * LINE_CYCLES, line, case_left_row(entry), ROW, number == 0,
+                1'b1, ROW);
+      if (number < 3)
+        queue_row(1, start + longint'(number) * LINE_CYCLES, line, case_right_row(entry), ROW,
+                  number == 0, 1'b1, ROW);
+    end
+
+    // Let the right camera open frame B and stop after its line 0, so that the left camera leads
+    // from line 1. Line 0 is searched from staging slot 2, and line 4 finds that slot still read.
+    for (int number = 0; number < 8; number++) begin
+      int entry = pick_case(SET_WORKLOAD);
+      int line = new_line(entry, MAY_OVERRUN, number == 0, frame + 1, number);
+      if (number == 0)
+        searched_entry = entry;
+      queue_row(0, start + longint'(6 + number) * LINE_CYCLES, line, case_left_row(entry), ROW,
+                number == 0, 1'b1, ROW);
+      queue_row(1, start + longint'(3 + number) * LINE_CYCLES + 300 + (number == 0 ? 0 : UNSTORED_PAUSE),
+                line, case_right_row(entry), ROW, number == 0, 1'b1, ROW);
+    end
+
+    // Start frame C, whose first left row is the fourth after line 4 of frame B and asks for slot 2
+    for (int number = 0; number < 2; number++) begin
+      int entry = pick_case(SET_WORKLOAD);
+      int line;
+      if (entry == searched_entry)
+        entry = pick_case(SET_WORKLOAD);
+      line = new_line(entry, MAY_OVERRUN, number == 0, frame + 2, number);
+      queue_row(0, start + longint'(14 + number) * LINE_CYCLES, line, case_left_row(entry), ROW,
+                number == 0, 1'b1, ROW);
+      queue_row(1, start + longint'(14 + number) * LINE_CYCLES + UNSTORED_PAUSE, line,
+                case_right_row(entry), ROW, number == 0, 1'b1, ROW);
+    end
+    $display("[bench] frames %0d to %0d planned: the left camera leads frame %0d by seven lines",
+             frame, frame + 2, frame + 1);
+
+    // Hold the stream, so that the search of frame B's line 0 waits behind three overrun lines
+    wait_until(start + UNSTORED_STALL_START);
+    $display("[bench] cycle %0d: m_axis_tready held low", cycle);
+    ready_mode = READY_LOW;
+    wait_until(start + UNSTORED_STALL_END);
+    ready_mode = READY_HIGH;
+    $display("[bench] cycle %0d: m_axis_tready high again", cycle);
+    drain("rows without storage");
+    check_status("rows without storage");
   endtask
 
   // Search at the smallest and largest window offsets

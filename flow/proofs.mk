@@ -1,0 +1,21 @@
+# Equivalence proofs of the mutants that no input sequence tells apart from the design
+
+SBY ?= sby
+PROOF_DIR ?= build/proofs
+
+.PHONY: proofs proof-right-resumed
+
+proofs: proof-right-resumed
+
+# Mutant 97 of sign-off's draw: u_sequencer.right_resumed is never reset
+# The sed script must remove both assignments from the reset block and add one plain flop, or the
+# proof would compare the design with itself.
+proof-right-resumed:
+	@echo "proofs: right_resumed never reset, stm_row_sequencer"
+	mkdir -p $(PROOF_DIR)
+	sed -f tests/proofs/right_resumed.sed rtl/stm_row_sequencer.sv > $(PROOF_DIR)/stm_row_sequencer_mutant.sv
+	test "$$(grep -c "^      right_resumed <= " $(PROOF_DIR)/stm_row_sequencer_mutant.sv)" = 0
+	test "$$(grep -c "^    right_resumed <= right_resumed_next;" $(PROOF_DIR)/stm_row_sequencer_mutant.sv)" = 1
+	sed "s|@ROOT@|$(CURDIR)|; s|@WORK@|$(abspath $(PROOF_DIR))|" tests/proofs/right_resumed.sby > $(PROOF_DIR)/right_resumed.sby
+	$(SBY) -f $(PROOF_DIR)/right_resumed.sby
+	@echo "proofs: right_resumed PASS"
