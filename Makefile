@@ -52,19 +52,22 @@ views: views-lane views-top $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 
 # Build both levels to GDS, sign each off, and run the project's own checks
 # Every step runs, so that one failure does not hide the next; make fails at the end if any did.
-SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own \
+SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own proofs \
   check-antenna xcheck
 
 signoff: views
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $$step $$(date +%T)"; \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
+	echo "== signoff done $$(date +%T)"; \
 	exit $$status
 
+# Sign each level off; SIGNOFF_FLAGS=--record renews runs/signoff.csv from this build
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-lane signoff-top
 signoff-lane: views-lane
-	signoff run signoff/stm_lane.toml -j $(THREADS)
+	signoff run signoff/stm_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff-top: views
-	signoff run signoff/huangshan_stm.toml -j $(THREADS)
+	signoff run signoff/huangshan_stm.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -22,7 +22,7 @@ $(LANE_DIR)/7_route.odb: $(LANE_DIR)/6_cts.odb $(call stamps,flow/lane/route.tcl
 	$(call run_stage,$(lane_env),flow/lane/route.tcl)
 $(LANE_DIR)/7_route.spef: $(LANE_DIR)/7_route.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
-$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.spef $(call stamps,flow/eco.tcl) $(backend_common)
+$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/resize.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/eco.tcl,7_eco)
 $(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_eco.odb $(call stamps,flow/lane/final.tcl flow/extraction.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/final.tcl)

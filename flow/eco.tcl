@@ -5,6 +5,7 @@ set level [dict get {stm_lane lane huangshan_stm top} $design]
 source [file dirname [info script]]/$level/settings.tcl
 source [file dirname [info script]]/$level/report.tcl
 source [file dirname [info script]]/detail_route.tcl
+source [file dirname [info script]]/resize.tcl
 
 # Load the routed level with its extracted parasitics
 read_db $build_dir/7_route.odb
@@ -17,54 +18,6 @@ foreach corner $corners {
 }
 report_corners 7_eco_before
 
-# Upsize the drivers of pins over their slew or load limit on the extracted wires
-# Repair judges slew and load on its own global-route estimate, which can miss a net's detour round
-# the banks. One sg13g2_buf_1 was left driving 1.1 mm to two bank address pins at 2.0 ns of slew.
-# A buffer becomes sg13g2_buf_8, and another cell of strength 1 its strength-2 twin, which doubles its
-# load limit. No driver is made weaker, and the clock trees and the ports are left as they are.
-proc upsize_violating_drivers {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set db [ord::get_db]
-  set section ""
-  set upsized 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
-      continue
-    }
-    if {$section eq "fanout" || ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set stronger NULL
-      if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 8} {
-        set stronger [$db findMaster sg13g2_buf_8]
-      } elseif {[regexp {^(sg13g2_\w+)_1$} $master -> base]} {
-        set stronger [$db findMaster ${base}_2]
-      }
-      if {$stronger ne "NULL"} {
-        $inst swapMaster $stronger
-        incr upsized
-      }
-    }
-  }
-  puts "Upsized $upsized drivers of pins over their slew or load limit"
-}
-
 set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -73,10 +26,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Set the global router's layers for the route after the repair
+remove_fillers
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Buffer each input port that meets logic directly
-# A chain's first flop takes its scan input straight from the port where no repair put a buffer
-# between them, and the scan clock meets the two clock muxes directly. A clock port gets a strong
-# buffer at the port, which drives the wire to the muxes.
+# The scan clock meets the two clock muxes directly. The buffer stands at the port and drives the
+# wire, a clock port's a strong one. The scan inputs have their buffers from stitching.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -111,13 +70,11 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm X] connect $inner
   if {$clock} {
     $inner setSigType CLOCK
-    set port [$bterm getBBox]
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
-      [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-  } else {
-    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
   }
+  set port [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setPlacementStatus PLACED
   puts "Buffered input [$bterm getName]"
   incr port_buffers
@@ -126,18 +83,10 @@ global_connect
 puts "Buffered $port_buffers input ports"
 
 # Upsize the extracted violators' drivers
-upsize_violating_drivers $build_dir/reports/7_eco_before_electrical.rpt
-
-# Repair setup and hold on the extracted wires
-# Slew and load are repaired at global route with margins, and the extracted violators are
-# upsized above. Repair of slew and load here put new buffers on its own estimate of a detour,
-# in the wrong channel, so it is left out.
-remove_fillers
-set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+# Repair judges slew and load on its own global-route estimate, which can miss a net's detour round
+# the banks. One sg13g2_buf_1 was left driving 1.1 mm to two bank address pins at 2.0 ns of slew.
+set upsized [upsize_report_drivers $build_dir/reports/7_eco_before_electrical.rpt]
+puts "Upsized [llength $upsized] drivers of pins over their slew or load limit"
 
 # Run a repair, and report the fault that can stop it
 # Repair builds its buffer trees on the global routes, and on one top net, whose driver shares a
@@ -155,12 +104,70 @@ proc repair_and_report {args} {
   }
 }
 
-# Repair setup and hold, the top's setup with a margin
-# Routing every net again moved the top's worst clock-gate enable path by up to 0.23 ns (from
-# +0.196 ns before the ECO to -0.031 ns after it), so the top is repaired to 0.25 ns of slack.
-set eco_setup_margin [dict get [list lane $setup_margin top 0.25] $level]
+# Repair setup and hold on the extracted wires
+# Slew and load are repaired at global route with margins, and the extracted violators are
+# upsized above. Repair of slew and load here put new buffers on its own estimate of a detour,
+# in the wrong channel, so it is left out.
 repair_and_report -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_and_report -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Protect the SRAMs' inputs and the top's input ports with antenna diodes
+# check_antennas leaves out metal that the kit's deck counts. An SRAM's own wiring from an input pin
+# to its gate adds an area ratio of up to 70 on the address pins, which its abstract states, and a
+# port's pin and a cell's Metal1 pin add about 5 on a small gate. Nets that check_antennas passed at
+# 178 to 197 read 201 to 248 in the layout. The diodes are placed after the last repair that can
+# split these nets, so that each stays on the gate's own net, and only on nets that span more than
+# the settings' length, which a ratio of 130 needs.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set targets {}
+if {"sram" in $eco_diode_targets} {
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend targets $iterm
+        }
+      }
+    }
+  }
+}
+if {"port" in $eco_diode_targets} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+          lappend targets $iterm
+        }
+      }
+    }
+  }
+}
+
+# Place a diode beside each such gate, but not on clock or tie nets
+set eco_diodes 0
+foreach target $targets {
+  set net [$target getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_span $net] <= $eco_diode_span} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    continue
+  }
+  set box [$target getBBox]
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_[incr eco_diodes]]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+global_connect
+puts "Placed $eco_diodes antenna diodes beside gates on long nets into the SRAMs and from the ports"
 
 # Legalize only the new and resized cells
 # Cells that the repair left as they were are locked, so that their routes stay valid.
@@ -178,9 +185,12 @@ foreach inst $locked {
 }
 puts "Locked [llength $locked] unchanged cells during legalization"
 
-# Unroute every signal net, and route them again along the updated guides
+# Unroute every signal net, and route every net again globally
 # A detailed route over the old wires stopped on pins of untouched cells that had lost their access
 # points (DRT-1231), whether the clock nets kept their wires or not, so every wire is routed afresh.
+# The global route is a full one. The router's incremental mode leaves a net made before its start
+# without a guide, and at the top it once stopped on congestion (GRT-0232) that the full route's
+# rounds of overflow repair clear.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -193,7 +203,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Unrouted $unrouted nets"
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+global_route -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 report_corners 7_eco_repair
 report_stage_time eco_repair
 
@@ -212,6 +222,7 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
   route_in_detail 7_eco
 }
 check_antennas
+stop_on_wireless_nets
 report_stage_time eco_route
 
 # Fill the empty sites again

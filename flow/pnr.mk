@@ -36,7 +36,7 @@ top_env = DESIGN=huangshan_stm BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_F
   THREADS=$(THREADS) PLL_LEF=$(PLL_LEF) PLL_LIB_SLOW="$(PLL_LIB_SLOW)" PLL_LIB_FAST="$(PLL_LIB_FAST)" \
   LANE_LEF=$(LANE_HANDOFF)/stm_lane.lef LANE_LIB_SLOW=$(LANE_DIR)/stm_lane_slow.lib \
   LANE_LIB_FAST=$(LANE_DIR)/stm_lane_fast.lib
-run_stage = @mkdir -p $(dir $@)logs && echo "== $(or $(3),$(basename $(notdir $@)))" && \
+run_stage = @mkdir -p $(dir $@)logs && echo "== $(or $(3),$(basename $(notdir $@))) $$(date +%T)" && \
   $(1) $(OPENROAD) -no_init -exit -log $(dir $@)logs/$(or $(3),$(basename $(notdir $@))).log $(2)
 
 # Lane stages

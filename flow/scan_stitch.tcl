@@ -276,6 +276,33 @@ proc port_inner_net {name} {
   return $net
 }
 
+# Return the net behind an input port's buffer, adding a buffer at the port where it has none
+# Synthesis leaves the scan inputs unbuffered, so a chain's first flop would hang on the port's
+# net. The buffer stands at the port, inside the core, and drives the wire to the chain.
+proc buffered_port_net {name} {
+  set net [port_inner_net $name]
+  set bterm [block_port $name]
+  if {$net ne [$bterm getNet]} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $name]_buffer"]
+  set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set port [$bterm getBBox]
+  set core [$block getCoreArea]
+  place_near $buffer [list [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]]
+  puts "Buffered input port $name"
+  return $inner
+}
+
 # Drive an output port from a net through a new buffer, releasing its old driver
 # Synthesis ties the scan outputs low. A tie cell that still drives other pins stays.
 proc drive_port {name net} {

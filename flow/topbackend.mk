@@ -41,11 +41,11 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl fl
 # Extract, repair and time the routed top
 $(TOP_DIR)/7_route.spef: $(TOP_DIR)/7_route.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl) $(top_backend_common)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/resize.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/eco.tcl,7_eco)
 $(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
-$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/top/fix.tcl) $(top_backend_common)
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/top/fix.tcl flow/resize.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/fix.tcl,7_fix)
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_fix.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/final.tcl)

@@ -215,25 +215,71 @@ The flow's fanout count includes the antenna diodes, which sign-off counts as lo
 fanout. The forwarded clock's edge is read at its output buffer, since the port's generated clock
 mixes the two corners' latencies in a session with both loaded.
 
-Open in the flow
-----------------
+Flow changes for closure
+------------------------
 
-A reading of this change after the runs found these weaknesses. None was changed, since each
-change alters a stage whose layout has been signed off, and each needs a run of its own.
+A reading of the flow after clean run 2 found weaknesses that each stage now mends where it
+arises. Each change was judged on the layout of clean run 2 before the closure build: the route
+stage from that run's clock tree (run A), the ECO on run A's routed and extracted top, the ECO on
+that run's own routed top (run B), and the fix stage on that run's ECO database (run C).
 
-- The ECO makes its port buffers before the global router's incremental start, so their nets get
-  no guides. At the top, the two clock port nets stayed unrouted and the fix stage now makes them
-  again; the repair belongs in the ECO, which also lacks the fix stage's stop on a net without a
-  wire. The ECO's input-port buffering is also at the wrong depth for the scan inputs (run record
-  Lane back end).
-- The lane outputs are buffered in the fix stage because the lane's views give them no load or
-  slew limit. Buffering them before the repair at global route, or limits in the views, would put
-  the fix where the long wires are made.
-- The drivers' upsizing is written twice, in ``flow/eco.tcl`` (a buffer goes to
-  ``sg13g2_buf_8``) and in ``flow/top/fix.tcl`` (a buffer doubles), each with its own reading of
-  the violator report. One shared procedure would serve both.
-- The ECO's setup margin by level (0.25 ns at the top) sits in ``flow/eco.tcl`` rather than in each
-  level's settings, where a change would rebuild the whole level.
-- The top's supply points for sign-off's IR check are written out in the configuration and went
-  stale once when the die shrank. They are not derived from the ring.
-- The stricter antenna deck's three nets on the final top are in the own checks' record.
+- The lane outputs that drive long top wires are buffered in the route stage, before the first
+  global route, where they were buffered in the fix stage. The lane's views give its outputs no
+  slew or load limit, so repair cannot see them. A ``sg13g2_buf_8`` beside each lane output whose
+  net spans more than 500 um takes the wire, and repair at global route then sizes it. The 16 scan
+  links span 1,509 to 2,088 um, and every other lane output net under 170 um.
+- The ECO buffers its input ports at the port and routes every net globally afresh after its
+  repair, so that the port buffers' nets get guides. In run B the two clock port nets were routed,
+  where clean run 2's ECO had left them without a wire. The ECO and the fix stage now both stop on
+  any signal net without a wire. Run C read clean run 2's ECO database, whose two clock port nets
+  have no wire, and failed as it should:
+
+  ::
+
+      Error: fix.tcl, 126 2 nets have no wire: input_ctrl_clk_net input_scan_clk_net
+
+- With the router's incremental mode kept for that route, the ECO on run A stopped on congestion
+  (GRT-0232) at the end of the incremental route, with 409, 323 or 84 new antenna diodes alike,
+  while run B passed. The full global route that replaced it passed on run A, and its detailed
+  route left no marker and no net without a wire after two antenna rounds.
+- Run A read the flow constraints while the change to their shift-mode hold was being written, so
+  its hold figures are not those of the closure build.
+- The scan inputs get their buffer at stitching, at the port, where the chain is joined to it.
+  The ECO's port buffering had put it at the first flop of the chain, so the port's driving cell
+  drove the whole wire. At the top, synthesis had already buffered the scan inputs.
+- Driver upsizing is one procedure (``flow/resize.tcl``) for the ECO and the fix stage. A twin of
+  twice the strength takes twice the load, and a driver steps up until its load is within 90% of
+  its own limit, read from the slow Liberty view. The ECO upsizes the drivers of extracted slew and
+  load violators, and the fix stage the drivers on paths within 0.1 ns of failing and those near
+  their load limit. On run C the fix stage upsized 20 drivers on 4 paths and 4 near their limit,
+  where the old rule, which stepped every driver over 270 fF, took 156.
+- Each level's ECO and fix margins stand in its ``settings.tcl``, under the ECO and fix stages.
+- The ECO places an antenna diode beside each SRAM input at both levels and each gate on a top
+  input port's net, where the net spans more than 60 um (run record Own checks, section Antenna nets
+  traced). The fix stage repairs antennas after its own reroute and stops on any that remain.
+- The supply points of sign-off's IR check are checked against the ring by ``make
+  check-floorplan-top`` (run record Own checks, section Supply points on the ring).
+
+Run A at global route against clean run 2, at the same point of the route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Clean run 2
+     - Run A
+   * - global route, slow: setup, hold (ns)
+     - -0.250, -0.102
+     - -0.239, -0.097
+   * - global route: slew, load violators
+     - 6, 0
+     - 0, 0
+   * - repair at global route, slow: setup, hold (ns)
+     - +0.246, +0.058
+     - +0.231, +0.060
+   * - repair at global route, fast: hold (ns)
+     - +0.029
+     - +0.051
+   * - overflow, detailed route markers
+     - 0, 0
+     - 0, 0

@@ -16,7 +16,7 @@ proc report_corners {stage} {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack \
       > $::build_dir/reports/${stage}_${corner}_hold.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
     > $::build_dir/reports/${stage}_electrical.rpt
   puts "$stage slew, capacitance and fanout violators: [sta::max_slew_violation_count],\
     [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"

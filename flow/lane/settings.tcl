@@ -77,3 +77,10 @@ set antenna_iterations 5
 set antenna_margin 30
 set route_iterations 20
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the extracted wires
+set eco_setup_margin 0.0
+set upsize_fraction 0.9
+# Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
+set eco_diode_targets {sram}
+set eco_diode_span 60.0

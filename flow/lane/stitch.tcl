@@ -26,7 +26,7 @@ set pieces [domain_pieces $flops $roots clk $chain_count]
 set scan_en_net [port_inner_net scan_en]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
-  set chain [stitch_chain chain$k [port_inner_net scan_in\[$k\]] $scan_en_net [lindex $pieces $k] $roots clk]
+  set chain [stitch_chain chain$k [buffered_port_net scan_in\[$k\]] $scan_en_net [lindex $pieces $k] $roots clk]
   drive_port scan_out\[$k\] [dict get $chain end_net]
   lappend chains $chain
   puts "Chain $k: [dict get $chain length] flops, [dict get $chain latches] lockup latches,\

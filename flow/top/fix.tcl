@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../detail_route.tcl
 source [file dirname [info script]]/blocks.tcl
+source [file dirname [info script]]/../resize.tcl
 
 # Load the repaired top with its extracted parasitics
 read_db $build_dir/7_eco.odb
@@ -17,18 +18,6 @@ foreach corner $corners {
 }
 report_corners 7_fix_before
 set block [ord::get_db_block]
-set db [ord::get_db]
-
-# Find a stronger twin of a driver: the next buffer size, or strength 2 for a cell of strength 1
-proc stronger_master {master} {
-  if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 8} {
-    return [[ord::get_db] findMaster sg13g2_buf_[expr {$strength * 2}]]
-  }
-  if {[regexp {^(sg13g2_\w+)_1$} $master -> base]} {
-    return [[ord::get_db] findMaster ${base}_2]
-  }
-  return NULL
-}
 
 # Start the global router's record of changed nets
 set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
@@ -37,53 +26,11 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# Buffer the lane outputs that drive long top wires
-# The lane's views give its outputs no load limit, and repair at global route left the scan outputs
-# that chain the lanes driving up to 600 fF of top wire at 1.3 to 2.1 ns of slew. Lane 3's
-# scan_out[0] then took 4.2 ns from the lane's clock pin and missed its port's budget by 0.23 ns. A
-# sg13g2_buf_8 beside each lane output over 0.6 ns of slew takes the wire. The new nets have no
-# extracted parasitics until the final extraction, so the reports below read them without wires.
-set lane_output_slew 0.6
-set changed [dict create]
-set lane_buffers 0
-set buffer_master [$db findMaster sg13g2_buf_8]
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  foreach pin [get_pins $lane/*] {
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $lane_output_slew} {
-      continue
-    }
-    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    set net [$iterm getNet]
-    set name lane_output_[incr lane_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set outer [odb::dbNet_create $block ${name}_net]
-    foreach load [$net getITerms] {
-      if {$load ne $iterm} {
-        $load disconnect
-        $load connect $outer
-      }
-    }
-    foreach port [$net getBTerms] {
-      $port connect $outer
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $outer
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set changed $name 1
-    puts [format "Buffered %s at %.2f ns of slew" [get_full_name $pin] [get_property $pin slew_max]]
-  }
-}
-global_connect
-puts "Buffered $lane_buffers lane outputs"
-
 # Upsize the weak drivers on every path short of the margin, a few rounds
 # The ECO's repair cannot move on some of the clock gates' enable paths, since it stops on nets whose
 # global routes it cannot read (RSZ-0074, RSZ-0075), and routing every net again then costs up to
 # 0.24 ns. Here only drivers change size, their wires stay, and only their own nets are routed again.
-set fix_setup_margin 0.1
-set fix_rounds 3
+set changed [dict create]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 for {set round 1} {$round <= $fix_rounds} {incr round} {
   set sized 0
@@ -103,9 +50,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
       if {[[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
-      set stronger [stronger_master [[$inst getMaster] getName]]
-      if {$stronger ne "NULL"} {
-        $inst swapMaster $stronger
+      if {[upsize_driver $inst 1.0] > 0} {
         dict set changed [$inst getName] 1
         incr sized
       }
@@ -119,33 +64,18 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Upsize the drivers within a tenth of their load limit
+# Upsize the drivers near their load limit
 # Routing the changed cells' nets again moved a link slice's output from under 300 fF to 303.9 fF.
-# A design limit of 270 fF lists the strength-1 drivers near the cells' 300 fF and stronger ones
-# that drive more; only those with a stronger twin change.
-set_max_capacitance 0.27 [current_design]
-report_check_types -max_capacitance -violators > $build_dir/reports/7_fix_near_load.rpt
+# A design limit at the fraction of the weakest cell's limit lists every driver that may be near its
+# own, and each is judged against its own.
+set_max_capacitance [expr {$upsize_fraction * [dict get $load_limits sg13g2_buf_1]}] [current_design]
+report_check_types -max_capacitance -violators -digits 3 > $build_dir/reports/7_fix_near_load.rpt
 set_max_capacitance 1000 [current_design]
-set near_load 0
-set stream [open $build_dir/reports/7_fix_near_load.rpt]
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} {
-    continue
-  }
-  set inst [[lindex [sta::sta_to_db_pin $pin] 0] getInst]
-  set stronger [stronger_master [[$inst getMaster] getName]]
-  if {$stronger ne "NULL" && [[[lindex [sta::sta_to_db_pin $pin] 0] getNet] getSigType] ne "CLOCK"} {
-    $inst swapMaster $stronger
-    dict set changed [$inst getName] 1
-    incr near_load
-  }
+set near_load [upsize_report_drivers $build_dir/reports/7_fix_near_load.rpt]
+foreach inst $near_load {
+  dict set changed [$inst getName] 1
 }
-close $stream
-puts "Upsized $near_load drivers within a tenth of their load limit"
+puts "Upsized [llength $near_load] drivers near their load limit"
 report_corners 7_fix_sized
 
 # Legalize the upsized cells alone
@@ -164,39 +94,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the changed cells' nets again, and every net that has no wire
-# The global router's incremental mode routes only the nets that it loaded with guides or that were
-# made after its start. The ECO's two clock port buffers left nets with neither, which stayed
-# unrouted, so each net without a wire is made again under the same name.
-set wireless {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
-    || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  lappend wireless $net
-}
-foreach net $wireless {
-  set name [$net getName]
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
-}
+# Route the changed cells' nets again
 set unrouted 0
 dict for {name flag} $changed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -211,22 +109,21 @@ dict for {name flag} $changed {
     }
   }
 }
-puts "Made [llength $wireless] nets without wires again, and unrouted $unrouted nets of [dict size $changed] buffered or upsized cells"
+puts "Unrouted $unrouted nets of [dict size $changed] upsized cells"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_fix_congestion.rpt
 route_in_detail 7_fix
-check_antennas
 
-# Stop on any net left without a wire
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
-    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend open_nets [$net getName]
-  }
+# Repair antennas that the new routes broke, and route again
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+  puts "Antenna round $round"
+  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  route_in_detail 7_fix
 }
-if {[llength $open_nets]} {
-  error "[llength $open_nets] nets have no wire: [lrange $open_nets 0 9]"
+if {[check_antennas] > 0} {
+  error "antenna violations remain after $antenna_rounds rounds"
 }
+stop_on_wireless_nets
 report_stage_time fix_route
 
 # Fill the empty sites again

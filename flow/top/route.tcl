@@ -14,6 +14,46 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Buffer the lane outputs that drive long top wires
+# The lane's views give its outputs no slew or load limit, so repair cannot see them. Left to the
+# wires, the scan outputs that chain the lanes drove up to 600 fF at 1.3 to 2.1 ns of slew once
+# extracted. A strong buffer beside each lane output whose net spans more than the settings' length
+# takes the wire, and repair at global route then sees it. The span is the half perimeter of the
+# net's pins, since no parasitics are estimated before the first global route.
+set buffer_master [[ord::get_db] findMaster $lane_output_buffer]
+set lane_buffers 0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  foreach iterm [[$block findInst $lane] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set span [net_span $net]
+    if {$span <= $lane_output_span} {
+      continue
+    }
+    set name lane_output_[incr lane_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set outer [odb::dbNet_create $block ${name}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $outer
+      }
+    }
+    foreach port [$net getBTerms] {
+      $port connect $outer
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outer
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "Buffered %s/%s, %.0f um of net" $lane [[$iterm getMTerm] getName] $span]
+  }
+}
+puts "Buffered $lane_buffers lane outputs"
+
 # Protect the lanes' inputs and the gates that the lanes drive with antenna diodes
 # The lane abstract states no antenna values, so check_antennas cannot see a long top wire into a
 # lane input, nor a lane output driving a long wire into a top gate. A diode beside each of those
@@ -48,6 +88,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 puts "Placed $diodes antenna diodes beside the lanes' pins"
 global_connect
+move_off_blocks
 detailed_placement
 check_placement
 

@@ -85,9 +85,28 @@ set repair_cap_margin 60
 # The clock gates' enable paths read 0.74 ns slower extracted than at global route, where their repair
 # had left them 0.016 ns to spare, so repair at global route keeps a margin.
 set route_setup_margin 0.3
+# The lane's views give its outputs no slew or load limit, so repair at global route cannot see a
+# lane output that drives a long top wire. Each one whose net spans more than this gets a strong
+# buffer beside its pin before the first global route. The scan links span 1,500 to 2,100 um and
+# every other lane output net under 170 um.
+set lane_output_span 500.0
+set lane_output_buffer sg13g2_buf_8
 set repair_displacement {3200 300}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
 set route_iterations 64
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the extracted wires
+# Routing every net again moved the worst clock-gate enable path by up to 0.23 ns (from +0.196 ns
+# before the ECO to -0.031 ns after it), so the ECO repairs setup to 0.25 ns of slack.
+set eco_setup_margin 0.25
+set upsize_fraction 0.9
+# Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
+set eco_diode_targets {sram port}
+set eco_diode_span 60.0
+
+# Fix stage on the extracted wires
+set fix_setup_margin 0.1
+set fix_rounds 3

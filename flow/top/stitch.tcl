@@ -29,6 +29,7 @@ set pieces [domain_pieces $flops $roots $lane_root $chain_count]
 set scan_en_net [port_inner_net scan_en]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
+  buffered_port_net scan_in\[$k\]
   set lane_input [instance_pin u_lane0 scan_in\[$k\]]
   set scan_in_net [$lane_input getNet]
   if {![net_reaches [[block_port scan_in\[$k\]] getNet] u_lane0/scan_in\[$k\]]} {

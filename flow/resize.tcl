@@ -1,0 +1,105 @@
+# Driver upsizing on a routed level
+
+# Read each cell's output load limit from the slow Liberty view
+# OpenSTA gives a pin's limit only through its reports, which show the tighter of the cell's and the
+# design's limit, so the cell's own limit is read from the view.
+proc load_limits {} {
+  set limits [dict create]
+  set stream [open [lindex $::slow_libs 0]]
+  set cell ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+      continue
+    }
+    if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+      if {![dict exists $limits $cell] || $limit > [dict get $limits $cell]} {
+        dict set limits $cell $limit
+      }
+    }
+  }
+  close $stream
+  if {[dict size $limits] == 0} {
+    error "no max_capacitance read from [lindex $::slow_libs 0]"
+  }
+  return $limits
+}
+set ::load_limits [load_limits]
+
+# Find a driver's stronger twin: the buffer of twice the strength, or strength 2 for strength 1
+# Each twin takes twice the load of the cell it replaces. Reserved cells are never chosen.
+proc stronger_master {master} {
+  set twin ""
+  if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength < 8} {
+    set twin sg13g2_buf_[expr {$strength * 2}]
+  } elseif {[regexp {^(sg13g2_\w+)_1$} $master -> base]} {
+    set twin ${base}_2
+  }
+  if {$twin eq "" || $twin in $::dont_use_cells} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# Upsize a driver until its load is within the settings' fraction of its limit
+# The ratio is the load, or the slew, over the present cell's limit. A ratio of 1 gives one step.
+proc upsize_driver {inst ratio} {
+  set steps 0
+  while {$ratio > $::upsize_fraction} {
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq "NULL"} {
+      break
+    }
+    $inst swapMaster $stronger
+    if {[dict exists $::load_limits $master] && [dict exists $::load_limits [$stronger getName]]} {
+      set ratio [expr {$ratio * [dict get $::load_limits $master] / [dict get $::load_limits [$stronger getName]]}]
+    } else {
+      set ratio [expr {$ratio / 2.0}]
+    }
+    incr steps
+  }
+  return $steps
+}
+
+# Upsize the drivers of the pins that a slew or load report lists
+# A load is judged against the cell's own limit, so a report written under a tighter design limit
+# lists the drivers near their limit. Clock nets are left to the tree. Returns the upsized instances.
+proc upsize_report_drivers {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set section ""
+  set upsized {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
+      continue
+    }
+    if {$section eq "fanout"
+      || ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\(VIOLATED\)$} $line -> name limit value]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set ratio [expr {$value / $limit}]
+      if {$section eq "capacitance" && [dict exists $::load_limits $master]} {
+        set ratio [expr {$value / [dict get $::load_limits $master]}]
+      }
+      if {[upsize_driver $inst $ratio] > 0} {
+        lappend upsized $inst
+      }
+    }
+  }
+  return $upsized
+}
