@@ -162,16 +162,112 @@ the ratio, each at two gate fingers, and took 16.5 minutes:
    * - 1924.9, 2526
      - 202.6
      - hold buffer ``hold7852`` on port ``cam_l_data[19]``
-   * - 407.4, 779
+   * - 407.4, 779 in the lane
      - 248.5 (238.5 up to Metal3)
-     - only a ``sg13g2_fill_8``
+     - SRAM ``u_bank3.u_macro`` of ``stm_lane``
 
 The first two are nets from a north-edge camera port to its first gate, which sign-off's own
-antenna check passes. The third lies where the database holds no gate, only a fill cell, and was
-not traced to a net; the same marker stands in clean run 2's earlier layout. The stricter deck
-is not sign-off's, and its misses stay open in the README.
+antenna check passes. The report gives the third in the lane's own cell and coordinates, so it
+stands in all four lanes, and the same marker stands in clean run 2's earlier layout. The section
+Antenna nets traced follows each marker to its net. The stricter deck is not sign-off's, and its
+misses stay open in the README.
 
 The grid stage of the top also stops where a TopMetal1 stripe crosses a block's west or east
 edge. It failed on the stock half-pitch offset (four crossings, by the lanes' and staging SRAMs'
 west edge) and in clean run 1 on an offset fixed for the earlier floorplan, and passed once the
 offset was chosen from the block edges.
+
+Antenna nets traced
+-------------------
+
+The three markers of clean run 2 were traced from the report's gate polygons to the final
+databases of both levels, with ``check_antennas -verbose`` on each net for OpenROAD's ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Gate
+     - Deck ratio
+     - OpenROAD ratio
+   * - ``cam_r_data[15]`` (top)
+     - port, Metal4 pin at 2033.28, 2588.80 um
+     - ``hold7879/A``, 0.109 um\ :sup:`2`
+     - 201.0
+     - 195.6
+   * - ``cam_l_data[19]`` (top)
+     - port, Metal4 pin at 1879.68, 2588.80 um
+     - ``hold7852/A``, 0.109 um\ :sup:`2`
+     - 202.6
+     - 197.2
+   * - ``net4229`` (lane)
+     - ``place4229``, ``sg13g2_buf_4``
+     - ``u_bank3.u_macro/A_ADDR[5]``, 0.201 um\ :sup:`2`, and ``place4228/A``
+     - 248.5
+     - 177.9
+
+Both port nets run from a north-edge camera port to a ``sg13g2_dlygate4sd3_1`` hold buffer, which
+hold repair at the top's global route put between the port and its input buffer. The buffers stand
+in the channel between ``u_lane0`` and ``u_lane1``, and the ports lie above the lanes, so each net
+comes down on Metal4 and crosses the strip above a lane on Metal3. ``cam_r_data[15]`` has 21 um of
+Metal4 and 82 um of Metal3, and ``cam_l_data[19]`` 10 um of Metal4, 44 um of Metal3 and 52 um of
+Metal2 down the channel. A port has no diffusion in the top's layout, so no diode joins either net
+on any layer. The deck counts the buffer's own Metal1 pin (3.9) and the port's Metal4 pin (1.5), and
+``check_antennas`` counts neither. Its 195.6 and 197.2 pass, so the ECO's antenna rounds after
+detailed routing, which run only on its violations, left both nets. The wires are the same in the
+ECO's, the fix stage's and the final database, and ``repair_antennas -ratio_margin 30`` on a copy of
+the final top found no violation (``GRT-0012``), since the margin does not widen what counts as a
+violation on detailed routes.
+
+The third marker lies in the lane, at the lane's coordinates, on the gate of an address flop in the
+row register of bank 3's SRAM. Its net runs from a placement buffer east of the bank up through
+Metal5, then 370 um west on Metal3 along the bank's south edge, and on Metal2 to ``A_ADDR[5]`` and
+to a second buffer. The driver joins the gates only through Metal5. The deck's ratio holds 92.5 on
+Metal2, of which 69.7 (and 0.9 on Metal1) is the SRAM's own wiring from the pin to the flop. The
+SRAM's abstract states it (13.93 um\ :sup:`2` on Metal2 for this pin, an area ratio of 70.2), but
+``check_antennas`` counts only the lane's 22.8, so it reads 177.9 and the lane's repair and sign-off
+pass the net. The SRAMs' inputs carry up to 70.2 of their own on the address pins, 15 to 22 on the
+controls and 9.8 on the data pins, at both levels. The deck on the lane's own GDS of clean run 2
+finds the same net at 248.5 and nothing else, in 4.8 minutes at 4 threads.
+
+None of the three nets crosses a lane's edge. The lanes' inputs are protected today by a diode
+beside each lane input and beside each top gate that a lane drives, placed in the top's routing
+stage (908 in clean run 2). Inside the lane, and on the top's ports and staging SRAMs, only
+``repair_antennas`` and ``check_antennas`` protect the gates, and they count neither a pin's nor
+an SRAM's own metal.
+
+Supply points on the ring
+-------------------------
+
+Sign-off's IR check feeds each supply net at the points given in ``power.sources`` of
+``signoff/huangshan_stm.toml``, and those points are written by hand. ``make check-floorplan-top``
+therefore also runs ``scripts/check_supply_points.tcl``, which reads the points from the
+configuration (``SUPPLY_CONFIG``) and the ring wires of every supply net from the final top database,
+or from the placed one before it exists (``SUPPLY_DB``). A point passes when it lies on a ring wire
+of its own net on its own layer. The check fails on a point off the ring, on another layer or on
+another net, on a ring with no point, on a missing database and on any line of the power block it
+cannot read. The floorplan check keeps reading the placed database.
+
+On the final top of clean run 2 with the committed configuration, all 28 points lie on the centre
+line of their ring wires:
+
+::
+
+    make -o <top>/5_place.odb TOP_DIR=<top> check-floorplan-top
+    check_supply_points: PASS, 28 points on their ring wires
+
+A copy of the configuration with the second VDD point of the south edge moved 20 um north, to
+y 29.68 um, fails:
+
+::
+
+    make -o <top>/5_place.odb TOP_DIR=<top> SUPPLY_CONFIG=<copy> check-floorplan-top
+    VDD  TopMetal2   1457.85     29.68  FAIL  18.00 um outside the south ring wire, 20.00 um off its centre line
+    check_supply_points: FAIL (1)
+
+Copies with a VDD point named on TopMetal2 over the TopMetal1 ring, a VSS point on the VDD ring, a
+point with a missing comma, a list with no closing bracket, and a missing database each failed
+once with that fault named. In both runs ``<top>`` is the top's build folder of clean run 2, and
+``make -o`` holds its placed database old, so that nothing was rebuilt. The floorplan check passed
+in both.

@@ -31,7 +31,7 @@ Both levels are built from a clean checkout by `make signoff`: synthesized from 
 | Router markers | none | lane 0, top 0 | runs/lane_backend.rst, runs/top_backend.rst |
 | Lane utilization | 52% at placement | 52.4% at placement, 56.5% final | check-floorplan-lane, sign-off placement |
 | Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
-| Placed cells | about 75,000 | lane 23,857 (95,428 for four), top 23,506 | sign-off placement |
+| Placed cells | about 75,000 in the first estimate, about 119,000 in the corrected plan (design plan, section Rates and sizes) | 118,934, lane 23,857 (95,428 for four), top 23,506 | clean run 2, layout of commit 4c00cf3, `make count-cells` (scripts/count_cells.tcl) |
 | Group latency | at most 16 cycles without contention | 14 (17 with contention) | check-latency |
 | Hold buffers | under 10% of cell area | lane 2.08%, top 0.48% | check-hold-buffers |
 | PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 0 cells, 0 shapes, 3.21 mV, 0.60 mA/um | check-pll, final top |
@@ -68,6 +68,7 @@ Other targets:
 | `make views` | the hand-off views of both levels and the PLL |
 | `make flat-timing lane-budgets` | flat timing across both levels and the lane budgets, after both sign-off runs |
 | `make signoff` | every level to GDS, sign-off at each level, and the project's own checks |
+| `make handoff` | the views of both levels and the PLL, flat timing, the sign-off reports and a manifest in build/handoff, taken from the last `make signoff` without rebuilding, with the top's LEF and Liberty written from its final database, and a failure on any missing or empty view |
 | `make check-own` | the PLL, TopMetal2, hold-buffer and latency checks |
 | `make check-antenna` | the antenna check of the top's GDS with a stricter copy of the kit's deck, about 20 minutes |
 
