@@ -10,7 +10,7 @@ The block is not signed off. Its sign-off on clean run 2 ends in SIGNOFF OPEN, w
 Views
 -----
 
-Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The flow extracts SPEF at the nominal RC and at the slow and fast corners, and the SDC covers both modes, ``func`` and ``shift``.
+``make handoff`` collects every view below from the last ``make signoff`` into ``build/handoff``, with a manifest that lists each file's size, checksum and the commit it was built from, and fails on any missing or empty view. Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each in a session with one corner loaded. The flow extracts SPEF at the nominal RC and at the slow and fast corners, and the SDC covers both modes, ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +24,11 @@ Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25
      - yes
      - no, the analog team's layout joins at chip level
    * - LEF
-     - not written
+     - yes, written by ``make handoff`` from the final database
      - yes
      - yes, written from the specification's figures
    * - Liberty, per corner
-     - not written
+     - yes, written by ``make handoff`` in functional mode
      - yes
      - yes, written from the specification's figures
    * - gate-level netlist
@@ -44,7 +44,7 @@ Every Liberty view is written at the three corners slow_1p08V_125C, typ_1p20V_25
      - yes
      - no
 
-``make views`` writes no LEF and no Liberty model of the top. Until it does, you have to make the block's abstract from its final database, whose DEF (``build/huangshan_stm/8_final.def``) holds the pins, the grid and the obstructions described below. The flat timing reports across both levels (``build/flat``) and the lane budgets are handed off with the views.
+The top's LEF blocks every routing layer from Metal1 to TopMetal1 over the whole block, so route nothing of the chip across it. Its Liberty model is written from the functional SDC. The core clock starts at the PLL's output inside the block, so the model holds no setup, hold or output arcs on the camera, stream and scan ports, only their pin capacitance. Time those ports from the budgets against ``clk_core_out`` below. The model holds the register port's checks and arcs against ``ctrl_clk`` and the arcs of ``clk_core_out``. The flat timing reports across both levels and the lane budgets are handed off with the views.
 
 Outline and pins
 ----------------

@@ -26,12 +26,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Set the global router's layers for the route after the repair
+# Start the global router's record of changed nets
+# The repair's moves report each changed net to the router, which crashes on a pin swap
+# (SIGSEGV in addDirtyNet) unless its record has been started.
 remove_fillers
 set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
 
 # Buffer each input port that meets logic directly
 # The scan clock meets the two clock muxes directly. The buffer stands at the port and drives the
@@ -185,12 +188,15 @@ foreach inst $locked {
 }
 puts "Locked [llength $locked] unchanged cells during legalization"
 
+# Close the router's record
+# Its routes are replaced below, so congestion in them does not stop the stage.
+global_route -end_incremental -allow_congestion
+
 # Unroute every signal net, and route every net again globally
 # A detailed route over the old wires stopped on pins of untouched cells that had lost their access
 # points (DRT-1231), whether the clock nets kept their wires or not, so every wire is routed afresh.
-# The global route is a full one. The router's incremental mode leaves a net made before its start
-# without a guide, and at the top it once stopped on congestion (GRT-0232) that the full route's
-# rounds of overflow repair clear.
+# The global route is a full one. The router's incremental mode, with every net unrouted, stopped
+# at the top on congestion (GRT-0232) that the full route's rounds of overflow repair clear.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
