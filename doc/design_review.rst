@@ -148,8 +148,8 @@ Each case is covered by the test or run below, and its state is that of clean ru
      - covered and passing
    * - Owed lines are unbounded under a long stall
      - ``+test=stall`` holds ``m_axis_tready`` low across more than eight lines, lets the owed count fall between the two cameras' ``sof`` and resets the core while lines are dropped
-     - top sign-off of clean run 2, checks bench and gatesim: lines dropped and resumed at a later frame
-     - covered and passing
+     - top sign-off of clean run 2, checks bench and gatesim: lines dropped and resumed at a later frame. A scratch run of a stall across 138 frames (section Surviving mutants, run ``long_stall``) fails, with 6 lines still owed
+     - covered and passing for stalls within 128 frames, failing beyond them (open)
    * - Ports added by the later cases
      - ``make check-floorplan-lane`` and ``make check-floorplan-top`` (pin sides), the sign-off checks lvs and rtl at both levels, and the forwarded clock's offset
      - clean run 2: both floorplan checks PASS (lane utilization 52.4%), lvs and rtl pass at both levels
@@ -158,7 +158,7 @@ Each case is covered by the test or run below, and its state is that of clean ru
 Surviving mutants
 -----------------
 
-Sign-off's mutant check on the top draws 30 mutants over all modules and 20 more in control logic. In the top's sign-off of clean run 2 the bench caught 29 of 30 and 17 of 20, within the bars of 26 and 14, and four mutants survived. Each of them now has a bench check that catches it or a proof that no input tells it apart from the design, except mutant 91, which stays open.
+Sign-off's mutant check on the top draws 30 mutants over all modules and 20 more in control logic. In the top's sign-off of clean run 2 the bench caught 29 of 30 and 17 of 20, within the bars of 26 and 14, and four mutants survived. Each of them now has a bench check that catches it or a proof that no input tells it apart from the design, except mutant 91, which stays open because the only inputs found to tell it apart make the design itself depart from the specification.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +174,8 @@ Sign-off's mutant check on the top draws 30 mutants over all modules and 20 more
      - caught by ``+test=stall``
    * - 91, control
      - ``rtl/stm_row_sequencer.sv`` line 65, ``first[11:0] < second[11:0]`` stuck at 0 where ``right_older`` compares the queue heads, so that a right row is never older than a left row of the same frame
-     - None. The mutant differs only when the head of the right queue has a lower line number than an unpaired left head of the same frame. No input sequence within the specification was found that leads there, since a row whose partner was already decided is ignored and a dropped row is taken again only at a new frame. A bounded check of the row sequencer alone finds a difference in three steps, because its line names are free inputs there. A proof that includes both camera inputs was not made.
-     - open, survives
+     - None that passes on the design. The mutant differs only when the head of the right queue has a lower line number than an unpaired left head with the same frame number. No input was found that leads there while every frame number names a single frame, since a row whose partner was already decided is ignored and a dropped row is taken again only at a new frame. Frame numbers repeat, however, in two ways that the specification allows. They are 8 bits wide and compared modulo 256, and the specification sets no limit on how many frames pass while a row waits (run ``frame_alias`` below). A camera can also join the same frame twice (run ``rejoin`` below). An input sequence within the specification therefore tells the mutant apart, but the design fails it too, so it cannot join the bench as a check that passes, and no proof from the specification can exist.
+     - open, told apart only where the design departs from the specification
    * - 97, control
      - ``rtl/stm_row_sequencer.sv`` line 519, ``right_resumed`` is never reset
      - ``make proofs``, an induction proof on the row sequencer and its mutant. From a start of zeros, with ``rst_n`` and every other input free, every output agrees at every step. ``right_resumed`` is read only during a drop, and a drop always begins by clearing it.
@@ -188,6 +188,29 @@ Sign-off's mutant check on the top draws 30 mutants over all modules and 20 more
 You run the proof with ``make proofs``. It writes the mutant from ``rtl/stm_row_sequencer.sv`` with ``tests/proofs/right_resumed.sed``, checks that the edit took, and runs SymbiYosys on ``tests/proofs/right_resumed.sby``. The miter ``tests/proofs/right_resumed_miter.sv`` compares every output and holds every other register equal between the two copies, with ``right_resumed`` free to differ while no drop is in progress, which makes the comparison inductive. The target fails on a failed, undecided or timed-out proof. It ends in PASS, a successful proof by k-induction at depth 4 in about 6 seconds. The same proof fails in its base case at step 3 on a copy whose ``line_push`` is tied to 0, and ends undecided, which fails the target, on a copy whose ``right_resumed`` is set whenever it would hold.
 
 Both bench checks were seen to fail on scratch copies of the RTL with the mutant made by hand, and to pass on the design. Mutant 28 fails ``+test=stall`` at frame 10 line 0, beat 102, and mutant 108 fails ``+test=resets`` at frame 16 line 0, beat 0. Mutants 91 and 97 pass every run.
+
+Three runs of the top-level testbench with sequences added for this purpose show why mutant 91 stays open. They are not part of the bench, because the design fails each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Sequence
+     - Result
+   * - ``frame_alias``
+     - ``m_axis_tready`` held low. Seven left lines of a frame that the right camera never joins, one right line 8,164 cycles after the left ``sof``, then 128 more frames of one right line each with the left camera silent. The stream is released, and 5,000 cycles later the right camera starts a frame of one line, which the left camera joins 10 cycles later with two lines.
+     - The silent left camera's frame number stays the latest modulo 256, so the right camera's numbers run through 129 values and come back to that of its first lone frame, whose right row still waits. The design searches the new left row of line 0 against that old right row and fails with 513 errors, the first being that frame 1 line 0 leaves searched where an overrun line is due. The mutant fails in the same line, then stops deciding with the left head at line 1 and the right head at line 0 of one frame number, and ends with 4 lines still owed.
+   * - ``long_stall``
+     - ``m_axis_tready`` held low across 138 frames of one line on both cameras, then three frames of two lines.
+     - The design ignores every row of the last three frames, since their numbers lie 128 to 255 beyond the last decided line, and fails with 6 lines still owed. The mutant was not run.
+   * - ``rejoin``
+     - A right frame of four lines, and left frames of one line each 10, 1,162 and 2,314 cycles after the right ``sof``.
+     - The third left ``sof`` joins the right camera's frame again, although that frame already has a left ``sof`` (Interface of huangshan-stm, section Camera inputs), so its row takes an old name. The design fails with 860 errors, the first being that frame 1 line 0 leaves searched where an overrun line is due. The mutant gives the same verdicts.
+
+A bounded check of both camera inputs, the row sequencer and the result merge, with READY rising once after reset and the staging and lane signals free, reaches the state in which the mutant differs within 12 core cycles. It gets there through frames of one or two cycles that join the same frame twice, as in run ``rejoin``.
+
+The state in which the mutant differs is therefore reachable within the specification, but only through frame numbers that repeat, where the design itself departs from the specification. A bench check that catches the mutant would fail on the design as well, and a proof of equivalence from the specification cannot exist. Mutant 91 stays open until the design names frames as the specification pairs them.
 
 The top's sign-off run with checks lock, design, bench and mutants on these bench changes gives the figures below. It still counts mutant 97 as a survivor, since sign-off's own prover does not decide it within its minute, and the proof above settles it. The bench's eleven runs took 11.4 seconds of simulation in that run.
 
