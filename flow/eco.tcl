@@ -188,15 +188,17 @@ foreach inst $locked {
 }
 puts "Locked [llength $locked] unchanged cells during legalization"
 
-# Close the router's record
-# Its routes are replaced below, so congestion in them does not stop the stage.
-global_route -end_incremental -allow_congestion
+# Route the new and changed nets globally
+# Only the nets in the router's record are routed again. Every other net keeps the guide of the
+# route stage, which the database holds.
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 
-# Unroute every signal net, and route every net again globally
+# Unroute every signal net, to be routed again in detail along the guides
 # A detailed route over the old wires stopped on pins of untouched cells that had lost their access
 # points (DRT-1231), whether the clock nets kept their wires or not, so every wire is routed afresh.
-# The global route is a full one. The router's incremental mode, with every net unrouted, stopped
-# at the top on congestion (GRT-0232) that the full route's rounds of overflow repair clear.
+# The guides stay. Routing every net globally again went wrong both ways: the incremental route with
+# every net in its record stopped on congestion at the top (GRT-0232), and a full route after the
+# incremental one sent nets on detours of several millimetres (1.03 pF on one sg13g2_buf_1).
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -209,7 +211,6 @@ foreach net [$block getNets] {
   }
 }
 puts "Unrouted $unrouted nets"
-global_route -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
 report_corners 7_eco_repair
 report_stage_time eco_repair
 
