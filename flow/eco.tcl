@@ -112,7 +112,7 @@ proc repair_and_report {args} {
 # upsized above. Repair of slew and load here put new buffers on its own estimate of a detour,
 # in the wrong channel, so it is left out.
 repair_and_report -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_and_report -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_and_report -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Protect the SRAMs' inputs and the top's input ports with antenna diodes
 # check_antennas leaves out metal that the kit's deck counts. An SRAM's own wiring from an input pin

@@ -79,7 +79,10 @@ set route_iterations 20
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the extracted wires
-set eco_setup_margin 0.0
+# Routing every net again in detail after the repair moved the lane's worst path from +0.025 ns to
+# -0.254 ns, and its fast-corner hold from +0.051 ns to -0.004 ns, so the ECO repairs with margins.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.08
 set upsize_fraction 0.9
 # Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
 set eco_diode_targets {sram}

@@ -102,6 +102,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Routing every net again moved the worst clock-gate enable path by up to 0.23 ns (from +0.196 ns
 # before the ECO to -0.031 ns after it), so the ECO repairs setup to 0.25 ns of slack.
 set eco_setup_margin 0.25
+set eco_hold_margin 0.05
 set upsize_fraction 0.9
 # Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
 set eco_diode_targets {sram port}
