@@ -12,7 +12,7 @@ LANE_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_std
 LANE_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
-.PHONY: cts-lane route-lane eco-lane final-lane gds-lane views-lane route-picture-lane
+.PHONY: cts-lane route-lane eco-lane fix-lane final-lane gds-lane views-lane route-picture-lane
 
 backend_common = $(call stamps,flow/common.tcl flow/lane/settings.tcl flow/lane/report.tcl flow/detail_route.tcl)
 
@@ -24,7 +24,11 @@ $(LANE_DIR)/7_route.spef: $(LANE_DIR)/7_route.odb $(call stamps,flow/extract.tcl
 	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_route,flow/extract.tcl,7_route_extract)
 $(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/resize.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/eco.tcl,7_eco)
-$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_eco.odb $(call stamps,flow/lane/final.tcl flow/extraction.tcl) $(backend_common)
+$(LANE_DIR)/7_eco.spef: $(LANE_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
+$(LANE_DIR)/7_fix.odb: $(LANE_DIR)/7_eco.spef $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(backend_common)
+	$(call run_stage,$(lane_env),flow/fix.tcl,7_fix)
+$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_fix.odb $(call stamps,flow/lane/final.tcl flow/extraction.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/final.tcl)
 $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.spef $(LANE_DIR)/8_final.v: $(LANE_DIR)/8_final.odb
 
@@ -48,6 +52,7 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.odb $(call 
 cts-lane: $(LANE_DIR)/6_cts.odb
 route-lane: $(LANE_DIR)/7_route.odb
 eco-lane: $(LANE_DIR)/7_eco.odb
+fix-lane: $(LANE_DIR)/7_fix.odb
 final-lane: $(LANE_DIR)/8_final.odb
 gds-lane: $(LANE_DIR)/6_final.gds
 views-lane: $(LANE_HANDOFF)/stm_lane.lef $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef $(LANE_DIR)/6_final.gds

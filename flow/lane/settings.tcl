@@ -87,3 +87,7 @@ set upsize_fraction 0.9
 # Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
 set eco_diode_targets {sram}
 set eco_diode_span 60.0
+
+# Fix stage on the extracted wires
+set fix_setup_margin 0.1
+set fix_rounds 3
