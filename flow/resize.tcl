@@ -42,8 +42,13 @@ proc stronger_master {master} {
 
 # Upsize a driver until its load is within the settings' fraction of its limit
 # The ratio is the load, or the slew, over the present cell's limit. A ratio of 1 gives one step.
+# Cells placed firm, such as the lane's capture registers in their rows, keep their size, since
+# legalization would not move them off their grown neighbours.
 proc upsize_driver {inst ratio} {
   set steps 0
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
   while {$ratio > $::upsize_fraction} {
     set master [[$inst getMaster] getName]
     set stronger [stronger_master $master]
