@@ -646,3 +646,35 @@ Hold repair with its 0.05 ns margin should raise both paths by about 0.07 ns in 
 which puts them near +0.05 ns flat once the 9 ps that the later stages took from the scan path is
 allowed for. That has not been checked yet. It needs a rebuild of the top from the clock-tree stage,
 and then flat timing on that layout.
+
+Closure build
+-------------
+
+``make flat-timing lane-budgets`` on the closure build (commit 15485cd, run record Closure build)
+read both final netlists and sign-off's parasitics of that build. Shift mode now passes at both
+corners, with the flow's constraints timing the shift inputs' hold as described above, and the
+functional mode fails setup at the slow corner.
+
+::
+
+    flat func slow: FAIL, setup -0.368 ns, hold 0.218 ns, insertion 4.117 ns of 5.1, skew 0.530 ns of 0.7; failing setup
+    flat func fast: PASS, setup 2.429 ns, hold 0.058 ns, insertion 1.629 ns of 5.1, skew 0.241 ns of 0.7
+    flat shift slow: PASS, setup 6.517 ns, hold 0.180 ns, insertion 4.336 ns from scan_clk, not judged, skew 0.530 ns of 0.7
+    flat shift fast: PASS, setup 7.808 ns, hold 0.054 ns, insertion 1.712 ns from scan_clk, not judged, skew 0.241 ns of 0.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Clean run 2
+     - Closure build
+   * - shift fast, hold (ns)
+     - -0.012
+     - +0.054
+   * - func slow, setup (ns)
+     - +0.051
+     - -0.368
+
+The setup misses are ``scan_out[0]`` (-0.368 ns), whose functional budget the top's sign-off also
+finds missed, and ``hit[17]`` inside each lane (-0.238 ns), the lane's own sign-off miss. Neither
+is a path through a lane's port into the top's registers.

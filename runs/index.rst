@@ -177,3 +177,21 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 0
      - 73%
      - Top back end, Top sign-off
+   * - lane 10, closure build, ECO with margins and fix stage
+     - routed, extracted, fixed
+     - -0.238
+     - -0.281
+     - +0.067
+     - 0
+     - 0
+     -
+     - Closure build
+   * - top 6, closure build, lane outputs buffered before global route
+     - routed, extracted, fixed
+     - +0.292
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     -
+     - Closure build

@@ -271,3 +271,28 @@ point with a missing comma, a list with no closing bracket, and a missing databa
 once with that fault named. In both runs ``<top>`` is the top's build folder of clean run 2, and
 ``make -o`` holds its placed database old, so that nothing was rebuilt. The floorplan check passed
 in both.
+
+Antenna nets on the closure build
+---------------------------------
+
+The closure build places a diode beside each SRAM input and each gate on a top input port's net
+where the net spans more than 60 um, in the ECO of each level. ``make check-antenna`` on that
+build's top GDS, with the lanes merged, no longer finds any of the three nets above, the lanes'
+bank address net among them. It fails on two other gates of the top:
+
+::
+
+    check_antenna: Ant.b_Metal3: 2 markers
+    check_antenna: Ant.b_Metal4: 2 markers
+    check_antenna: Ant.b_Metal5: 2 markers
+    check_antenna: Ant.b_TopMetal1: 2 markers
+    check_antenna: Ant.b_TopMetal2: 2 markers
+    ANTENNA FAIL: 10 markers in build/checks/antenna/antenna.lyrdb
+
+Both markers lie at x = 1925.4 um, at y = 2563.4 and 2565.4 um, 24 um inside the north edge. The
+only cell there besides fill is ``hold8293`` (``sg13g2_dlygate4sd3_1``), whose input is the port net
+``cam_r_data[14]``, so both markers are on the gate of a hold buffer at a camera port, as two of the
+three nets of clean run 2 were. Its net spans less than the 60 um above which the ECO places a
+diode, while the hold buffer's small gate reaches the ratio of 200 with about 100 um of wire. The
+net's routed length was not measured.
+

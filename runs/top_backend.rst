@@ -228,20 +228,26 @@ that run's own routed top (run B), and the fix stage on that run's ECO database 
   slew or load limit, so repair cannot see them. A ``sg13g2_buf_8`` beside each lane output whose
   net spans more than 500 um takes the wire, and repair at global route then sizes it. The 16 scan
   links span 1,509 to 2,088 um, and every other lane output net under 170 um.
-- The ECO buffers its input ports at the port and routes every net globally afresh after its
-  repair, so that the port buffers' nets get guides. In run B the two clock port nets were routed,
-  where clean run 2's ECO had left them without a wire. The ECO and the fix stage now both stop on
-  any signal net without a wire. Run C read clean run 2's ECO database, whose two clock port nets
-  have no wire, and failed as it should:
+- The ECO buffers its input ports at the port, after the router's incremental record is opened,
+  so that their nets get guides. In run B the two clock port nets were routed, where clean run 2's
+  ECO had left them without a wire. The ECO and the fix stage now both stop on any signal net
+  without a wire. Run C read clean run 2's ECO database, whose two clock port nets have no wire,
+  and failed as it should:
 
   ::
 
       Error: fix.tcl, 126 2 nets have no wire: input_ctrl_clk_net input_scan_clk_net
 
-- With the router's incremental mode kept for that route, the ECO on run A stopped on congestion
-  (GRT-0232) at the end of the incremental route, with 409, 323 or 84 new antenna diodes alike,
-  while run B passed. The full global route that replaced it passed on run A, and its detailed
-  route left no marker and no net without a wire after two antenna rounds.
+- The ECO's global route went through three forms. With every net in the incremental record, as
+  before, the ECO on run A stopped on congestion (GRT-0232), with 409, 323 or 84 new antenna
+  diodes alike, while run B passed. A full global route without the record passed on run A, but
+  in the closure build the lane's ECO then crashed on a pin swap that reported its net to a router
+  with no record open, and a full route after the record was closed sent nets on detours of
+  several millimetres (run record Closure build). The ECO now routes only the nets in its record
+  globally, and every other net is routed in detail along the guide of the route stage, which
+  the database holds.
+- The fix stage runs at both levels. It also upsizes the drivers of the extracted slew and load
+  violators, and leaves firm cells, such as the lane's capture registers, at their size.
 - Run A read the flow constraints while the change to their shift-mode hold was being written, so
   its hold figures are not those of the closure build.
 - The scan inputs get their buffer at stitching, at the port, where the chain is joined to it.

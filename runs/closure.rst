@@ -1,0 +1,144 @@
+Closure build
+=============
+
+The closure build is one unbroken ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone of main, with an empty ``build/``, in a checkout beside the folder of locked limits, so that
+sign-off's lock check applies. It builds both levels from the frozen RTL to GDS, signs each level
+off with ``--record``, and runs the scan shift, flat timing, the floorplan and supply-point checks,
+the own checks, the mutant proof, the antenna check and the four-state reset check. Every make step
+prints its start time, and the stage times below are the differences between them.
+
+Attempt 1
+---------
+
+The first attempt started at commit a0f49c8 at 18:27. The lane reached its ECO in 12 minutes, and
+the ECO crashed in its setup repair:
+
+::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+     4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*) in /usr/local/bin/openroad.bin
+    make: *** [flow/backend.mk:26: build/stm_lane/7_eco.odb] Segmentation fault
+
+That commit had taken the global router's incremental record out of the ECO, so that its final
+route could be a full one (run record Top back end, section Flow changes for closure). A pin swap
+reports its net to the router, which crashes when no record is open. The scratch runs of the change
+had made no pin swap. The ECO now opens the record before the repair and closes it after the
+legalization, and routes every net afresh after that (commit 40685a7). The build was started again
+from a fresh clone with an empty ``build/``.
+
+Attempt 2
+---------
+
+The second attempt started at commit 40685a7 at 19:14 from a fresh clone. Both levels reached
+GDS by 20:29, the lane in 21 minutes and the top in 54. The lane's sign-off, the first step after
+the views, was under way when the extracted top showed what the ECO had done:
+
+::
+
+    7_eco_repair slow: setup WNS -4.223 ns, TNS -24.918 ns; hold WNS -0.266 ns, TNS -0.765 ns
+    7_eco_repair slew, capacitance and fanout violators: 49, 15, 9
+    7_fix_before slow: setup WNS -2.777 ns, TNS -2.777 ns; hold WNS 0.125 ns, TNS 0.000 ns
+    7_fix_before slew, capacitance and fanout violators: 42, 12, 19
+    input40/X                               0.300    1.032   -0.732 (VIOLATED)
+
+The ECO's full global route, run after the router's incremental record had been closed, sent nets
+on detours of several millimetres, so that one ``sg13g2_buf_1`` at a camera input drove 1.03 pF.
+The same route in the scratch runs, without an incremental record before it, had given no such
+detour. The loop was stopped, and the lane's sign-off, run again by hand on the lane of this
+attempt, failed setup by 0.557 ns inside the lane (``capture[72]`` to ``hit[25]``), whose ECO had
+routed the same way. The ECO now routes only its new and changed nets globally, in the
+incremental record, and every other net keeps the guide of the route stage, which the database
+holds (commit 43ccd01).
+
+Attempt 3, rebuilt from the lane's ECO
+--------------------------------------
+
+The remaining time of the session did not allow a third build from an empty ``build/``. The
+lane's front end of attempt 2, from synthesis to its extracted route, was kept, and ``make views``
+was run in the same build with ``-o`` on those files, so that make rebuilt the lane from its ECO
+and the whole top after it. The first such run (commit 43ccd01) gave a lane whose ECO repair had
+reached +0.025 ns and whose final database read -0.254 ns of setup and -0.004 ns of hold. With
+margins of 0.3 ns and 0.08 ns in the ECO (commit 6d3043c) the repair reached +0.186 ns and the
+final database read -0.393 ns: the detailed reroute of every net moved the worst path, through a
+``sg13g2_nand3_1`` on a long net between banks that the repair could not buffer (RSZ-0075), by
+0.58 ns. The lane now has the top's fix stage, which upsizes the drivers on every path within
+0.1 ns of failing and reroutes only their nets (commit 8fe44f0). On this lane it took setup from
+-0.393 ns to +0.150 ns before the reroute, with 50 drivers upsized in three rounds.
+
+The lane was then rebuilt from its ECO with the fix stage (commit 15485cd), and the whole top after
+it. Stage times of that run, from ``make views`` with the lane's files up to its ECO held by
+``-o``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane
+     - Top
+   * - extraction and fix stage
+     - 2 min 3 s
+     - 4 min 15 s
+   * - final database and views
+     - 1 min 11 s
+     - under 2 min, with the GDS
+   * - floorplan to placement
+     -
+     - about 6 min (attempt 2's times; make rebuilt them)
+   * - clock tree
+     -
+     - 1 min 29 s
+   * - route
+     -
+     - 24 min 35 s
+   * - ECO
+     -
+     - 16 min 20 s
+
+Sign-off and the project's checks were run by hand on this build, side by side, since the session
+had no time left for the make loop to run them one after the other. Two make targets used for the
+checks rebuilt part of the lane's front end, because the lane's settings had changed since it was
+built: ``check-floorplan-lane`` remade the lane up to its global placement, and
+``scan-shift-final`` remade its placement, stitching and clock tree and was stopped in the lane's
+route. No routed or final file of the lane was written again, and the remaining checks were run
+with their scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the closure build
+   * - lane sign-off, ``--record``
+     - FAIL, 27 passed. Setup -0.238 ns (``capture[82]`` to ``hit[17]``, 2 of 7,187 endpoints),
+       and slew at ``u_bank2.u_macro/A_BM[18]`` and ``A_BM[31]`` (0.474 and 0.453 ns against
+       0.38 ns fast, 0.597 against 0.595 ns slow). Hold +0.046 ns, 19.11 mW, die 1,471,600 um2
+       within its goal of 1,486,000 um2
+   * - top sign-off, ``--record``
+     - see below
+   * - top flow, final database
+     - setup +0.292 ns, hold +0.251 ns slow and +0.058 ns fast, no slew or load violator;
+       forwarded clock offset -0.009 ns slow, -0.024 ns fast
+   * - flat timing
+     - func slow FAIL, setup -0.368 ns (``scan_out[0]``) and -0.238 ns (the lanes' ``hit[17]``);
+       func fast, shift slow and shift fast PASS, shift fast hold +0.054 ns
+   * - scan shift, final netlists
+     - PASS
+   * - floorplan check of the top, supply points
+     - PASS, 28 points on their ring wires
+   * - PLL, TopMetal2, hold buffers
+     - PASS, hold buffers 0.64% of the top's cell area
+   * - latency, four-state reset, mutant proof, lane floorplan
+     - PASS, 14 cycles without contention
+   * - stricter antenna deck
+     - FAIL, 10 markers on two gates of the top at (1925.4, 2563.4) and (1925.4, 2565.4) um near
+       the north edge, on Metal3 to TopMetal2, both on the hold buffer ``hold8293`` at the port
+       net ``cam_r_data[14]``. The three nets of clean run 2 no longer appear.
+
+The shift-mode hold of flat timing, -0.012 ns on clean run 2, now passes with +0.054 ns, as the
+flow's constraints time the shift inputs' hold with 50 ps for flat timing's mean. The top's load
+miss of clean run 2 is gone. ``scan_out[0]`` misses its functional budget: lane 3's scan output
+drives 309 fF to its new buffer, which stands far from the pin, so the route stage's buffering of
+the lane outputs did not put the buffer where the wire starts. The flow's constraints time the scan
+outputs against the scan clock, so no stage of the flow saw this miss.

@@ -8,7 +8,9 @@ The picture is the routed top: the four lanes (blue) in two rows around the spin
 
 ## Status
 
-Both levels are built from a clean checkout by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS. The figures below come from the second clean run, started at commit 0761548, into which the top's later script changes (commits 6d79191 to 4c00cf3) were taken before the top stages they change; the run records say which. The lane `stm_lane` is signed off: `signoff run signoff/stm_lane.toml` ends in SIGNOFF PASS with 28 checks passed (runs/signoff_lane.rst). The top `huangshan_stm`'s sign-off on that run ends in SIGNOFF OPEN: 28 checks pass, DRC, LVS and IR drop among them, and electrical stays open on one load listed in signoff/pending (runs/signoff_top.rst). Only SIGNOFF PASS is signed off, so the top is not yet signed off. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+Both levels are built by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS. The last signed-off layouts come from clean run 2 (layout of commit 4c00cf3), and the table below gives their figures. On that run the lane `stm_lane` is signed off (SIGNOFF PASS, 28 checks, runs/signoff_lane.rst), and the top `huangshan_stm` ends in SIGNOFF OPEN on one load (runs/signoff_top.rst). Only SIGNOFF PASS is signed off, so the top is not signed off, and release 1.0 is not declared. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+
+The flow was then changed at the stages where each weakness arises (runs/top_backend.rst, section Flow changes for closure), and a closure build was run (runs/closure.rst). It did not run unbroken: its first attempt crashed in the lane's ECO, its second gave routes with long detours, and the third was rebuilt from the lane's ECO in the same build, with its sign-off and checks run by hand. On that build, at commit 15485cd, the lane fails sign-off on setup (-0.238 ns) and on the slew of two bank pins, and the top's own figures are in the closure record. The lane of the flow as it stands is therefore worse than the signed-off lane of clean run 2, and `make signoff` on main does not reproduce clean run 2.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -38,11 +40,30 @@ Both levels are built from a clean checkout by `make signoff`: synthesized from 
 | TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2, final GDS |
 | Scan | four chains a level, shift without loss | 4 chains of 4,885 to 4,890 cells, no bit lost | make scan-shift-final |
 
+The closure build's figures beside clean run 2's, where they differ in kind:
+
+| Target | Clean run 2 (layout of 4c00cf3) | Closure build (commit 15485cd) |
+| --- | --- | --- |
+| Lane sign-off | PASS, 28 checks | FAIL, 27 passed: setup -0.238 ns, slew at two bank pins |
+| Top sign-off | OPEN on one load | TOP_RESULT |
+| Top load violators | 1 (303.9 fF) | none |
+| Flat timing, shift mode, fast corner hold | -0.012 ns | +0.054 ns |
+| Flat timing, func mode, slow corner setup | +0.051 ns | -0.368 ns (`scan_out[0]`), -0.238 ns in the lanes |
+| Antennas, stricter deck | 3 nets (201.0, 202.6, 248.5) | 1 gate, a camera port's hold buffer |
+| Top mutants caught | 29 of 30 and 17 of 20 | 30 of 30 and 18 of 20 |
+| Scan shift, own checks, supply points, proof | pass | pass |
+
 ## What is closed and what is open
 
-Closed: the specification, the review table, the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and the top's fix stage, the hand-off views (`make views`), the lane's sign-off, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, and the project's own checks.
+Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and a fix stage, the hand-off (`make handoff`), flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
 
-Open: the top's sign-off. On the layout of clean run 2 it stays open on one load (a link-slice output at 303.9 fF against 300 fF, listed in signoff/pending); its other checks pass, and the pending rows that no longer fail were removed. The top's fix stage now also upsizes every driver within a tenth of its load limit (commit 618d02b), which on a copy of that run left no load violator with setup +0.254 ns and hold +0.017 ns; that layout has not been signed off. Flat timing fails hold in shift mode at the fast corner by 12 ps, at the control domain's reset synchronizer from `ctrl_rst_n`, which sign-off finds at +27 ps, and by 1 ps on one scan path (runs/flat_timing.rst). The stricter antenna deck finds three nets over the ratio of 200 in the top's GDS, one of them at a spot that holds only a fill cell (runs/own_checks.rst); sign-off's own antenna check passes, and it cannot see the nets into the lanes, whose abstract has no gate areas. `make signoff` has not yet run unbroken from a clean checkout: both clean runs were stopped by hand, and the second one's remaining steps were run with their make commands (runs/signoff_top.rst). In the clean checkouts, which stood apart from the locked limits, sign-off's lock check was not applicable; `signoff lock` passes in the project's checkout. The ECO's port buffers get no guides from the incremental router, so the fix stage reroutes the two clock port nets that the ECO leaves open, and the ECO's input-port buffering sits at the wrong depth for the scan inputs; these and other flow weaknesses found on reading the change are listed in runs/top_backend.rst, section Open in the flow. Four mutants of the top's draw survive within the bars (doc/design_review.rst). The placed design is above the planned 75,000 cells.
+Open:
+
+- Sign-off of both levels on one build. Clean run 2's lane is signed off, and its top is open on one load. On the closure build the lane fails sign-off on setup (-0.238 ns, `capture[82]` to `hit[17]`, through a long net between banks that the ECO cannot buffer and a capture register that is placed firm and keeps its size) and on the slew of two bank pins (`u_bank2.u_macro/A_BM[18]` and `A_BM[31]`, 0.474 and 0.453 ns against 0.38 ns at the fast corner). The top's result on that build is in runs/closure.rst.
+- One unbroken `make signoff` from a clean checkout. Three attempts of the closure build failed or were rebuilt in place (runs/closure.rst), so release 1.0 is not declared and `make handoff` has been run only on clean run 2's build.
+- Mutant 91 of the top's draw. The only inputs found that tell it apart make the design itself depart from the specification: a camera can join a frame that already has its start of frame, and frame numbers wrap after 128 frames of one camera alone or of a long stall. Scratch bench runs show the design failing both, and neither is in the bench (doc/design_review.rst, section Surviving mutants). The RTL was not changed, since it is frozen and a change needs a rebuild of both levels.
+- Ten meetings of requests that the bench does not check, listed in doc/interface.rst, section Requests that meet.
+- The hand-off SDCs source sign-off's procedure for the mean clock arrival, so another timer needs that procedure or the reference pins it chose (doc/integration.rst).
 
 ## Using the repository
 
