@@ -103,7 +103,10 @@ checks rebuilt part of the lane's front end, because the lane's settings had cha
 built: ``check-floorplan-lane`` remade the lane up to its global placement, and
 ``scan-shift-final`` remade its placement, stitching and clock tree and was stopped in the lane's
 route. No routed or final file of the lane was written again, and the remaining checks were run
-with their scripts.
+with their scripts. Stopping that make target by its process group also ended the top's first
+sign-off run, started from the same shell, after its mutants and before its DRC, without a verdict
+and without a record. Its checks up to then passed, except slack, which failed on ``scan_out[0]``
+(-0.312 ns). The top's sign-off was run again in full.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,9 @@ with their scripts.
        0.38 ns fast, 0.597 against 0.595 ns slow). Hold +0.046 ns, 19.11 mW, die 1,471,600 um2
        within its goal of 1,486,000 um2
    * - top sign-off, ``--record``
-     - see below
+     - FAIL, 28 passed. Output setup -0.312 ns at ``scan_out[0]`` in functional mode, and levels,
+       which reads the lane's FAIL. DRC (1,649 s), LVS, electrical, IR drop and goals pass: hold
+       +0.058 ns, 119.24 mW, die 10,057,000 um2 within its goal of 10,158,000 um2
    * - top flow, final database
      - setup +0.292 ns, hold +0.251 ns slow and +0.058 ns fast, no slew or load violator;
        forwarded clock offset -0.009 ns slow, -0.024 ns fast
