@@ -8,7 +8,7 @@ source [file dirname [info script]]/detail_route.tcl
 source [file dirname [info script]]/top/blocks.tcl
 source [file dirname [info script]]/resize.tcl
 
-# Load the repaired top with its extracted parasitics
+# Load the repaired level with its extracted parasitics
 read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file

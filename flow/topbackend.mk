@@ -45,8 +45,8 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/re
 	$(call run_stage,$(top_backend_env),flow/eco.tcl,7_eco)
 $(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
-$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/top/fix.tcl flow/fix.tcl flow/resize.tcl) $(top_backend_common)
-	$(call run_stage,$(top_backend_env),flow/top/fix.tcl,7_fix)
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(top_backend_common)
+	$(call run_stage,$(top_backend_env),flow/fix.tcl,7_fix)
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_fix.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/final.tcl)
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb

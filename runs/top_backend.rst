@@ -155,7 +155,7 @@ Each fix below answers a miss of the first top sign-off run or of the clean runs
   through a wrapper that keeps the moves made and reports the stop, and any other fault still
   stops the stage. It repairs the top's setup to 0.25 ns of slack, upsizes violating flops and
   gates as well as buffers, and buffers the scan clock's port, which met both clock muxes directly.
-- A fix stage (``flow/top/fix.tcl``) on the ECO's routed and extracted database buffers the 14
+- A fix stage (then ``flow/top/fix.tcl``, now ``flow/fix.tcl`` for both levels) on the ECO's routed and extracted database buffers the 14
   lane scan outputs that drove up to 600 fF of top wire, and upsizes the weak drivers of every path
   within 0.1 ns of failing. Only the changed cells move and only their nets are routed again, so
   the rest of the layout keeps the ECO's wires. Routing every net again in the ECO had moved the

@@ -1,3 +1,0 @@
-# Top setup and load fixes
-
-source [file dirname [info script]]/../fix.tcl
