@@ -37,6 +37,11 @@ set_input_delay {*}$scan -min -$flat_hold_allowance $scan_inputs
 set_output_delay {*}$scan -max 10.0 $scan_outputs
 set_output_delay {*}$scan -min 0 $scan_outputs
 
+# Time the scan outputs in functional use as well
+# The chains end in the lanes, and in functional mode the specification holds the scan outputs to
+# half the core period. Against the scan clock alone, repair left lane 3's chain end 0.31 ns late.
+set_output_delay {*}$core -max 4.3403 -add_delay $scan_outputs
+
 # Time the resets' release as in shift, against the scan clock
 # In test mode each reset port reaches its flops directly, so its release meets a removal check
 # there. The functional file cuts hold from these ports, which hid that check from hold repair. A

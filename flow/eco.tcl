@@ -119,8 +119,10 @@ repair_and_report -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_
 # to its gate adds an area ratio of up to 70 on the address pins, which its abstract states, and a
 # port's pin and a cell's Metal1 pin add about 5 on a small gate. Nets that check_antennas passed at
 # 178 to 197 read 201 to 248 in the layout. The diodes are placed after the last repair that can
-# split these nets, so that each stays on the gate's own net, and only on nets that span more than
-# the settings' length, which a ratio of 130 needs.
+# split these nets, so that each stays on the gate's own net. An SRAM input gets one on a net that
+# spans more than the settings' length, which a ratio of 130 needs. A port's gate gets one on any
+# net, since its wiring at chip level is unknown: a hold buffer 25 um from its port read over the
+# ratio with no diode.
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set targets {}
 if {"sram" in $eco_diode_targets} {
@@ -128,7 +130,7 @@ if {"sram" in $eco_diode_targets} {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-          lappend targets $iterm
+          lappend targets [list $iterm $eco_diode_span]
         }
       }
     }
@@ -140,7 +142,7 @@ if {"port" in $eco_diode_targets} {
     if {[$bterm getIoType] eq "INPUT" && $net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
-          lappend targets $iterm
+          lappend targets [list $iterm 0]
         }
       }
     }
@@ -149,9 +151,10 @@ if {"port" in $eco_diode_targets} {
 
 # Place a diode beside each such gate, but not on clock or tie nets
 set eco_diodes 0
-foreach target $targets {
+foreach pair $targets {
+  lassign $pair target span
   set net [$target getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_span $net] <= $eco_diode_span} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_span $net] <= $span} {
     continue
   }
   set tied 0
@@ -170,7 +173,7 @@ foreach target $targets {
   [$diode findITerm A] connect $net
 }
 global_connect
-puts "Placed $eco_diodes antenna diodes beside gates on long nets into the SRAMs and from the ports"
+puts "Placed $eco_diodes antenna diodes beside gates on long nets into the SRAMs and on the ports' nets"
 
 # Legalize only the new and resized cells
 # Cells that the repair left as they were are locked, so that their routes stay valid.

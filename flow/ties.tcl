@@ -51,19 +51,26 @@ proc share_tie_cells {masters fanout} {
   puts "Shared tie cells: removed $removed"
 }
 
-# Split located pins into groups of at most fanout, halving the longer side each time
-proc split_by_location {pins fanout} {
-  if {[llength $pins] <= $fanout} {
-    return [list $pins]
-  }
+# Split located pins into groups of at most fanout and span, halving the longer side each time
+# A group cut by count alone can join a cluster of pins on one bank to a pin on the next one. One
+# such tie net on the lane ran 260 um between two banks and gave 0.55 ns of slew at a bank pin.
+proc split_by_location {pins fanout max_span} {
   set xs [lsort -integer -index 0 $pins]
   set ys [lsort -integer -index 1 $pins]
   set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
   set height [expr {[lindex $ys end 1] - [lindex $ys 0 1]}]
+  set count [llength $pins]
+  if {$count == 1 || ($count <= $fanout && $width + $height <= $max_span)} {
+    return [list $pins]
+  }
   set sorted [expr {$width >= $height ? $xs : $ys}]
-  set cut [expr {$fanout * int(ceil([llength $pins] / double($fanout) / 2.0))}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
-    [split_by_location [lrange $sorted $cut end] $fanout]]
+  if {$count <= $fanout} {
+    set cut [expr {($count + 1) / 2}]
+  } else {
+    set cut [expr {$fanout * int(ceil($count / double($fanout) / 2.0))}]
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $fanout $max_span] \
+    [split_by_location [lrange $sorted $cut end] $fanout $max_span]]
 }
 
 # Find the output pin of a tie cell
@@ -77,8 +84,9 @@ proc tie_output {inst} {
 
 # Share each tie cell among neighbouring pins, and move it to their middle
 # The floorplan shares ties by register name, which can join pins 700 um apart once placed.
-proc regroup_tie_cells {masters fanout} {
+proc regroup_tie_cells {masters fanout span} {
   set block [ord::get_db_block]
+  set max_span [expr {round($span * [$block getDbUnitsPerMicron])}]
   foreach master_name $masters {
     set master [[ord::get_db] findMaster $master_name]
     set ties {}
@@ -101,7 +109,7 @@ proc regroup_tie_cells {masters fanout} {
         }
       }
     }
-    set groups [split_by_location $pins $fanout]
+    set groups [split_by_location $pins $fanout $max_span]
     set wire_before 0
     set wire_after 0
     set index 0

@@ -35,7 +35,7 @@ if {$step eq "global"} {
     -pad_left $place_pad -pad_right $place_pad
 
   # Regroup the tie cells by location
-  regroup_tie_cells {sg13g2_tiehi sg13g2_tielo} $tie_fanout
+  regroup_tie_cells {sg13g2_tiehi sg13g2_tielo} $tie_fanout $tie_span
 
   # Lift the channels' density limits
   # The detailed placer takes a partial blockage as a hard one, and ties, clock buffers and hold

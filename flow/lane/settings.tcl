@@ -56,6 +56,8 @@ set global_route_layers {Metal2 Metal5}
 # Ties are shared four to a cell once placed. At eight, the banks' A_BM pins saw 0.51 ns of slew
 # against their limit of 0.38 ns.
 set tie_fanout 4
+# A shared tie net spans at most this half perimeter in um.
+set tie_span 40.0
 
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
@@ -72,6 +74,9 @@ set hold_margin 0.05
 set hold_buffer_percent 10
 
 # Routing
+# Extraction and the ECO's reroute took the worst path, through a net that detours round a bank,
+# from +0.01 ns at global route to -0.39 ns, so repair at global route keeps a margin.
+set route_setup_margin 0.3
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
@@ -84,7 +89,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.3
 set eco_hold_margin 0.08
 set upsize_fraction 0.9
-# Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
+# Antenna diodes beside the gates that check_antennas misjudges, at SRAM inputs on nets over this
+# span in um, and at every gate on a port's net
 set eco_diode_targets {sram}
 set eco_diode_span 60.0
 

@@ -32,7 +32,7 @@ if {$step eq "global"} {
     -pad_left $place_pad -pad_right $place_pad
 
   # Regroup the tie cells by location
-  regroup_tie_cells {sg13g2_tiehi sg13g2_tielo} $tie_fanout
+  regroup_tie_cells {sg13g2_tiehi sg13g2_tielo} $tie_fanout $tie_span
   report_placement 5_1_global_place
   write_db $build_dir/5_1_global_place.odb
   report_stage_time global_place

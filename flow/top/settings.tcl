@@ -58,6 +58,8 @@ set routing_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal
 # layer with no capacity, so that Metal5 over the SRAMs counts and no signal uses TopMetal1.
 set global_route_layers {Metal2 TopMetal1}
 set tie_fanout 4
+# A shared tie net spans at most this half perimeter in um.
+set tie_span 40.0
 
 # Clock tree
 set clock_wire_layer Metal4
@@ -104,7 +106,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.25
 set eco_hold_margin 0.05
 set upsize_fraction 0.9
-# Antenna diodes beside the gates that check_antennas misjudges, on nets over this span in um
+# Antenna diodes beside the gates that check_antennas misjudges, at SRAM inputs on nets over this
+# span in um, and at every gate on a port's net
 set eco_diode_targets {sram port}
 set eco_diode_span 60.0
 
