@@ -26,9 +26,18 @@ $(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/
 	$(call run_stage,$(lane_env),flow/eco.tcl,7_eco)
 $(LANE_DIR)/7_eco.spef: $(LANE_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
-$(LANE_DIR)/7_fix.odb: $(LANE_DIR)/7_eco.spef $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(backend_common)
-	$(call run_stage,$(lane_env),flow/fix.tcl,7_fix)
-$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_fix.odb $(call stamps,flow/lane/final.tcl flow/extraction.tcl) $(backend_common)
+
+# Run the fix stage twice, the second pass on the first one's extracted wires
+# The first pass judges buffered nets on their old wires, and its new routes can move the paths they
+# join, so the second pass repairs on the extracted result.
+fix_common = $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(backend_common)
+$(LANE_DIR)/7_fix.odb: $(LANE_DIR)/7_eco.spef $(fix_common)
+	$(call run_stage,$(lane_env) FIX_INPUT=7_eco FIX_STAGE=7_fix,flow/fix.tcl,7_fix)
+$(LANE_DIR)/7_fix.spef: $(LANE_DIR)/7_fix.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(lane_env) EXTRACT_INPUT=7_fix,flow/extract.tcl,7_fix_extract)
+$(LANE_DIR)/7_fix2.odb: $(LANE_DIR)/7_fix.spef $(fix_common)
+	$(call run_stage,$(lane_env) FIX_INPUT=7_fix FIX_STAGE=7_fix2,flow/fix.tcl,7_fix2)
+$(LANE_DIR)/8_final.odb: $(LANE_DIR)/7_fix2.odb $(call stamps,flow/lane/final.tcl flow/extraction.tcl) $(backend_common)
 	$(call run_stage,$(lane_env),flow/lane/final.tcl)
 $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.spef $(LANE_DIR)/8_final.v: $(LANE_DIR)/8_final.odb
 
@@ -52,7 +61,7 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.odb $(call 
 cts-lane: $(LANE_DIR)/6_cts.odb
 route-lane: $(LANE_DIR)/7_route.odb
 eco-lane: $(LANE_DIR)/7_eco.odb
-fix-lane: $(LANE_DIR)/7_fix.odb
+fix-lane: $(LANE_DIR)/7_fix2.odb
 final-lane: $(LANE_DIR)/8_final.odb
 gds-lane: $(LANE_DIR)/6_final.gds
 views-lane: $(LANE_HANDOFF)/stm_lane.lef $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef $(LANE_DIR)/6_final.gds

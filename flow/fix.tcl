@@ -9,15 +9,18 @@ source [file dirname [info script]]/top/blocks.tcl
 source [file dirname [info script]]/resize.tcl
 
 # Load the repaired level with its extracted parasitics
-read_db $build_dir/7_eco.odb
+# A level may run this stage more than once, each pass on the last one's extracted wires.
+set fix_input $::env(FIX_INPUT)
+set fix_stage $::env(FIX_STAGE)
+read_db $build_dir/$fix_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/7_eco_$corner.spef
+  read_spef -corner $corner $build_dir/${fix_input}_$corner.spef
 }
-report_corners 7_fix_before
+report_corners ${fix_stage}_before
 set block [ord::get_db_block]
 
 # Start the global router's record of changed nets
@@ -27,12 +30,13 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# Upsize the weak drivers on every path short of the margin, a few rounds
+# Upsize or buffer the weak drivers on every path short of the margin, a few rounds
 # The ECO's repair cannot move on some paths, since it stops on nets whose global routes it cannot
-# read (RSZ-0074, RSZ-0075), and routing every net again then costs up to 0.58 ns. Here only drivers
-# change size, their wires stay, and only their own nets are routed again. The blocks are the
-# top's lanes and SRAMs or the lane's banks.
+# read (RSZ-0074, RSZ-0075), and routing every net again then costs up to 0.58 ns. Here drivers
+# change size, or take a buffer on a long net, and only their own nets are routed again. The blocks
+# are the top's lanes and SRAMs or the lane's banks.
 set changed [dict create]
+set buffered 0
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 for {set round 1} {$round <= $fix_rounds} {incr round} {
   set sized 0
@@ -49,17 +53,27 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK"} {
         continue
       }
       if {[upsize_driver $inst 1.0] > 0} {
         dict set changed [$inst getName] 1
         incr sized
+        continue
+      }
+
+      # Buffer a long net whose driver cannot grow
+      if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && ![[$inst getMaster] isBlock]
+        && ![string match sg13g2_buf_* [[$inst getMaster] getName]] && [net_span $net] > $fix_buffer_span} {
+        set buffer [buffer_driver $iterm $fix_buffer ${fix_stage}_buffer_[incr buffered]]
+        dict set changed [$buffer getName] 1
+        incr sized
       }
     }
   }
-  puts [format "Fix round %d: %d paths within %.2f ns of failing, %d drivers upsized" $round [llength $ends] \
-    $fix_setup_margin $sized]
+  puts [format "Fix round %d: %d paths within %.2f ns of failing, %d drivers upsized or buffered" $round \
+    [llength $ends] $fix_setup_margin $sized]
   if {$sized == 0} {
     break
   }
@@ -67,7 +81,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Upsize the drivers of the extracted slew and load violators
-set violators [upsize_report_drivers $build_dir/reports/7_fix_before_electrical.rpt]
+set violators [upsize_report_drivers $build_dir/reports/${fix_stage}_before_electrical.rpt]
 foreach inst $violators {
   dict set changed [$inst getName] 1
 }
@@ -78,14 +92,14 @@ puts "Upsized [llength $violators] drivers of pins over their slew or load limit
 # A design limit at the fraction of the weakest cell's limit lists every driver that may be near its
 # own, and each is judged against its own.
 set_max_capacitance [expr {$upsize_fraction * [dict get $load_limits sg13g2_buf_1]}] [current_design]
-report_check_types -max_capacitance -violators -digits 3 > $build_dir/reports/7_fix_near_load.rpt
+report_check_types -max_capacitance -violators -digits 3 > $build_dir/reports/${fix_stage}_near_load.rpt
 set_max_capacitance 1000 [current_design]
-set near_load [upsize_report_drivers $build_dir/reports/7_fix_near_load.rpt]
+set near_load [upsize_report_drivers $build_dir/reports/${fix_stage}_near_load.rpt]
 foreach inst $near_load {
   dict set changed [$inst getName] 1
 }
 puts "Upsized [llength $near_load] drivers near their load limit"
-report_corners 7_fix_sized
+report_corners ${fix_stage}_sized
 
 # Legalize the upsized cells alone
 # Every other cell is locked, so that its wires stay valid.
@@ -118,27 +132,27 @@ dict for {name flag} $changed {
     }
   }
 }
-puts "Unrouted $unrouted nets of [dict size $changed] upsized cells"
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_fix_congestion.rpt
-route_in_detail 7_fix
+puts "Unrouted $unrouted nets of [dict size $changed] changed cells"
+global_route -end_incremental -congestion_report_file $build_dir/reports/${fix_stage}_congestion.rpt
+route_in_detail $fix_stage
 
 # Repair antennas that the new routes broke, and route again
 set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   puts "Antenna round $round"
   repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-  route_in_detail 7_fix
+  route_in_detail $fix_stage
 }
 if {[check_antennas] > 0} {
   error "antenna violations remain after $antenna_rounds rounds"
 }
 stop_on_wireless_nets
-report_stage_time fix_route
+report_stage_time ${fix_stage}_route
 
 # Fill the empty sites again
 filler_placement $filler_cells
 global_connect
 check_placement
 
-write_db $build_dir/7_fix.odb
-report_stage_time fix
+write_db $build_dir/$fix_stage.odb
+report_stage_time $fix_stage

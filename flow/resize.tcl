@@ -108,3 +108,25 @@ proc upsize_report_drivers {report} {
   }
   return $upsized
 }
+
+# Put a buffer beside a driver that cannot grow, ahead of every load of its net
+# A cell with one strength, or a register placed firm, keeps its size. On the lane a sg13g2_nand3_1
+# drove a net that detours round a bank at 2.0 ns. The new net is routed with the changed ones.
+proc buffer_driver {driver master_name name} {
+  set block [ord::get_db_block]
+  set net [$driver getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set outer [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $outer
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outer
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

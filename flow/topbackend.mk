@@ -45,9 +45,16 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.spef $(call stamps,flow/eco.tcl flow/re
 	$(call run_stage,$(top_backend_env),flow/eco.tcl,7_eco)
 $(TOP_DIR)/7_eco.spef: $(TOP_DIR)/7_eco.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(top_env) EXTRACT_INPUT=7_eco,flow/extract.tcl,7_eco_extract)
-$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(top_backend_common)
-	$(call run_stage,$(top_backend_env),flow/fix.tcl,7_fix)
-$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_fix.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
+
+# Run the fix stage twice, the second pass on the first one's extracted wires
+top_fix_common = $(call stamps,flow/fix.tcl flow/resize.tcl flow/top/blocks.tcl) $(top_backend_common)
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/7_eco.spef $(top_fix_common)
+	$(call run_stage,$(top_backend_env) FIX_INPUT=7_eco FIX_STAGE=7_fix,flow/fix.tcl,7_fix)
+$(TOP_DIR)/7_fix.spef: $(TOP_DIR)/7_fix.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(top_env) EXTRACT_INPUT=7_fix,flow/extract.tcl,7_fix_extract)
+$(TOP_DIR)/7_fix2.odb: $(TOP_DIR)/7_fix.spef $(top_fix_common)
+	$(call run_stage,$(top_backend_env) FIX_INPUT=7_fix FIX_STAGE=7_fix2,flow/fix.tcl,7_fix2)
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_fix2.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/final.tcl)
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb
 
@@ -63,7 +70,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.odb $(LANE_GDS
 cts-top: $(TOP_DIR)/6_cts.odb
 route-top: $(TOP_DIR)/7_route.odb
 eco-top: $(TOP_DIR)/7_eco.odb
-fix-top: $(TOP_DIR)/7_fix.odb
+fix-top: $(TOP_DIR)/7_fix2.odb
 final-top: $(TOP_DIR)/8_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
 views-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef

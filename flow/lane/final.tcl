@@ -5,7 +5,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../extraction.tcl
 
-read_db $build_dir/7_fix.odb
+read_db $build_dir/7_fix2.odb
 
 # Write the final database and DEF
 # Both are written before extraction, which drops the router's patches from the database.

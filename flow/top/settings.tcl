@@ -114,3 +114,5 @@ set eco_diode_span 60.0
 # Fix stage on the extracted wires
 set fix_setup_margin 0.1
 set fix_rounds 3
+set fix_buffer sg13g2_buf_4
+set fix_buffer_span 100.0
