@@ -109,9 +109,9 @@ proc upsize_report_drivers {report} {
   return $upsized
 }
 
-# Put a buffer beside a driver that cannot grow, ahead of every load of its net
-# A cell with one strength, or a register placed firm, keeps its size. On the lane a sg13g2_nand3_1
-# drove a net that detours round a bank at 2.0 ns. The new net is routed with the changed ones.
+# Put a buffer beside a driver, ahead of every load and port of its net
+# The fix stage buffers drivers that cannot grow: a cell with one strength, or a register placed
+# firm. On the lane a sg13g2_nand3_1 drove a net that detours round a bank at 2.0 ns.
 proc buffer_driver {driver master_name name} {
   set block [ord::get_db_block]
   set net [$driver getNet]
@@ -122,6 +122,9 @@ proc buffer_driver {driver master_name name} {
       $iterm disconnect
       $iterm connect $outer
     }
+  }
+  foreach port [$net getBTerms] {
+    $port connect $outer
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $outer

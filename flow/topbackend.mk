@@ -35,7 +35,7 @@ $(TOP_DIR)/6_1_cts_tree.odb: $(TOP_CTS_INPUT) $(call stamps,flow/top/cts.tcl flo
 	$(call run_stage,$(top_backend_env) CTS_INPUT=$(TOP_CTS_INPUT) CTS_STEP=tree,flow/top/cts.tcl,6_1_cts_tree)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_1_cts_tree.odb
 	$(call run_stage,$(top_backend_env) CTS_STEP=balance,flow/top/cts.tcl,6_cts)
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl flow/top/blocks.tcl) $(top_backend_common)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(call stamps,flow/top/route.tcl flow/top/blocks.tcl flow/resize.tcl) $(top_backend_common)
 	$(call run_stage,$(top_backend_env),flow/top/route.tcl)
 
 # Extract, repair and time the routed top

@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../detail_route.tcl
 source [file dirname [info script]]/blocks.tcl
+source [file dirname [info script]]/../resize.tcl
 
 # Load the clock tree, the constraints with the built tree and the wire model
 read_db $build_dir/6_cts.odb
@@ -20,7 +21,6 @@ set block [ord::get_db_block]
 # extracted. A strong buffer beside each lane output whose net spans more than the settings' length
 # takes the wire, and repair at global route then sees it. The span is the half perimeter of the
 # net's pins, since no parasitics are estimated before the first global route.
-set buffer_master [[ord::get_db] findMaster $lane_output_buffer]
 set lane_buffers 0
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   foreach iterm [[$block findInst $lane] getITerms] {
@@ -32,23 +32,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     if {$span <= $lane_output_span} {
       continue
     }
-    set name lane_output_[incr lane_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set outer [odb::dbNet_create $block ${name}_net]
-    foreach load [$net getITerms] {
-      if {$load ne $iterm} {
-        $load disconnect
-        $load connect $outer
-      }
-    }
-    foreach port [$net getBTerms] {
-      $port connect $outer
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $outer
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    buffer_driver $iterm $lane_output_buffer lane_output_[incr lane_buffers]
     puts [format "Buffered %s/%s, %.0f um of net" $lane [[$iterm getMTerm] getName] $span]
   }
 }
