@@ -143,7 +143,75 @@ and without a record. Its checks up to then passed, except slack, which failed o
 
 The shift-mode hold of flat timing, -0.012 ns on clean run 2, now passes with +0.054 ns, as the
 flow's constraints time the shift inputs' hold with 50 ps for flat timing's mean. The top's load
-miss of clean run 2 is gone. ``scan_out[0]`` misses its functional budget: lane 3's scan output
-drives 309 fF to its new buffer, which stands far from the pin, so the route stage's buffering of
-the lane outputs did not put the buffer where the wire starts. The flow's constraints time the scan
-outputs against the scan clock, so no stage of the flow saw this miss.
+miss of clean run 2 is gone. ``scan_out[0]`` misses its functional budget: sign-off reads 309 fF
+on lane 3's scan output, which was first taken for a top buffer standing far from the pin, and is
+the lane's own wire (section Changes after attempt 3). The flow's constraints time the scan outputs
+against the scan clock, so no stage of the flow saw this miss.
+
+Changes after attempt 3
+-----------------------
+
+Each miss of attempt 3 was traced on that build's databases, and each change was tried there in
+scratch runs before the fourth attempt.
+
+The lane's setup miss ran through a ``sg13g2_nand3_1`` at (923, 458) um whose loads stand at
+(924, 667) um, across bank 1. Its route goes round the bank, so the net reads 0.18 pF extracted and
+the cell takes 2.0 ns, while placement's estimate read the path 2.1 ns better than global routing
+did. The cell has one strength, the path starts at a capture register that is placed firm, and the
+ECO's repair could not buffer the net (RSZ-0075). The fix stage now puts a ``sg13g2_buf_4`` beside a
+driver on a path within its margin when the driver cannot grow and its net spans more than 100 um,
+and each level runs the stage twice, the second pass on the first one's extracted wires. The
+lane's fix margin is 0.2 ns. The lane's repair at global route now also keeps 0.3 ns of setup
+margin, where it had none.
+
+The slew at ``u_bank2.u_macro/A_BM[31]`` came from tie sharing. One ``sg13g2_tiehi`` at (445, 362) um
+drove three pins of bank 1 and one of bank 2 at (370, 621) um, 0.30 pF in all. The regrouping cut
+groups by count, so a group of four could join two clusters. It now splits any group that spans
+more than 40 um.
+
+``scan_out[0]`` leaves lane 3's chain through the lane's ``scan_out_0_buffer``, a ``sg13g2_buf_2`` at
+(306, 278) um, which drives 1,760 um of wire (0.32 pF, 1.03 ns of slew) to the lane's pin. The lane
+meets its own output budget by 3.2 ns there. The top's buffer ``lane_output_13`` stands 8 um from the
+pin; the 309 fF that sign-off gives the pin is the lane's own wire, which its extraction of the
+merged layout joins to the top's net. The top's flow timed the scan outputs only against the scan
+clock, so no repair saw the functional budget. Its constraints now add the functional output delay
+of half the core period against the core clock.
+
+The antenna marker on ``hold8293`` sat on a camera port's net that spans less than the 60 um at which
+the ECO placed diodes. The ECO now places a diode beside every gate on a top input port's net,
+whatever its span, and keeps the span rule for the SRAMs' inputs.
+
+Three other ways of buffering the lane's weak drivers were tried and dropped. Buffers made in the
+route stage after its first global route, with or without routing them globally again, left the
+estimated parasitics stale, and the next repair stopped (EST-0104). OpenROAD's ``insert_buffer``
+crashed in the legalizer (SIGFPE in ``dpl::Opendp::pointOffMacro``). In the clock-tree stage, with a
+global route of its own, no such net read less than 0.5 ns of slack, so none was buffered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch run, on attempt 3's databases
+     - Before
+     - After
+   * - lane, fix stage twice on the ECO database: setup, slow (ns)
+     - -0.393 extracted
+     - +0.341 extracted after the first pass, no path within 0.2 ns in the second
+   * - lane, regrouped ties on the placed lane: longest tie net, tie cells
+     - 436.5 um, 1,039
+     - 40.0 um, 1,175
+   * - lane, route stage from the clock tree: setup after repair at global route, and extracted (ns)
+     - +0.01, -0.082
+     - +0.281, -0.107
+   * - top, ECO with the new constraints on the routed top: ``scan_out[0]`` functional setup (ns)
+     - -0.381 before repair
+     - +0.264 after repair
+   * - top, fix stage twice on that ECO: setup, slow (ns)
+     - -0.774 extracted, at a camera input's port buffer
+     - +0.275 extracted, ``scan_out[0]`` at +0.27
+   * - top, ECO antenna diodes
+     - 322
+     - 344
+
+The margin at global route did not carry through extraction on the lane: the extracted route read
+0.025 ns worse than before. It stays, since it costs under a minute, but the fix stage is what
+closes the lane.
