@@ -244,7 +244,7 @@ The block's port budgets are the time taken outside the block, counted from the 
      - ``clk_scan``
      - 10 ns each way
 
-The SDC takes its reference register, the one nearest the mean arrival, from sign-off's procedure ``at_mean_arrival``, which it sources from the sign-off installation. To read the SDC in another timer, you need that procedure or the reference pin that it chose. ``ctrl_rst_n`` and ``core_rst_n`` are asynchronous, and in functional use you hold ``test_mode`` and ``scan_en`` at 0.
+The SDC takes its reference register, the one nearest the mean arrival, from sign-off's procedure ``at_mean_arrival``, which it sources from the sign-off installation. For another timer, the hand-off also holds each level's constraints as sign-off read them, one file for each mode at the slow and the fast corner (``*_resolved.sdc``), with the reference pin named in every port delay. ``ctrl_rst_n`` and ``core_rst_n`` are asynchronous, and in functional use you hold ``test_mode`` and ``scan_en`` at 0.
 
 Clock the camera front ends and the triangulation block from ``clk_core_out``. The core tree is tapped for it where its edge at the pin comes nearest the mean register arrival. The remaining offset was measured on the final layout at the port's output buffer, about 60 um from the pin, with the SDC's 25 fF on the port, so a heavier load moves the edge later.
 

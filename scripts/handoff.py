@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off collection and manifest
 
+import glob
 import hashlib
 import json
 import os
@@ -89,10 +90,20 @@ def copied_items():
             items.append((f"flat/{session}/{name}", f"{flat_dir}/{session}/{name}",
                           f"flat timing, {session.replace('_', ' mode, ')} corner: {content}"))
 
-    # Sign-off report of each level
+    # Sign-off report of each level, and the constraints as sign-off read them
+    # The project's SDCs take their reference register from sign-off's procedure for the mean clock
+    # arrival. Sign-off writes each mode's constraints back with that register named, which another
+    # timer reads without the procedure.
     for level, variable in (("stm_lane", "SIGNOFF_LANE_DIR"), ("huangshan_stm", "SIGNOFF_TOP_DIR")):
-        items.append((f"signoff/{level}/report.json", f"{setting(variable)}/report.json",
+        signoff_dir = setting(variable)
+        items.append((f"signoff/{level}/report.json", f"{signoff_dir}/report.json",
                       "sign-off report: verdict, figures and every check with its items"))
+        for mode in ("func", "shift"):
+            for corner in ("slow", "fast"):
+                pattern = f"{signoff_dir}/timing/{mode}/{corner}_*/effective.sdc"
+                found = sorted(glob.glob(pattern))
+                items.append((f"{level}/{level}_{mode}_{corner}_resolved.sdc", found[0] if found else pattern,
+                              f"SDC as sign-off read it, {mode} mode, {corner} corner, reference pins named"))
     return items
 
 
