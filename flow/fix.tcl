@@ -64,9 +64,10 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
       }
 
       # Buffer a long net whose driver cannot grow
+      # The name starts with a letter, since the netlist writer does not escape a leading digit.
       if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && ![[$inst getMaster] isBlock]
         && ![string match sg13g2_buf_* [[$inst getMaster] getName]] && [net_span $net] > $fix_buffer_span} {
-        set buffer [buffer_driver $iterm $fix_buffer ${fix_stage}_buffer_[incr buffered]]
+        set buffer [buffer_driver $iterm $fix_buffer buffer_${fix_stage}_[incr buffered]]
         dict set changed [$buffer getName] 1
         incr sized
       }
