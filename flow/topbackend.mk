@@ -31,7 +31,7 @@ top_backend_common = $(call stamps,flow/common.tcl flow/top/settings.tcl flow/to
   flow/detail_route.tcl) \
   $(LANE_HANDOFF)/stm_lane_slow.lib
 
-$(TOP_DIR)/6_1_cts_tree.odb: $(TOP_CTS_INPUT) $(call stamps,flow/top/cts.tcl flow/clock_delay.tcl $(TOP_SDC)) $(top_backend_common)
+$(TOP_DIR)/6_1_cts_tree.odb: $(TOP_CTS_INPUT) $(call stamps,flow/top/cts.tcl flow/clock_delay.tcl flow/ties.tcl $(TOP_SDC)) $(top_backend_common)
 	$(call run_stage,$(top_backend_env) CTS_INPUT=$(TOP_CTS_INPUT) CTS_STEP=tree,flow/top/cts.tcl,6_1_cts_tree)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_1_cts_tree.odb
 	$(call run_stage,$(top_backend_env) CTS_STEP=balance,flow/top/cts.tcl,6_cts)

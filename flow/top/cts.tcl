@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../clock_delay.tcl
+source [file dirname [info script]]/../ties.tcl
 
 set step $::env(CTS_STEP)
 
@@ -240,6 +241,7 @@ if {$step eq "tree"} {
 # tree builder left leaves with registers in two groups up to 860 um apart, and global routing read
 # 2.2 ns more at the far group. Its first level under each clock gate drives 16 branches.
 set leaf_reach 250.0
+set far_group_span [expr {round(2 * $cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
 set copies 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -265,10 +267,16 @@ foreach inst [$block getInsts] {
   }
 
   # Route the near and far registers of a split leaf from its buffer
+  # The far registers are grouped by location. Grouped by list order, one group joined registers
+  # 860 um apart behind one buffer, with 223 ps of clock slew at the typical corner (limit 150 ps).
   if {[llength $far]} {
     set groups [list $near]
-    for {set first 0} {$first < [llength $far]} {incr first $cts_cluster_size} {
-      lappend groups [lrange $far $first [expr {$first + $cts_cluster_size - 1}]]
+    set points [lmap iterm $far {
+      set box [$iterm getBBox]
+      list [$box xMin] [$box yMin] $iterm
+    }]
+    foreach cluster [split_by_location $points $cts_cluster_size $far_group_span] {
+      lappend groups [lmap point $cluster {lindex $point 2}]
     }
     foreach group $groups {
       if {[llength $group]} {
