@@ -43,6 +43,10 @@ Views
      - yes
      - yes
      - no
+   * - SDC as sign-off read it, per mode at the slow and fast corners
+     - yes, with the reference pins named
+     - yes, with the reference pins named
+     - no
 
 The top's LEF blocks every routing layer from Metal1 to TopMetal1 over the whole block, so route nothing of the chip across it. Its Liberty model is written from the functional SDC. The core clock starts at the PLL's output inside the block, so the model holds no setup, hold or output arcs on the camera, stream and scan ports, only their pin capacitance. Time those ports from the budgets against ``clk_core_out`` below. The model holds the register port's checks and arcs against ``ctrl_clk`` and the arcs of ``clk_core_out``. The flat timing reports across both levels and the lane budgets are handed off with the views.
 

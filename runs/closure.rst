@@ -215,3 +215,39 @@ global route of its own, no such net read less than 0.5 ns of slack, so none was
 The margin at global route did not carry through extraction on the lane: the extracted route read
 0.025 ns worse than before. It stays, since it costs under a minute, but the fix stage is what
 closes the lane.
+
+Attempt 4
+---------
+
+The fourth attempt started at commit 065ff28 at 00:30 from a fresh clone with an empty ``build/``.
+Before its sign-off steps, the clone was brought to commit 28158ab, which changed only the run
+records and took the sign-off rows off the pending list, since a row under which nothing fails
+fails sign-off. Both levels reached GDS by 01:38, the lane in 25 minutes and the top in 43. The
+lane's fix stage took its extracted setup from -0.140 ns to +0.248 ns, with a second pass that
+found nothing to do, and the top's ECO left +0.262 ns.
+
+The lane's sign-off then failed seven checks on its netlist alone:
+
+::
+
+    ERROR rtl          0 of 1 items passed, 2 s
+            error run: yosys exited with 1: .../layout/final.v:23672: ERROR: syntax error, unexpected TOK_CONSTVAL
+
+The fix stage had named its buffers after the stage, ``7_fix_buffer_1``, and the netlist writer
+does not escape a leading digit. Its slack, electrical, DRC, LVS and goals passed, with setup
++0.248 ns and hold +0.041 ns. The top's sign-off passed slack, so ``scan_out[0]`` met its
+functional budget, and failed clocks:
+
+::
+
+    FAIL  clocks       11 of 13 items passed, 235 s
+            fail slew/func/typ_1p20V_25C: 223.35 ps (at most 150), g_link[0].u_result_slice_merge.skid_data[21]$_DFF_P_/CLK; 4 of 5870 pins over
+
+The top's tree splits a leaf whose registers lie more than 250 um from its buffer, and grouped the
+far registers eight at a time in list order. The regrouped ties had moved the placement, and one
+group joined two pairs of link-slice registers at x = 1,907 and 2,760 um behind one
+``sg13g2_buf_16``. The far registers are now grouped by location, at most eight to a group and
+120 um across (commit 3ac9286). On this attempt's tree the balance step then added 87 groups and
+copies for 84, and the two group nets of about 1,000 um are gone. The buffers' names start with
+a letter (commit 4402ef2). The attempt was stopped during the top's DRC, and the fifth started
+from a fresh clone.
