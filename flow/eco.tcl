@@ -62,23 +62,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name input_[string map {[ _ ] {}} [$bterm getName]]
-  set master [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_8" : "sg13g2_buf_2"}]]
-  set buffer [odb::dbInst_create $block $master $name]
-  set inner [odb::dbNet_create $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
+  set buffer [buffer_port $bterm [expr {$clock ? "sg13g2_buf_8" : "sg13g2_buf_2"}] $name $loads]
   if {$clock} {
-    $inner setSigType CLOCK
+    [[$buffer findITerm X] getNet] setSigType CLOCK
   }
-  set port [$bterm getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
-    [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setPlacementStatus PLACED
   puts "Buffered input [$bterm getName]"
   incr port_buffers
 }

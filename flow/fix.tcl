@@ -88,6 +88,24 @@ foreach inst $violators {
 }
 puts "Upsized [llength $violators] drivers of pins over their slew or load limit"
 
+# Buffer the input ports of the extracted slew and load violators
+# Their loads move behind the buffer, antenna diodes too, so the port's short net gets a diode of
+# its own beside the buffer.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set port_buffers [buffer_report_ports $build_dir/reports/${fix_stage}_before_electrical.rpt $fix_port_buffer \
+  port_${fix_stage}]
+foreach buffer $port_buffers {
+  dict set changed [$buffer getName] 1
+  set input [$buffer findITerm A]
+  set diode [odb::dbInst_create $block $diode_master [$buffer getName]_antenna]
+  set box [$buffer getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$input getNet]
+  dict set changed [$diode getName] 1
+}
+puts "Buffered [llength $port_buffers] input ports of pins over their slew or load limit"
+
 # Upsize the drivers near their load limit
 # Routing the changed cells' nets again moved a link slice's output from under 300 fF to 303.9 fF.
 # A design limit at the fraction of the weakest cell's limit lists every driver that may be near its

@@ -66,15 +66,13 @@ proc upsize_driver {inst ratio} {
   return $steps
 }
 
-# Upsize the drivers of the pins that a slew or load report lists
-# A load is judged against the cell's own limit, so a report written under a tighter design limit
-# lists the drivers near their limit. Clock nets are left to the tree. Returns the upsized instances.
-proc upsize_report_drivers {report} {
+# Read a slew or load report's violators, each as its section, pin, limit and value
+proc report_violators {report} {
   set stream [open $report]
   set text [read $stream]
   close $stream
   set section ""
-  set upsized {}
+  set violators {}
   foreach line [split $text "\n"] {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
       continue
@@ -84,9 +82,20 @@ proc upsize_report_drivers {report} {
       continue
     }
     set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-    if {$pin eq ""} {
-      continue
+    if {$pin ne ""} {
+      lappend violators [list $section $pin $limit $value]
     }
+  }
+  return $violators
+}
+
+# Upsize the drivers of the pins that a slew or load report lists
+# A load is judged against the cell's own limit, so a report written under a tighter design limit
+# lists the drivers near their limit. Clock nets are left to the tree. Returns the upsized instances.
+proc upsize_report_drivers {report} {
+  set upsized {}
+  foreach violator [report_violators $report] {
+    lassign $violator section pin limit value
     set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
@@ -107,6 +116,51 @@ proc upsize_report_drivers {report} {
     }
   }
   return $upsized
+}
+
+# Buffer the input ports whose nets a slew or load report lists
+# A port has no cell to upsize. The ECO's reroute sent three camera port nets round a lane, 0.92 pF
+# each, and the port's driving cell gave 3.09 ns of slew at their hold buffers (limit 2.51 ns). A
+# strong buffer at the port takes the wire. Returns the new buffers.
+proc buffer_report_ports {report master_name prefix} {
+  set buffers {}
+  set done {}
+  foreach violator [report_violators $report] {
+    set net [[lindex [sta::sta_to_db_pin [lindex $violator 1]] 0] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $done} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend done [$net getName]
+        lappend buffers [buffer_port $bterm $master_name ${prefix}_[llength $done] [$net getITerms]]
+        break
+      }
+    }
+  }
+  return $buffers
+}
+
+# Put a buffer at an input port, ahead of the given loads of its net
+# The buffer stands at the port, inside the core, and drives the wire.
+proc buffer_port {bterm master_name name loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set port [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Put a buffer beside a driver, ahead of every load and port of its net

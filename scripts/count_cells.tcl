@@ -71,7 +71,7 @@ proc classify {inst} {
       return hold
     }
     if {[regexp {^(place|fanout|wire|input|output|max_cap|max_length|load_slew|rebuffer|split|gain|buffer)[0-9]+$} $name]
-      || [regexp {^lane_output_[0-9]+$|_buffer$} $name]} {
+      || [regexp {^lane_output_[0-9]+$|_buffer$|^(buffer|port)_7_fix[0-9]*_[0-9]+$} $name]} {
       return repair
     }
     if {[string match sg13g2_inv_* $cell]} {

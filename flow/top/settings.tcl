@@ -116,3 +116,4 @@ set fix_setup_margin 0.1
 set fix_rounds 3
 set fix_buffer sg13g2_buf_4
 set fix_buffer_span 100.0
+set fix_port_buffer sg13g2_buf_8
