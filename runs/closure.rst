@@ -251,3 +251,27 @@ group joined two pairs of link-slice registers at x = 1,907 and 2,760 um behind 
 copies for 84, and the two group nets of about 1,000 um are gone. The buffers' names start with
 a letter (commit 4402ef2). The attempt was stopped during the top's DRC, and the fifth started
 from a fresh clone.
+
+Attempt 5
+---------
+
+The fifth attempt started at commit 3ac9286 at 02:02 from a fresh clone with an empty ``build/``.
+Both levels reached GDS by 03:12, the lane in 24 minutes and the top in 46. The lane came out as in
+attempt 4, and its sign-off passed: SIGNOFF PASS, 29 checks, with setup +0.248 ns, hold +0.041 ns,
+19.11 mW and a die of 1,471,600 um2. The top's clocks and slack passed, and electrical failed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 108 s
+            fail slew/func/slow_1p08V_125C: 10 pins over; worst hold7861/A 3.094 ns (at most 2.507), eco_antenna_297/A 3.094 ns (at most 2.507)
+
+The ten pins lie on three camera input nets, ``cam_r_data[22]``, ``[23]`` and ``[25]``, each from its
+port on the north edge to a hold buffer in the channel between lanes 0 and 1. No report before the
+ECO listed them. The ECO's diodes made these nets new to the router, its incremental global route
+sent them round a lane, and each read 0.92 to 1.02 pF extracted, which the port's driving cell
+takes to 3.09 ns. A port has no cell that the fix stage could upsize. The fix stage now puts a
+``sg13g2_buf_8`` at the port of each extracted slew or load violator whose net a port drives, with
+the net's loads and diodes behind it and a diode of its own on the port's short net (commit
+992288e). On attempt 5's ECO database its first pass buffered the three ports, and the second pass
+read no slew or load violator, with setup unchanged at +0.205 ns. The sixth attempt started from a
+fresh clone at 03:27.
