@@ -10,7 +10,7 @@ The picture is the routed top: the four lanes (blue) in two rows around the spin
 
 Both levels are built by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS. The last signed-off layouts come from clean run 2 (layout of commit 4c00cf3), and the table below gives their figures. On that run the lane `stm_lane` is signed off (SIGNOFF PASS, 28 checks, runs/signoff_lane.rst), and the top `huangshan_stm` ends in SIGNOFF OPEN on one load (runs/signoff_top.rst). Only SIGNOFF PASS is signed off, so the top is not signed off, and release 1.0 is not declared. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
-The flow was then changed at the stages where each weakness arises (runs/top_backend.rst, section Flow changes for closure), and a closure build was run (runs/closure.rst). It did not run unbroken: its first attempt crashed in the lane's ECO, its second gave routes with long detours, and the third was rebuilt from the lane's ECO in the same build, with its sign-off and checks run by hand. On that build, at commit 15485cd, the lane fails sign-off on setup (-0.238 ns) and on the slew of two bank pins, and the top fails on `scan_out[0]`'s functional budget (-0.312 ns) and on its lane, while its DRC, LVS, load, IR drop and outline pass. The lane of the flow as it stands is therefore worse than the signed-off lane of clean run 2, and `make signoff` on main does not reproduce clean run 2.
+The flow was then changed at the stages where each weakness arises (runs/top_backend.rst, section Flow changes for closure, and runs/closure.rst, section Changes after attempt 3), and the closure build, one unbroken `make signoff` from a clean clone, was run again (runs/closure.rst). Attempts 1 to 3 crashed in the lane's ECO, routed with long detours, or were rebuilt in place. Attempt 4 stopped on a netlist name that began with a digit and on one clock leaf that joined registers 860 um apart. Attempt 5, at commit 3ac9286, signed the lane off (SIGNOFF PASS, 29 checks, setup +0.248 ns, hold +0.041 ns), passed flat timing in both modes at both corners, the scan shift and the floorplan checks, and failed the top's sign-off on electrical alone: the ECO's reroute sent three camera port nets round a lane, and their hold buffers saw 3.09 ns of slew against 2.51 ns. The fix stage now buffers such ports (commit 992288e), and on attempt 5's ECO database it left no slew violator. Attempt 6 runs from that commit. Until it ends, the table below still gives clean run 2's figures, and release 1.0 is not declared.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -40,18 +40,17 @@ The flow was then changed at the stages where each weakness arises (runs/top_bac
 | TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2, final GDS |
 | Scan | four chains a level, shift without loss | 4 chains of 4,885 to 4,890 cells, no bit lost | make scan-shift-final |
 
-The closure build's figures beside clean run 2's, where they differ in kind:
+Attempt 5's figures beside clean run 2's, where they differ in kind:
 
-| Target | Clean run 2 (layout of 4c00cf3) | Closure build (commit 15485cd) |
+| Target | Clean run 2 (layout of 4c00cf3) | Attempt 5 (commit 3ac9286) |
 | --- | --- | --- |
-| Lane sign-off | PASS, 28 checks | FAIL, 27 passed: setup -0.238 ns, slew at two bank pins |
-| Top sign-off | OPEN on one load | FAIL, 28 passed: output setup -0.312 ns at `scan_out[0]`, and levels (the lane's FAIL); DRC, LVS, electrical, IR and goals pass |
-| Top load violators | 1 (303.9 fF) | none |
-| Flat timing, shift mode, fast corner hold | -0.012 ns | +0.054 ns |
-| Flat timing, func mode, slow corner setup | +0.051 ns | -0.368 ns (`scan_out[0]`), -0.238 ns in the lanes |
-| Antennas, stricter deck | 3 nets (201.0, 202.6, 248.5) | 1 gate, a camera port's hold buffer |
-| Top mutants caught | 29 of 30 and 17 of 20 | 30 of 30 and 18 of 20 |
-| Scan shift, own checks, supply points, proof | pass | pass |
+| Lane sign-off | PASS, 28 checks | PASS, 29 checks, setup +0.248 ns, hold +0.041 ns |
+| Top sign-off | OPEN on one load | FAIL, 29 passed: electrical, 10 pins on three camera port nets at up to 3.09 ns of slew (limit 2.51 ns) |
+| Flat timing, func mode | setup +0.051 ns, hold +0.009 ns | setup +0.205 ns, hold +0.039 ns |
+| Flat timing, shift mode, fast corner hold | -0.012 ns | +0.039 ns |
+| Flat skew, slow corner | 0.416 ns | 0.545 ns (limit 0.7 ns) |
+| Lane clock tree, spread of the extracted tree | 0.248 ns | 0.424 ns (plan 0.35 ns) |
+| Scan shift, floorplan checks, supply points | pass | pass |
 
 ## What is closed and what is open
 
@@ -59,11 +58,11 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- Sign-off of both levels on one build. Clean run 2's lane is signed off, and its top is open on one load. On the closure build the lane fails sign-off on setup (-0.238 ns, `capture[82]` to `hit[17]`, through a long net between banks that the ECO cannot buffer and a capture register that is placed firm and keeps its size) and on the slew of two bank pins (`u_bank2.u_macro/A_BM[18]` and `A_BM[31]`, 0.474 and 0.453 ns against 0.38 ns at the fast corner). The top on that build fails only the output setup of `scan_out[0]` (-0.312 ns) besides its lane.
-- One unbroken `make signoff` from a clean checkout. Three attempts of the closure build failed or were rebuilt in place (runs/closure.rst), so release 1.0 is not declared and `make handoff` has been run only on clean run 2's build.
+- Sign-off of both levels on one build. Attempt 5 signed the lane off and failed the top's electrical check on three camera port nets; attempt 6, with the fix stage's port buffers, is under way (runs/closure.rst).
+- One unbroken `make signoff` from a clean checkout with SIGNOFF PASS at both levels, release 1.0 and the hand-off from its build.
+- The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Mutant 91 of the top's draw. The only inputs found that tell it apart make the design itself depart from the specification: a camera can join a frame that already has its start of frame, and frame numbers wrap after 128 frames of one camera alone or of a long stall. Scratch bench runs show the design failing both, and neither is in the bench (doc/design_review.rst, section Surviving mutants). The RTL was not changed, since it is frozen and a change needs a rebuild of both levels.
 - Ten meetings of requests that the bench does not check, listed in doc/interface.rst, section Requests that meet.
-- The hand-off SDCs source sign-off's procedure for the mean clock arrival, so another timer needs that procedure or the reference pins it chose (doc/integration.rst).
 
 ## Using the repository
 
