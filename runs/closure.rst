@@ -275,3 +275,66 @@ the net's loads and diodes behind it and a diode of its own on the port's short 
 992288e). On attempt 5's ECO database its first pass buffered the three ports, and the second pass
 read no slew or load violator, with setup unchanged at +0.205 ns. The sixth attempt started from a
 fresh clone at 03:27.
+
+Attempt 5 went on through every step of ``make signoff``. Apart from the top's electrical check,
+everything passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on attempt 5
+   * - lane sign-off, ``--record``
+     - PASS, 29 checks. Setup +0.248 ns, hold +0.041 ns, 19.11 mW, die 1,471,600 um2
+   * - top sign-off, ``--record``
+     - FAIL, 29 passed, failed electrical (above). Slack, clocks, DRC (1,717 s), LVS, levels, IR
+       (0.737%), goals and the rest pass: setup +0.205 ns, hold +0.039 ns, 119.38 mW, die
+       10,057,000 um2
+   * - scan shift, final netlists
+     - PASS
+   * - flat timing
+     - PASS in both modes at both corners. Func: setup +0.205 ns slow, hold +0.039 ns fast,
+       insertion 4.139 ns of 5.1 ns, skew 0.545 ns of 0.7 ns. Shift: hold +0.039 ns fast
+   * - floorplan checks of both levels, supply points
+     - PASS, 28 points on their ring wires
+   * - PLL, TopMetal2, hold buffers, latency, mutant proof
+     - PASS, 14 cycles without contention
+   * - stricter antenna deck
+     - PASS, 0 markers. The marker of attempt 3 on ``hold8293`` is gone
+
+The top of attempt 5 was also taken on by hand from its ECO database through the fix stage of
+commit 992288e, the final stage and the GDS, in a scratch folder, and the stricter antenna deck
+found no marker on that GDS (0 markers, 12 minutes). Its sign-off, run by hand on that layout with
+attempt 5's lane, in a clone of commit 992288e, passed:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 145 s
+    PASS  drc          3 of 3 items passed, 1676 s
+    SIGNOFF PASS huangshan_stm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup read +0.201 ns, hold +0.040 ns and power 119.38 mW. This layout was not built by one unbroken
+``make signoff``, so it signs nothing off. It shows that the fix stage's port buffers mend the
+electrical check on attempt 5's layout, as an unbroken run from commit 992288e has still to confirm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top of attempt 5
+     - Unbroken build (commit 3ac9286)
+     - Fix stage of commit 992288e, by hand
+   * - slew violators in the fix stage's first report, then in the final database
+     - 10, 10
+     - 10, 0
+   * - sign-off electrical
+     - FAIL, 10 pins up to 3.094 ns (limit 2.507 ns)
+     - PASS
+   * - sign-off setup, hold (ns)
+     - +0.205, +0.039
+     - +0.201, +0.040
+   * - stricter antenna deck
+     - 0 markers
+     - 0 markers
+   * - top sign-off
+     - FAIL, 29 passed
+     - PASS, 30 passed

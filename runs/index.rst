@@ -195,3 +195,21 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 0
      -
      - Closure build
+   * - lane 11, attempt 5, fix stage twice with buffers
+     - routed, extracted, fixed
+     - +0.248
+     - 0.00
+     - +0.041
+     - 0
+     - 0
+     -
+     - Closure build
+   * - top 7, attempt 5, scan outputs timed in functional use, far leaves grouped by location
+     - routed, extracted, fixed
+     - +0.205
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     -
+     - Closure build

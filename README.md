@@ -8,49 +8,39 @@ The picture is the routed top: the four lanes (blue) in two rows around the spin
 
 ## Status
 
-Both levels are built by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS. The last signed-off layouts come from clean run 2 (layout of commit 4c00cf3), and the table below gives their figures. On that run the lane `stm_lane` is signed off (SIGNOFF PASS, 28 checks, runs/signoff_lane.rst), and the top `huangshan_stm` ends in SIGNOFF OPEN on one load (runs/signoff_top.rst). Only SIGNOFF PASS is signed off, so the top is not signed off, and release 1.0 is not declared. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+Both levels are built by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS, then signed off and checked by the project's own scripts. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
-The flow was then changed at the stages where each weakness arises (runs/top_backend.rst, section Flow changes for closure, and runs/closure.rst, section Changes after attempt 3), and the closure build, one unbroken `make signoff` from a clean clone, was run again (runs/closure.rst). Attempts 1 to 3 crashed in the lane's ECO, routed with long detours, or were rebuilt in place. Attempt 4 stopped on a netlist name that began with a digit and on one clock leaf that joined registers 860 um apart. Attempt 5, at commit 3ac9286, signed the lane off (SIGNOFF PASS, 29 checks, setup +0.248 ns, hold +0.041 ns), passed flat timing in both modes at both corners, the scan shift and the floorplan checks, and failed the top's sign-off on electrical alone: the ECO's reroute sent three camera port nets round a lane, and their hold buffers saw 3.09 ns of slew against 2.51 ns. The fix stage now buffers such ports (commit 992288e), and on attempt 5's ECO database it left no slew violator. Attempt 6 runs from that commit. Until it ends, the table below still gives clean run 2's figures, and release 1.0 is not declared.
+The closure build, one unbroken `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone with an empty `build/`, has been run five times to its end (runs/closure.rst). Attempt 5, at commit 3ac9286, gives the figures below. On it the lane `stm_lane` is signed off (SIGNOFF PASS, 29 checks), flat timing passes in both modes at both corners, and every own check passes. The top `huangshan_stm` fails one check, electrical: the ECO's reroute sent three camera port nets round a lane, and their hold buffers saw 3.09 ns of slew against 2.51 ns. Only SIGNOFF PASS is signed off, so the top is not signed off and release 1.0 is not declared. The fix stage now buffers such ports (commit 992288e). Taken by hand from attempt 5's ECO through that fix stage, the top's layout reads no slew violator, passes the stricter antenna deck, and its sign-off, run by hand with attempt 5's lane, ends in SIGNOFF PASS with 30 checks (runs/closure.rst, section Attempt 5). That layout was not built by one unbroken run, so it signs nothing off, and the unbroken run from that commit has still to be made.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured on attempt 5 | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | runs/signoff_lane.rst, clean run 2 |
-| Top sign-off | SIGNOFF PASS | OPEN, 28 checks pass, one load open (303.9 fF against 300 fF) | runs/signoff_top.rst, clean run 2 |
+| Lane sign-off | SIGNOFF PASS | PASS, 29 checks | sign-off, lane |
+| Top sign-off | SIGNOFF PASS | FAIL, 29 checks pass, electrical fails on 10 pins of three camera port nets (3.09 ns of slew, limit 2.51 ns) | sign-off, top |
 | Function | bench passes at both levels | 16 items at the top, 4 at the lane, all pass | sign-off bench |
-| Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | bench run workload |
-| Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | lane 97.1% and 90.9%, top 100% and 98.8% | sign-off coverage |
-| Setup and hold, lane, extracted, both modes | met | setup +0.051 ns, hold +0.034 ns | sign-off slack, lane |
-| Setup and hold, top, extracted, both modes | met | setup +0.192 ns, hold +0.027 ns | sign-off slack, top |
-| Setup and hold, flat, extracted | met | func: setup +0.051 ns, hold +0.009 ns; shift: hold -0.012 ns at the fast corner | make flat-timing |
-| Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | 3.660 to 4.076 ns slow, up to 1.607 ns fast | make flat-timing |
-| Skew, flat | at most 0.7 ns | 0.416 ns slow, 0.181 ns fast | make flat-timing |
-| Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.248 ns slow, 0.106 ns fast | runs/lane_backend.rst |
-| Forwarded clock, edge against the mean register arrival | near the mean (plan) | -0.013 ns slow, -0.020 ns fast | runs/top_backend.rst |
-| Static IR drop | at most 1.5% a level | lane 0.06% (0.77 mV), top 0.74% (8.89 mV) | sign-off ir |
+| Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | sign-off bench, workload |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | lane 97.1% and 90.9%, top 100% and 99.4% | sign-off coverage |
+| Setup and hold, lane, extracted, both modes | met | setup +0.248 ns, hold +0.041 ns | sign-off slack, lane |
+| Setup and hold, top, extracted, both modes | met | setup +0.205 ns, hold +0.039 ns | sign-off slack, top |
+| Setup and hold, flat, extracted | met | func: setup +0.205 ns, hold +0.039 ns; shift: hold +0.039 ns | make flat-timing |
+| Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | up to 4.139 ns slow, 1.626 ns fast | make flat-timing |
+| Skew, flat | at most 0.7 ns | 0.545 ns slow, 0.225 ns fast | make flat-timing |
+| Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.424 ns slow, 0.201 ns fast, missed | lane final stage |
+| Forwarded clock, edge against the mean register arrival | near the mean (plan) | -0.002 ns slow, -0.011 ns fast | top final stage |
+| Static IR drop | at most 1.5% a level | lane 0.07% (0.84 mV), top 0.74% (8.84 mV) | sign-off ir |
 | DRC and LVS | clean | lane clean, top clean | sign-off drc, lvs |
-| Antennas, top GDS with the lanes, stricter deck | none over the limit | FAIL, 3 nets at ratios 201.0, 202.6 and 248.5 (limit 200) | make check-antenna |
-| Router markers | none | lane 0, top 0 | runs/lane_backend.rst, runs/top_backend.rst |
-| Lane utilization | 52% at placement | 52.4% at placement, 56.5% final | check-floorplan-lane, sign-off placement |
+| Antennas, top GDS with the lanes, stricter deck | none over the limit | 0 markers | make check-antenna |
+| Router markers | none | lane 0, top 0 | sign-off routing |
+| Lane utilization | 52% at placement | 52.5% at placement, 56.5% final | check-floorplan-lane, sign-off placement |
 | Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
-| Placed cells | about 75,000 in the first estimate, about 119,000 in the corrected plan (design plan, section Rates and sizes) | 118,934, lane 23,857 (95,428 for four), top 23,506 | clean run 2, layout of commit 4c00cf3, `make count-cells` (scripts/count_cells.tcl) |
+| Placed cells | about 75,000 in the first estimate, about 119,000 in the corrected plan (design plan, section Rates and sizes) | 120,240, lane 23,964 (95,856 for four), top 24,384 | `make count-cells` (scripts/count_cells.tcl) on attempt 5's final databases |
 | Group latency | at most 16 cycles without contention | 14 (17 with contention) | check-latency |
-| Hold buffers | under 10% of cell area | lane 2.08%, top 0.48% | check-hold-buffers |
-| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 0 cells, 0 shapes, 3.21 mV, 0.60 mA/um | check-pll, final top |
-| TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2, final GDS |
-| Scan | four chains a level, shift without loss | 4 chains of 4,885 to 4,890 cells, no bit lost | make scan-shift-final |
+| Hold buffers | under 10% of cell area | lane 2.05%, top 0.61% | check-hold-buffers |
+| PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 0 cells, 0 shapes, 3.21 mV, 0.60 mA/um | check-pll |
+| TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2 |
+| Scan | four chains a level, shift without loss | 4 chains of 4,886 to 4,890 cells, no bit lost | make scan-shift-final |
 
-Attempt 5's figures beside clean run 2's, where they differ in kind:
-
-| Target | Clean run 2 (layout of 4c00cf3) | Attempt 5 (commit 3ac9286) |
-| --- | --- | --- |
-| Lane sign-off | PASS, 28 checks | PASS, 29 checks, setup +0.248 ns, hold +0.041 ns |
-| Top sign-off | OPEN on one load | FAIL, 29 passed: electrical, 10 pins on three camera port nets at up to 3.09 ns of slew (limit 2.51 ns) |
-| Flat timing, func mode | setup +0.051 ns, hold +0.009 ns | setup +0.205 ns, hold +0.039 ns |
-| Flat timing, shift mode, fast corner hold | -0.012 ns | +0.039 ns |
-| Flat skew, slow corner | 0.416 ns | 0.545 ns (limit 0.7 ns) |
-| Lane clock tree, spread of the extracted tree | 0.248 ns | 0.424 ns (plan 0.35 ns) |
-| Scan shift, floorplan checks, supply points | pass | pass |
+The lane's clock tree spread 0.231 ns after its clock-tree stage and 0.424 ns once extracted after the ECO and the fix stage, against the plan's 0.35 ns. Flat skew stays within the specification's 0.7 ns. The cause of the growth is not traced.
 
 ## What is closed and what is open
 
@@ -58,9 +48,8 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- Sign-off of both levels on one build. Attempt 5 signed the lane off and failed the top's electrical check on three camera port nets; attempt 6, with the fix stage's port buffers, is under way (runs/closure.rst).
-- One unbroken `make signoff` from a clean checkout with SIGNOFF PASS at both levels, release 1.0 and the hand-off from its build.
-- The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
+- Sign-off of both levels on one unbroken build. Attempt 5 signed the lane off and failed the top's electrical check. The fix stage's port buffers mend it on attempt 5's layout by hand, and an unbroken `make signoff` from commit 992288e or later has still to confirm it, with release 1.0 and the hand-off from its build after it.
+- The lane's extracted clock tree spread (0.424 ns against the plan's 0.35 ns, cause not traced).
 - Mutant 91 of the top's draw. The only inputs found that tell it apart make the design itself depart from the specification: a camera can join a frame that already has its start of frame, and frame numbers wrap after 128 frames of one camera alone or of a long stall. Scratch bench runs show the design failing both, and neither is in the bench (doc/design_review.rst, section Surviving mutants). The RTL was not changed, since it is frozen and a change needs a rebuild of both levels.
 - Ten meetings of requests that the bench does not check, listed in doc/interface.rst, section Requests that meet.
 
