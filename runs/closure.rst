@@ -338,3 +338,109 @@ electrical check on attempt 5's layout, as an unbroken run from commit 992288e h
    * - top sign-off
      - FAIL, 29 passed
      - PASS, 30 passed
+
+Attempt 6
+---------
+
+The sixth attempt ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit 992288e with an empty ``build/``, in a checkout beside the folder of locked limits, so that
+sign-off's lock check applied. It started at 03:27 and ran unbroken. Its stage times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane
+     - Top
+   * - synthesis, floorplan, scan, power grid, placement and stitching
+     - 2 min 15 s
+     - 1 min 48 s
+   * - clock tree
+     - 2 min 38 s
+     - 1 min 20 s
+   * - route, with repair at global route
+     - 7 min 6 s
+     - 16 min 31 s
+   * - ECO
+     - 9 min 29 s
+     - 19 min 11 s
+   * - fix stage, two passes with their extraction
+     - 3 min 35 s
+     - 11 min 44 s
+   * - final database, views and GDS
+     - 1 min 16 s
+     - under 1 min
+   * - sign-off, ``--record``
+     - 10 min 9 s
+     - 29 min 18 s
+
+The lane came out as in attempt 5. The top's fix stage buffered the three camera ports, as in the
+scratch run, and its second pass found no slew or load violator and nothing within 0.1 ns of
+failing.
+
+Both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS stm_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS huangshan_stm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on attempt 6
+   * - lane sign-off, ``--record``
+     - PASS, 29 checks. Setup +0.248 ns, hold +0.041 ns, 19.11 mW, IR drop 0.07%, die 1,471,600 um2
+       within its goal of 1,486,000 um2
+   * - top sign-off, ``--record``
+     - PASS, 30 checks, DRC in 1,752 s. Setup +0.201 ns, hold +0.040 ns, 119.38 mW, IR drop 0.74%,
+       die 10,057,000 um2 within its goal of 10,158,000 um2
+   * - scan shift, final netlists
+     - PASS, top chains of 4,886 to 4,890 cells, no bit lost
+   * - flat timing
+     - PASS in both modes at both corners. Func: setup +0.201 ns slow, hold +0.040 ns fast,
+       insertion 4.139 ns of 5.1 ns, skew 0.545 ns of 0.7 ns. Shift: hold +0.040 ns fast
+   * - floorplan checks of both levels, supply points
+     - PASS, lane utilization 52.5%, plain channels 39.84 um, 28 points on their ring wires
+   * - PLL, TopMetal2, hold buffers, latency
+     - PASS: 3.21 mV at 6 mA, TopMetal2 5.00 um apart, hold buffers 2.05% and 0.61%, 14 cycles
+   * - mutant proof
+     - PASS
+   * - stricter antenna deck
+     - PASS, 0 markers
+   * - four-state reset check
+     - PASS
+
+The plan's spread of the lane's extracted clock tree, 0.35 ns, is missed: 0.424 ns at the slow
+corner, where the clock-tree stage left 0.231 ns. Flat skew stays within the specification's
+0.7 ns. The cause was not traced.
+
+Release run
+-----------
+
+After the ``--record`` runs had renewed ``runs/signoff.csv`` in the clone, ``signoff run
+signoff/NAME.toml --release`` ran at each level on attempt 6's layouts, each with its own output
+folder, the lane's beside the top's ``--record`` run and the top's beside the last project checks.
+Nothing was pending at either level. The clone's pending list still held two rows of the
+project's own, for flat timing and the antenna check, which sign-off does not read, and both
+items passed in the run. The release commit empties the list.
+
+::
+
+    SIGNOFF PASS stm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS huangshan_stm: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared 17 figures at each level with the renewed file and passed. ``make
+handoff`` then collected the hand-off from attempt 6's build, with the release runs' reports:
+
+::
+
+    handoff: huangshan_stm sign-off verdict PASS
+    handoff: wrote build/handoff/MANIFEST.tsv, 71 files
+    handoff: PASS, 71 files in build/handoff
+
+The manifest names commit 992288e for every file, marked ``-dirty``, since the ``--record`` runs had
+rewritten ``runs/signoff.csv`` in the clone, the one tracked file that differed, which the release
+commit takes over. The whole ``make signoff`` took 2 h 17 min, from
+03:27 to 05:44, and ended with exit status 0.

@@ -213,3 +213,21 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 0
      -
      - Closure build
+   * - lane 12, attempt 6, the release build
+     - routed, extracted, fixed, signed off
+     - +0.248
+     - 0.00
+     - +0.041
+     - 0
+     - 0
+     -
+     - Closure build
+   * - top 8, attempt 6, the release build, port buffers in the fix stage
+     - routed, extracted, fixed, signed off
+     - +0.201
+     - 0.00
+     - +0.040
+     - 0
+     - 0
+     -
+     - Closure build

@@ -6,52 +6,50 @@ huangshan-stm is the space-time stereo matcher of a laser-sweep metrology scanne
 
 The picture is the routed top: the four lanes (blue) in two rows around the spine, the four staging SRAMs in the spine, and the PLL in the southwest corner, with the power grid and fill over the rest.
 
-## Status
+## Release 1.0
 
-Both levels are built by `make signoff`: synthesized from the frozen RTL, placed, stitched, clocked, routed, extracted, repaired on the extracted wires and streamed to GDS, then signed off and checked by the project's own scripts. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
+Release 1.0 is signed off. Its layouts come from one unbroken `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit 992288e with an empty `build/`, beside the locked limits so that sign-off's lock check applied (runs/closure.rst, section Attempt 6). In that run both levels end in SIGNOFF PASS, the lane `stm_lane` with 29 checks and the top `huangshan_stm` with 30, and flat timing and every own check pass. `signoff run --release` at each level on the same layouts then gave SIGNOFF PASS with nothing open (runs/closure.rst, section Release run), and `make handoff` collected the hand-off from them. The release commit differs from 992288e only in documents, run records, the emptied pending list and `runs/signoff.csv` from the run's `--record` sign-off, none of which the flow reads. The RTL is frozen at commit d22858e (doc/plan.rst, section RTL freeze).
 
-The closure build, one unbroken `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone with an empty `build/`, has been run five times to its end (runs/closure.rst). Attempt 5, at commit 3ac9286, gives the figures below. On it the lane `stm_lane` is signed off (SIGNOFF PASS, 29 checks), flat timing passes in both modes at both corners, and every own check passes. The top `huangshan_stm` fails one check, electrical: the ECO's reroute sent three camera port nets round a lane, and their hold buffers saw 3.09 ns of slew against 2.51 ns. Only SIGNOFF PASS is signed off, so the top is not signed off and release 1.0 is not declared. The fix stage now buffers such ports (commit 992288e). Taken by hand from attempt 5's ECO through that fix stage, the top's layout reads no slew violator, passes the stricter antenna deck, and its sign-off, run by hand with attempt 5's lane, ends in SIGNOFF PASS with 30 checks (runs/closure.rst, section Attempt 5). That layout was not built by one unbroken run, so it signs nothing off, and the unbroken run from that commit has still to be made.
+The table gives the release build's figures.
 
-| Target | Specification | Measured on attempt 5 | Run |
+| Target | Specification | Measured on the release build | Run |
 | --- | --- | --- | --- |
-| Lane sign-off | SIGNOFF PASS | PASS, 29 checks | sign-off, lane |
-| Top sign-off | SIGNOFF PASS | FAIL, 29 checks pass, electrical fails on 10 pins of three camera port nets (3.09 ns of slew, limit 2.51 ns) | sign-off, top |
+| Lane sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with `--release` (30, the record compared) | sign-off, lane |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks, and PASS with `--release` | sign-off, top |
 | Function | bench passes at both levels | 16 items at the top, 4 at the lane, all pass | sign-off bench |
 | Search rate, four lanes | at least 1,300 pixels per thousand cycles | 1,617 | sign-off bench, workload |
 | Mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | lane 97.1% and 90.9%, top 100% and 99.4% | sign-off coverage |
 | Setup and hold, lane, extracted, both modes | met | setup +0.248 ns, hold +0.041 ns | sign-off slack, lane |
-| Setup and hold, top, extracted, both modes | met | setup +0.205 ns, hold +0.039 ns | sign-off slack, top |
-| Setup and hold, flat, extracted | met | func: setup +0.205 ns, hold +0.039 ns; shift: hold +0.039 ns | make flat-timing |
+| Setup and hold, top, extracted, both modes | met | setup +0.201 ns, hold +0.040 ns | sign-off slack, top |
+| Setup and hold, flat, extracted | met | func: setup +0.201 ns, hold +0.040 ns; shift: hold +0.040 ns | make flat-timing |
 | Insertion delay, flat, PLL output to every flop and SRAM | at most 5.1 ns | up to 4.139 ns slow, 1.626 ns fast | make flat-timing |
 | Skew, flat | at most 0.7 ns | 0.545 ns slow, 0.225 ns fast | make flat-timing |
 | Lane clock tree, extracted | spread at most 0.35 ns (plan) | 0.424 ns slow, 0.201 ns fast, missed | lane final stage |
-| Forwarded clock, edge against the mean register arrival | near the mean (plan) | -0.002 ns slow, -0.011 ns fast | top final stage |
+| Forwarded clock, edge against the mean register arrival | near the mean (plan) | -0.001 ns slow, -0.011 ns fast | top final stage |
 | Static IR drop | at most 1.5% a level | lane 0.07% (0.84 mV), top 0.74% (8.84 mV) | sign-off ir |
 | DRC and LVS | clean | lane clean, top clean | sign-off drc, lvs |
 | Antennas, top GDS with the lanes, stricter deck | none over the limit | 0 markers | make check-antenna |
 | Router markers | none | lane 0, top 0 | sign-off routing |
 | Lane utilization | 52% at placement | 52.5% at placement, 56.5% final | check-floorplan-lane, sign-off placement |
 | Top plain channels | at most 40 um | 39.84 um | check-floorplan-top |
-| Placed cells | about 75,000 in the first estimate, about 119,000 in the corrected plan (design plan, section Rates and sizes) | 120,240, lane 23,964 (95,856 for four), top 24,384 | `make count-cells` (scripts/count_cells.tcl) on attempt 5's final databases |
+| Placed cells | about 75,000 in the first estimate, about 119,000 in the corrected plan (design plan, section Rates and sizes) | 120,247, lane 23,964 (95,856 for four), top 24,391 | `make count-cells` (scripts/count_cells.tcl) on the final databases |
 | Group latency | at most 16 cycles without contention | 14 (17 with contention) | check-latency |
 | Hold buffers | under 10% of cell area | lane 2.05%, top 0.61% | check-hold-buffers |
 | PLL halo and supply | halo free of cells, no signal over it, 12 mV at 6 mA | 0 cells, 0 shapes, 3.21 mV, 0.60 mA/um | check-pll |
 | TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2 |
 | Scan | four chains a level, shift without loss | 4 chains of 4,886 to 4,890 cells, no bit lost | make scan-shift-final |
 
-The lane's clock tree spread 0.231 ns after its clock-tree stage and 0.424 ns once extracted after the ECO and the fix stage, against the plan's 0.35 ns. Flat skew stays within the specification's 0.7 ns. The cause of the growth is not traced.
-
 ## What is closed and what is open
 
-Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and a fix stage, the hand-off (`make handoff`), flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
+Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and two passes of the fix stage, one unbroken `make signoff` with SIGNOFF PASS at both levels, the `--release` sign-off of both levels, the hand-off (`make handoff`) from that build, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
 
 Open:
 
-- Sign-off of both levels on one unbroken build. Attempt 5 signed the lane off and failed the top's electrical check. The fix stage's port buffers mend it on attempt 5's layout by hand, and an unbroken `make signoff` from commit 992288e or later has still to confirm it, with release 1.0 and the hand-off from its build after it.
-- The lane's extracted clock tree spread (0.424 ns against the plan's 0.35 ns, cause not traced).
+- The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Mutant 91 of the top's draw. The only inputs found that tell it apart make the design itself depart from the specification: a camera can join a frame that already has its start of frame, and frame numbers wrap after 128 frames of one camera alone or of a long stall. Scratch bench runs show the design failing both, and neither is in the bench (doc/design_review.rst, section Surviving mutants). The RTL was not changed, since it is frozen and a change needs a rebuild of both levels.
 - Ten meetings of requests that the bench does not check, listed in doc/interface.rst, section Requests that meet.
+- The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
 ## Using the repository
 
