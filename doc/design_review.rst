@@ -68,7 +68,7 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
      - The camera front ends and the triangulation block have no clock in phase with the core tree, so the 3.5 ns camera budget and the 4.3 ns stream budget cannot be timed at chip level.
      - serious
      - ``clk_core_out``, forwarded from a tap of the core tree near the mean register arrival
-     - the top's final stage on the routed top of clean run 2: the forwarded clock's edge lies 0.013 ns (slow) and 0.020 ns (fast) before the mean register arrival (run record Top back end)
+     - the top's final stage on the routed top of the release build: the forwarded clock's edge lies 0.001 ns (slow) and 0.011 ns (fast) before the mean register arrival (run record Closure build, section Attempt 6)
    * - Short right rows leave older pixels readable
      - A right row that ends after 1,003 pixels leaves pixels 1,003 to 1,023 of the row two lines earlier in its half, and pixels 1,000 to 1,002 wait in a block that is never completed. A left pixel near the end of the row can then match a stale pixel.
      - serious
@@ -88,7 +88,7 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
 Cases and their tests
 ---------------------
 
-Each case is covered by the test or run below, and its state is that of clean run 2, the build of both levels whose layout is that of commit 4c00cf3. Its RTL is the frozen RTL of commit d22858e and its bench that of commit 85cae56. Bench runs are the items of the top's sign-off on that run: check bench on the RTL, and check gatesim on the synthesized and final netlists. The closure build renews every figure, so each figure below names the run that made it.
+Each case is covered by the test or run below, and its state is that of the release build, the layout of commit 992288e, built by one unbroken ``make signoff`` from a clean clone with an empty build folder, which also signs off both levels and runs the project's checks (run record Closure build, section Attempt 6). Its RTL is the frozen RTL of commit d22858e and its bench that of commit 687d634. Bench runs are the items of the top's sign-off on that build: check bench on the RTL, and check gatesim on the synthesized and final netlists. Each figure below names the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -100,59 +100,59 @@ Each case is covered by the test or run below, and its state is that of clean ru
      - State
    * - DR-1
      - ``+test=workload`` prints ``match_px_per_kcycle`` against the goal of 1,300, and ``+test=skew`` holds the right camera 400 cycles ahead and requires every line searched
-     - top sign-off of clean run 2, checks bench, gatesim and goals: 1,617 pixels per thousand cycles, 18 of 18 lines searched in ``skew``
+     - release build, top sign-off, checks bench, gatesim and goals: 1,617 pixels per thousand cycles, 18 of 18 lines searched in ``skew``
      - covered and passing
    * - DR-2
      - ``+test=workload`` checks 512 beats a line with ``tlast`` on the last, and ``+test=offsets`` checks a case of the far set with a valid match at pixel 1,023
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - DR-3
      - the top's global route without overflow, and ``make check-floorplan-top`` (pin sides, channel widths, macro orientation)
-     - clean run 2: global route overflow 0 on every layer (log of the top's route stage), floorplan check PASS on its placed top with plain channels of 39.84 um
+     - release build: global route overflow 0 on every layer (log of the top's route stage), floorplan check PASS on its placed top with plain channels of 39.84 um
      - covered and passing
    * - DR-4
      - ``+test=config_reset`` resets the core after an odd and after an even number of writes and searches with the register values, ``+test=resets`` reads the status back after a core reset
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - DR-5
      - ``make scan-shift-final``, the scan shift through every chain of both final netlists with both values in every synchronizer stage
-     - clean run 2: four top chains of 4,885 to 4,890 cells, no bit lost (run record Scan chains, section Final netlists)
+     - release build, ``make scan-shift-final``: four top chains of 4,886 to 4,890 cells, no bit lost
      - covered and passing
    * - DR-6
      - ``+test=beyond_skew`` sends a short and a long row on each camera and times their status bits
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - DR-7
      - ``+test=resets`` resets the core in mid-frame with the left camera 1.5 lines ahead, ``+test=beyond_skew`` loses a ``sol`` on each camera
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - DR-8
      - ``make check-latency`` measures every group on every lane from its last bank read to its first beat, less contention
-     - clean run 2: 14 cycles without contention, 17 with it, limit 16
+     - release build, ``make check-latency`` within ``make check-own``: 14 cycles without contention, 17 with it, limit 16
      - covered and passing
    * - DR-9
      - slow-corner setup of the staging read paths, from each 512x64 SRAM's ``A_DOUT`` to its capture register, in the top's sign-off on extracted wires
-     - top sign-off of clean run 2, check slack: worst staging read +1.232 ns, ``capture[3][2]`` from slot 3 (sign-off ends OPEN on one load, with every slack item passing)
+     - release build, top sign-off, check slack: worst staging read +1.379 ns, ``capture[3][0]`` from slot 3 (sign-off ends in SIGNOFF PASS, with 30 checks passed)
      - covered and passing
    * - Staging slot and lane half from the line number
      - ``+test=frames`` streams frames of 5, 6, 7, 1, 2 and 3 lines
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - No core clock for the neighbouring blocks
      - the forwarded clock's offset on the final top, and the generated clock on ``clk_core_out`` in the top's constraints
-     - clean run 2: the edge lies 0.013 ns (slow) and 0.020 ns (fast) before the mean register arrival, no limit beyond the plan's "near the mean"
+     - release build, the top's final stage: the edge lies 0.001 ns (slow) and 0.011 ns (fast) before the mean register arrival, no limit beyond the plan's "near the mean"
      - covered and passing
    * - Short right rows leave older pixels readable
      - ``+test=beyond_skew`` sends a short right row whose half held a full row before
-     - top sign-off of clean run 2, checks bench and gatesim
+     - release build, top sign-off, checks bench and gatesim
      - covered and passing
    * - Owed lines are unbounded under a long stall
      - ``+test=stall`` holds ``m_axis_tready`` low across more than eight lines, lets the owed count fall between the two cameras' ``sof`` and resets the core while lines are dropped
-     - top sign-off of clean run 2, checks bench and gatesim: lines dropped and resumed at a later frame. A scratch run of a stall across 138 frames (section Surviving mutants, run ``long_stall``) fails, with 6 lines still owed
+     - release build, top sign-off, checks bench and gatesim: lines dropped and resumed at a later frame. A scratch run of a stall across 138 frames (section Surviving mutants, run ``long_stall``) fails, with 6 lines still owed
      - covered and passing for stalls within 128 frames, failing beyond them (open)
    * - Ports added by the later cases
      - ``make check-floorplan-lane`` and ``make check-floorplan-top`` (pin sides), the sign-off checks lvs and rtl at both levels, and the forwarded clock's offset
-     - clean run 2: both floorplan checks PASS (lane utilization 52.4%), lvs and rtl pass at both levels
+     - release build: both floorplan checks PASS (lane utilization 52.5%), lvs and rtl pass at both levels
      - covered and passing
 
 Surviving mutants
@@ -212,7 +212,7 @@ A bounded check of both camera inputs, the row sequencer and the result merge, w
 
 The state in which the mutant differs is therefore reachable within the specification, but only through frame numbers that repeat, where the design itself departs from the specification. A bench check that catches the mutant would fail on the design as well, and a proof of equivalence from the specification cannot exist. Mutant 91 stays open until the design names frames as the specification pairs them.
 
-The top's sign-off run with checks lock, design, bench and mutants on these bench changes gives the figures below. It still counts mutant 97 as a survivor, since sign-off's own prover does not decide it within its minute, and the proof above settles it. The bench's eleven runs took 11.4 seconds of simulation in that run.
+The top's sign-off run with checks lock, design, bench and mutants on these bench changes gives the figures below. It still counts mutant 97 as a survivor, since sign-off's own prover does not decide it within its minute, and the proof above settles it. The bench's eleven runs took 11.4 seconds of simulation in that run. The top's sign-off of the release build, on the same bench, gives the counts in the column Release build.
 
 .. list-table::
    :header-rows: 1
@@ -221,14 +221,17 @@ The top's sign-off run with checks lock, design, bench and mutants on these benc
      - Bar
      - Clean run 2
      - Sign-off run of the bench changes
-     - Survivors
+     - Release build
+     - Survivors in the release build
    * - all
      - 26 of 30
      - 29 of 30
+     - 30 of 30
      - 30 of 30
      - none
    * - control
      - 14 of 20
      - 17 of 20
      - 18 of 20
-     - 91 (open), 97 (proved equivalent)
+     - 18 of 20
+     - 91 (open), 97 (proved equivalent by ``make proofs`` in the release build)
