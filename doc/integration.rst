@@ -3,9 +3,9 @@ Integration notes
 
 huangshan-stm reaches chip integration as one hard block, ``huangshan_stm``, of 3,884.16 x 2,589.30 um. It contains four instances of the hardened lane ``stm_lane``, 20 SRAMs and the PLL ``stm_pll``, which is the analog team's black box. The interface specification gives the ports, registers and their behaviour, and the design plan gives the structure, floorplan and budgets. This guide gives what you need to place the block in the chip, connect it and time its neighbours.
 
-Every measured figure below appears once, in a table that names the run it comes from. The current figures come from clean run 2, the layout of commit 4c00cf3, built by ``make signoff`` from a clean checkout (run record Top sign-off, section Clean runs). A later closure build will replace them in the same rows. Figures that rest on a typical-only or abstract model are marked as estimates.
+Every measured figure below appears once, in a table that names the run it comes from. They come from the release build, the layout of commit 992288e, built by one unbroken ``make signoff`` from a clean clone with an empty build folder (run record Closure build, section Attempt 6). Figures that rest on a typical-only or abstract model are marked as estimates.
 
-The block is not signed off. Its sign-off on clean run 2 ends in SIGNOFF OPEN, with one load over its limit (section What was checked).
+The block is signed off. Its sign-off on the release build ends in SIGNOFF PASS, as does the lane's, and flat timing across both levels and the stricter antenna check of the whole layout pass as well (section What was checked).
 
 Views
 -----
@@ -55,7 +55,7 @@ Outline and pins
 
 The die is 3,884.16 x 2,589.30 um with its origin at the southwest corner. The core is inset by 20.16 um on the west and east and by 22.68 um on the south and north. The PLL stands at (45.12, 47.88) to (305.12, 267.88) um, in orientation R0.
 
-Signal pins sit on the die edge at a pitch of about 4.8 um, on Metal4 on the north and south edges (0.2 um wide and 1 um deep) and on Metal3 on the west and east edges (1 um deep and 0.2 um wide). Bit 0 of every bus lies at the west end of a north or south group and at the south end of a west or east group. The positions are the pin centres along the edge, from the die's west edge for the north and south edges and from its south edge for the west and east edges. They were read from each port's box, layer and edge in the final database of clean run 2 (``8_final.odb``), and agree with the port lists in the floorplan settings.
+Signal pins sit on the die edge at a pitch of about 4.8 um, on Metal4 on the north and south edges (0.2 um wide and 1 um deep) and on Metal3 on the west and east edges (1 um deep and 0.2 um wide). Bit 0 of every bus lies at the west end of a north or south group and at the south end of a west or east group. The positions are the pin centres along the edge, from the die's west edge for the north and south edges and from its south edge for the west and east edges. They were read from each port's box, layer and edge in the final database of the release build (``8_final.odb``), and agree with the port lists in the floorplan settings.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +259,11 @@ Clock the camera front ends and the triangulation block from ``clk_core_out``. T
      - Offset of ``clk_core_out`` from the mean register arrival (ns)
      - Run
    * - slow_1p08V_125C
-     - -0.013
-     - clean run 2, run record Top back end, section Rebuild on the routed lane
+     - -0.001
+     - release build, the top's final stage
    * - fast_1p32V_m40C
-     - -0.020
-     - clean run 2, as above
+     - -0.011
+     - release build, as above
 
 A negative offset means that the forwarded edge leads the mean arrival. Counted from the edge of ``clk_core_out`` at the pin, with the offset as o, the budgets become these. Camera data may arrive up to 3.5 - o ns after the edge, and ``m_axis_tready`` up to 4.3 - o ns. The stream outputs are valid 4.3 + o ns before the next edge. Data on these ports, in either direction, changes no earlier than -o ns after the edge. Your own insertion delay from the pin to your registers and the wire between the blocks come on top.
 
@@ -301,10 +301,10 @@ The PLL is the analog team's block of 260 x 220 um. The project wrote its LEF an
      - specification
    * - static drop of each analog wire at 6 mA
      - 3.21 mV (limit 12 mV), at 0.60 mA per um of Metal4 (limit 2.00)
-     - clean run 2, run record Own checks, section Final databases
+     - release build, ``make check-pll`` on the final top
    * - halo and wires over the PLL
      - no cell in the 25 um halo, the nearest grid shape 25.12 um from the PLL, and no shape of any routed signal net over it
-     - clean run 2, as above
+     - release build, as above
 
 Connect ``avdd`` and ``avss`` to a clean analog supply and ground, apart from the digital supply. Inside the block each is one Metal4 wire, 10 um wide, from its pin to the PLL's pin, on its own net and without a via. The 12 mV limit covers that path only, so your analog supply route up to the pins is yours to size.
 
@@ -335,43 +335,43 @@ The derivation ran as follows. The plan set 2.5 ns for the link inputs, 3.0 ns f
      - State
    * - ``cfg_offset``, ``cfg_t1``, ``cfg_t2`` in
      - input 2.5
-     - 2.484
-     - 0.747
+     - 2.062
+     - 0.740
      - within
    * - ``rw_*`` in
      - input 2.5
-     - 0.958
-     - 0.364
+     - 0.944
+     - 0.349
      - within
    * - ``lf_*`` in
      - input 2.5
-     - 0.983
-     - 0.273
+     - 1.005
+     - 0.349
      - within
    * - ``res_ready`` in
      - input 2.5
-     - 1.134
-     - 0.557
+     - 0.884
+     - 0.595
      - within
    * - ``rw_ready`` out
      - output 3.0
-     - 1.911
-     - 0.266
+     - 1.782
+     - 0.287
      - within
    * - ``lf_ready`` out
      - output 3.0
-     - 2.743
-     - 0.289
+     - 2.791
+     - 0.337
      - within
    * - ``res_*`` out
      - output 3.0
-     - 1.690
-     - -0.050
-     - minimum 0.05 ns under, hold at the top +0.388 ns
+     - 1.732
+     - -0.032
+     - minimum 0.032 ns under, hold at the top +0.419 ns
    * - ``rst_n`` in
      - asynchronous, bounded to 8.68 ns
-     - 2.698
-     - 1.893
+     - 4.139
+     - 1.907
      - within its bound, though the script compares it with its default of 2.5 ns
    * - ``scan_in``, ``scan_out``
      - 10 ns each way in shift
@@ -379,7 +379,7 @@ The derivation ran as follows. The plan set 2.5 ns for the link inputs, 3.0 ns f
      - 
      - timed in shift by flat timing
 
-The figures are from ``make lane-budgets`` on clean run 2 (run record Flat timing across both levels, section Clean run 2). The result outputs' earliest figure lies under the lane's minimum of 0, and flat timing covers it with the hold slack at the top's slices given in the table. The scan pins' functional-mode figures say nothing about shift and are not shown. ``scan_en`` and ``test_mode`` are held by case analysis.
+The figures are from ``make lane-budgets`` on the flat timing of the release build. The result outputs' earliest figure lies under the lane's minimum of 0, and flat timing covers it with the hold slack at the top's slices given in the table. The scan pins' functional-mode figures say nothing about shift and are not shown. ``scan_en`` and ``test_mode`` are held by case analysis.
 
 Power
 -----
@@ -393,20 +393,20 @@ The digital supply enters through the core ring on all four sides, and the top's
      - Power (mW)
      - Run
    * - the top's own cells
-     - 27.6
-     - clean run 2, sign-off power report of the top
+     - 27.8
+     - release build, sign-off power report of the top
    * - four staging SRAMs
      - 7.9
-     - clean run 2, as above
+     - release build, as above
    * - PLL, its 6 mA at 1.2 V from its Liberty
      - 7.2
-     - clean run 2, as above
-   * - four lanes, 19.27 mW each from the lane's own run
-     - 77.1
-     - clean run 2, sign-off power of the lane
+     - release build, as above
+   * - four lanes, 19.11 mW each from the lane's own run
+     - 76.4
+     - release build, sign-off power of the lane
    * - block
-     - 119.8
-     - clean run 2, run record Top sign-off
+     - 119.4
+     - release build, sign-off power of the top
 
 The power is an estimate. The activity comes from the testbench's workload run without cell delays, so glitch power is left out, and the PLL counts only with the planning figure of its Liberty. The static IR drop below rests on the same power, and is an estimate too.
 
@@ -420,17 +420,17 @@ The power is an estimate. The activity comes from the testbench's workload run w
      - Left of 36 mV (mV)
      - Run
    * - ``VDD``
-     - 0.60
-     - 8.89
-     - 9.49
-     - 26.51
-     - clean run 2, sign-off ir of both levels
+     - 0.62
+     - 8.84
+     - 9.46
+     - 26.54
+     - release build, sign-off ir of both levels
    * - ``VSS``
-     - 0.77
-     - 8.73
-     - 9.50
-     - 26.50
-     - clean run 2, as above
+     - 0.84
+     - 8.64
+     - 9.48
+     - 26.52
+     - release build, as above
 
 The specification allows 3% of 1.2 V (36 mV) of static drop on each digital rail, and the drops of the levels add. The plan gives 1.5% to each level. If your chip holds the whole path from its supply pads to the cells to that 3%, its grid may drop what is left in the table between the pads and the ring.
 
@@ -497,21 +497,21 @@ The block has four scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the we
      - 1,466
      - 856
      - 4,890
-     - clean run 2, chain lists of the final databases
+     - release build, chain lists of the final databases
    * - 1
      - 1,466
      - 855
      - 4,886
      - as above
    * - 2
-     - 1,465
+     - 1,464
      - 856
-     - 4,889
+     - 4,888
      - as above
    * - 3
-     - 1,465
+     - 1,466
      - 855
-     - 4,885
+     - 4,886
      - as above
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 25 MHz, with ``ctrl_rst_n`` and ``core_rst_n`` high. To capture, set ``scan_en`` to 0 with ``test_mode`` still at 1. In test mode both clock domains run on ``scan_clk``, the PLL is held in reset, and every internal reset follows its reset port directly, so a shift never resets a flop as long as the reset ports stay high. Clock gates pass the clock while ``scan_en`` is 1. ``ref_clk`` and ``ctrl_clk`` are not used in test mode.
@@ -526,41 +526,41 @@ What was checked
      - Result
      - Run
    * - sign-off of the top
-     - SIGNOFF OPEN, 28 checks pass and electrical is open on one load, a link-slice output at 303.9 fF against 300 fF. The block is not signed off.
-     - clean run 2, run record Top sign-off
+     - SIGNOFF PASS, 30 checks, the lane's own verdict among them
+     - release build, run record Closure build, section Attempt 6
    * - sign-off of the lane
-     - SIGNOFF PASS, 28 checks
-     - clean run 2, run record Lane sign-off
+     - SIGNOFF PASS, 29 checks
+     - release build, as above
    * - setup and hold of the top, extracted, both modes and three corners
-     - +0.192 ns and +0.027 ns. The lanes are timed by their Liberty views here.
-     - clean run 2, run record Top sign-off
+     - +0.201 ns and +0.040 ns. The lanes are timed by their Liberty views here.
+     - release build, as above
    * - flat timing across both levels, extracted
-     - func passes at both corners. Shift fails hold at the fast corner by 0.012 ns at the control domain's reset synchronizer from ``ctrl_rst_n``, and by 0.001 ns on one scan path.
-     - clean run 2, run record Flat timing across both levels
+     - both modes pass at both corners, with setup +0.201 ns (func, slow corner) and hold +0.040 ns (fast corner, both modes) at the worst
+     - release build, ``make flat-timing``
    * - insertion delay and skew, flat, from the PLL's output
-     - 3.660 to 4.076 ns and 0.416 ns skew at the slow corner, up to 1.607 ns and 0.181 ns skew at the fast one
-     - clean run 2, as above
+     - 3.594 to 4.139 ns and 0.545 ns skew at the slow corner, up to 1.626 ns and 0.225 ns skew at the fast one
+     - release build, as above
    * - DRC of the top
      - clean. The PLL's cell is empty, so only the top's shapes round it were checked. The lanes and SRAMs were checked as black boxes (each lane passed its own DRC), and density was not checked.
-     - clean run 2, run record Top sign-off
+     - release build, run record Closure build, section Attempt 6
    * - LVS of the top
      - clean. The PLL is a black box with no transistors drawn, and the lanes and SRAMs are black boxes.
-     - clean run 2, as above
+     - release build, as above
    * - sign-off's antenna check of the top
-     - passes, but it cannot see the lanes' inputs from the top, because the lane abstract has no gate areas. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, 908 in all.
-     - clean run 2, top routing log
+     - passes, but it cannot see the lanes' inputs from the top, because the lane abstract has no gate areas. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, 908 in all. Its ECO places 351 more, beside the gates on long nets into the SRAMs and on the input ports' nets.
+     - release build, the top's routing and ECO logs
    * - antenna check of the whole GDS, lanes included, with a stricter copy of the kit's deck
-     - fails on three nets at ratios 201.0, 202.6 and 248.5 (limit 200). Two are camera input nets at their first gate and one lies at a fill cell and was not traced. No gate of the PLL was seen.
-     - clean run 2, run record Own checks, section Final databases
+     - passes, with no net over the ratio of 200. The PLL's cell is empty, so no gate of the PLL was seen.
+     - release build, ``make check-antenna``
    * - scan shift through the final netlists of both levels
      - every bit of every chain comes out, in a zero-delay simulation with the SRAMs and the PLL as stubs
-     - clean run 2, run record Scan chains, section Final netlists
+     - release build, ``make scan-shift-final``
    * - corner parasitics
      - estimates, since the kit's extraction rules are nominal only and the slow and fast corners scale their capacitance by 1.12 and 0.88
-     - sign-off corners check, clean run 2
+     - release build, sign-off corners check
    * - PLL views
      - written from the specification's figures, with planning values for the pin capacitances and the load limit on ``LOCK``. They have not been compared with the analog team's views.
      - not run
    * - the lock synchronizer's input in flat timing
      - unconstrained, because the PLL's Liberty gives ``LOCK`` no timing arc
-     - clean run 2, run record Flat timing across both levels
+     - release build, ``make flat-timing``
