@@ -444,3 +444,14 @@ The manifest names commit 992288e for every file, marked ``-dirty``, since the `
 rewritten ``runs/signoff.csv`` in the clone, the one tracked file that differed, which the release
 commit takes over. The whole ``make signoff`` took 2 h 17 min, from
 03:27 to 05:44, and ended with exit status 0.
+
+Repeats left in the flow
+------------------------
+
+A reading of the flow's changes since the closure build found two pieces in the wrong place, left
+as they are so that the release commit's flow stays the one that built the release. The fix stage's
+and the ECO's port buffer (``buffer_port`` in ``flow/resize.tcl``) repeats the scan inputs' port
+buffer of stitching (``buffered_port_net`` in ``flow/scan_stitch.tcl``), which differs only in its
+net's name and in legalizing at once. The top's clock tree takes ``split_by_location`` from the tie
+procedures in ``flow/ties.tcl``. Joining the two port buffers, and moving the splitting into a shared
+file, changes the front end's net names and needs a new build of both levels.
