@@ -155,6 +155,63 @@ Each case is covered by the test or run below, and its state is that of the rele
      - release build: both floorplan checks PASS (lane utilization 52.5%), lvs and rtl pass at both levels
      - covered and passing
 
+Review of the frame-naming change
+---------------------------------
+
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 was found by the bench while it looked for an input that tells mutant 91 apart. Each fix is in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1 A camera joins a frame that it opened together with the other camera
+     - Both cameras send ``sof`` in one cycle and open frame F. In the next cycle each sees the other's opening and forgets its own ``sof``, so its next ``sof`` within 3,456 cycles joins F again. Lock-step frames of one to three lines came out as names 1.0, 1.0, 2.0, 2.0, with every second frame lost, and in one variant line 1.0 left twice and the owed count wrapped.
+     - high
+     - An own ``sof`` in the cycle of the other camera's opening counts as one since that opening.
+     - ``rejoin``
+   * - E-2 The newest frame follows only the opening camera's row
+     - A left ``sof`` opens F and is followed by three cycles without a pixel, and the right ``sof`` one cycle later joins F. The right row counts first, while the newest frame is still F - 1, so it read as expired and was dropped, and line F.0 left as an overrun line in every such frame and in the first frame after reset.
+     - high
+     - The first row of any newer frame, opening or joining, advances the newest frame, and a first row is never expired.
+     - ``rejoin``
+   * - E-3 A silent camera's old frame number comes round again
+     - The right camera sends frame 1 and falls silent while the left opens frames 2 to 257. The right camera's ``sol`` rows then carry frame 1, which 257 aliases, and row 1.1 was searched with left row 257.1.
+     - high
+     - Each camera's frame is marked lost once it expires, until that camera's next ``sof``, and its rows are dropped with DROPPED.
+     - ``frame_alias``
+   * - E-4 Queue heads 128 frames apart stop every decision
+     - With the stream stalled, the left camera owes eight lines of frames 1 and 2 and the right camera opens frames 3 to 133. Once the stream is released a right row of frame 130 is taken, and neither head reads as older than the other, so the block stopped deciding lines and dropped every later frame until reset.
+     - high
+     - An expired head is older than a live one.
+     - ``frame_alias``
+   * - E-5 The frame 128 after the last decided one reads as already decided
+     - After a stall across more than 128 frames, the first row of the frame whose number lies 128 after the last decided line was taken as stale, so that frame was dropped whole and the block resumed one frame late.
+     - medium
+     - The last decided line counts only while its frame is live, and a gap of 128 frames after it reads as later.
+     - ``long_stall``
+   * - E-6 Gaps in the specification
+     - The text did not say whether an own ``sof`` in the cycle of the other camera's opening counts as one since that opening, nor in which cycle a frame opens for expiry, and the table of meetings had no row for a row meeting its frame's expiry. Beside the change, the second camera's first row of a resumed frame is taken even with eight lines owed, and the owed count reached nine in one of the review's cases.
+     - low
+     - The three points are stated in section Camera inputs, subsection Frame expiry and two new rows of the table. The owed count of nine comes from the release's resume logic, which the change keeps, and is not fixed.
+     - ``rejoin`` and ``frame_alias`` for the text. The count of nine is not covered by the bench and stays open.
+   * - E-7 A frame's joining row that counts first during a drop is dropped
+     - In a resume 8,000 cycles after a stall, the opening camera pauses three cycles after its first pixel and the joining camera's row counts first. Neither an opening row nor one after it, that row was dropped, and line 0 left as an overrun line where the specification requires it searched. The release behaves the same.
+     - medium
+     - A frame resumes at whichever camera's first row of it counts first, unless either camera's first row of that frame was dropped, and the frame is then dropped whole.
+     - ``long_stall`` (both orders), ``stall`` (the opening row dropped)
+
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs. Two mutants survive:
+
+* Mutant 98, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 10 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
+* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives again. It differs from the design only where the right queue's head has a lower line number than the left queue's head of the same frame. While a bench run of an earlier form of the change reached that state through E-7, where a frame's joining row was dropped and the opening row then resumed the frame, ``rejoin`` caught the mutant. With E-7 fixed, a frame's first rows are taken or dropped together. Rows of one camera arrive in name order, a row whose line was decided is ignored, a dropped line is taken again only at a new frame, and frame names no longer repeat within a row's wait, so no input found reaches the state. That argument is not proved, and the mutant stays open.
+
+Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
+
 Surviving mutants
 -----------------
 

@@ -160,7 +160,16 @@ A camera's row starts at a pixel with ``sol``. Its pixels are indexed from 0. Th
 * A row that ends at a ``sol`` with fewer than 1,024 pixels is short. Its missing pixels read as the word 0, so they never match and never serve as candidates. A short row sets the sticky bit SHORT_ROW_L or SHORT_ROW_R.
 * Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and set LONG_ROW_L or LONG_ROW_R.
 
-Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened if that ``sof`` came at most 3,456 cycles (three line periods) earlier and that frame has no ``sof`` from this camera yet. Otherwise the ``sof`` opens a new frame. A ``sof`` of the other camera in the same core cycle does not count as earlier. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
+Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened last if that ``sof`` came at most 3,456 cycles (three line periods) earlier and this camera has had no ``sof`` since that frame opened. Otherwise the ``sof`` opens a new frame, later than every frame opened before. A ``sof`` of the other camera in the same core cycle does not count as earlier, and an own ``sof`` in the cycle in which the other camera opens a frame counts as one since that frame opened. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
+
+A camera joins a frame at most once. Its next ``sof`` opens a new frame even within the pairing window, so a camera that sends two frames while the other camera sends one pairs only its first frame with it. The rows of its second frame pair only if the other camera joins that frame in turn, and their lines are otherwise overrun lines. The triangulation block thus never receives a line built from rows of two different frames of one camera.
+
+Frame expiry
+~~~~~~~~~~~~
+
+A row waits for its partner at most while 127 later frames open. When the 128th frame after a row's frame opens, that frame has expired. For expiry a frame opens when the first row of it, from either camera, starts to count (section Requests that meet, row Owed count and a frame's first row, gives when a row counts). Every line of an expired frame that is not yet decided becomes an overrun line at once, in order, whether its rows are stored, complete or still waiting for their search. A row that starts after its frame expired is dropped without output and sets DROPPED. For a row that starts in the very cycle in which its frame expires the outcome is free: it is dropped, ignored as a row of a decided line, or taken, and its line then leaves as an overrun line. A camera whose own frame expires, because it sent no ``sof`` while the other camera opened 128 frames, therefore loses its rows until its next ``sof``, which opens or joins a current frame.
+
+Expiry needs 128 frame openings while a line waits. Within the skew limits, with ``m_axis_tready`` high and lines no shorter than section Camera inputs gives, every line is decided long before that, so no line expires. It bounds how long storage and the owed count can be held by a row whose partner never comes, and it keeps a new frame from ever taking an old frame's name.
 
 After a core reset, and until the block is ready (bit READY of STATUS), the camera inputs ignore every pixel. From then on each camera input ignores pixels until its next ``sof``.
 
@@ -231,11 +240,12 @@ The stream follows AXI4-Stream. A beat is transferred in a cycle where ``m_axis_
 
 A line is 512 beats. Beat k of a line carries pixel 2k in bits 31:0 and pixel 2k + 1 in bits 63:32. ``m_axis_tlast`` is high on beat 511 and ``m_axis_tuser`` on beat 0 of line 0 of each frame.
 
-Lines leave in order of frame and line number. Every line that at least one camera delivers leaves exactly once, as a searched line or as an overrun line, unless it is dropped as described below. A line is searched when both of its rows were stored. It is an overrun line, all 512 beats of overrun results, in these cases:
+Lines leave in order of frame and line number. Every line that at least one camera delivers leaves exactly once, as a searched line or as an overrun line, unless it is dropped as described below or in section Frame expiry. A line is searched when both of its rows were stored. It is an overrun line, all 512 beats of overrun results, in these cases:
 
 * a row of the line was not stored, because its storage still held an unsearched line when its first pixel arrived;
 * the partner row did not arrive, because the other camera's next row has a later name;
-* the partner row did not start before the storage that the waiting row holds was needed by a row of the same camera four left rows or two right rows later.
+* the partner row did not start before the storage that the waiting row holds was needed by a row of the same camera four left rows or two right rows later;
+* the line's frame expired before the line was decided (section Frame expiry).
 
 Each overrun line sets the sticky bit OVERRUN and advances OVERRUN_COUNT.
 
@@ -519,22 +529,22 @@ Where two requests can meet on one register, counter, storage or port, the table
      - Checked by
    * - Register write and a control-domain reset
      - The control domain is in reset from ``ctrl_rst_n`` falling until the second rising ``clk_ctrl`` edge after it rises, or the third where the release lies close to an edge. No access is performed then and ``reg_ack`` is 0. A request that is high when the reset ends is performed at the next edge, even where it was already performed before the reset. A written register therefore holds the written value after the reset if ``reg_req`` was still high when the reset ended, and its reset value otherwise.
-     - ``reset_min`` asserts ``ctrl_rst_n``, alone and with ``core_rst_n``, for 160 ns at 10 ns steps across a WINDOW write, and checks that WINDOW reads either value and that the search uses the value read. Which of the two is kept is not checked by the bench. ``resets`` raises a read in the first cycle after the reset ends, and every run checks ``reg_ack`` low during the reset.
+     - ``reset_min`` asserts ``ctrl_rst_n``, alone and with ``core_rst_n``, for 160 ns at 10 ns steps across a WINDOW write and samples ``reg_req`` at the second to fourth ``clk_ctrl`` edges after the release. It requires the written value where the request was high at all three, the reset value where it was low at all three, and either value otherwise, and checks that the search uses the value read. ``resets`` raises a read in the first cycle after the reset ends, and every run checks ``reg_ack`` low during the reset.
    * - Register write and a core reset (``core_rst_n``, SOFT_RESET or loss of lock)
      - The register port and the registers lie outside the core domain, so the access is performed and acknowledged as usual and the register keeps the written value. The control side of the configuration crossing leaves reset two ``clk_ctrl`` edges after the core, copies WINDOW and GRADE in its first cycle out of reset, and the core loads that set and sets READY. A write acknowledged after that copy follows in the next hand-over. The first searched line after READY takes the newest set that has reached the core.
-     - ``reset_min`` asserts ``core_rst_n`` alone across a WINDOW write and checks that the search uses the value that WINDOW reads. It accepts the old value too, so that the write is kept is not checked by the bench. ``resets`` reads WINDOW and GRADE in the first cycle after ``core_rst_n`` and SOFT_RESET end, and ``config_reset`` writes just before each core reset.
+     - ``reset_min`` asserts ``core_rst_n`` alone across a WINDOW write and requires WINDOW to read the written value and the search to use it. ``resets`` reads WINDOW and GRADE in the first cycle after ``core_rst_n`` and SOFT_RESET end, and ``config_reset`` writes just before each core reset.
    * - Configuration write during a search
      - The search in progress and every later line of its frame keep the set that the frame's first searched line adopted. A new set is adopted only when the first searched line of a frame is decided, after every group of the earlier frame has left the lanes. For a write acknowledged less than 2 us before a frame's ``sof``, or after it, whether that frame or the next one takes the new set is free (section Configuration), and every line of the frame uses one set.
-     - ``offsets`` writes WINDOW and GRADE during the search of line 4 and the arrival of line 5 of a six-line frame, checks both lines against the old set and the next frame against the new one. A write less than 2 us before a ``sof`` is not checked by the bench.
+     - ``offsets`` writes WINDOW and GRADE during the search of line 4 and the arrival of line 5 of a six-line frame, checks both lines against the old set and the next frame against the new one. It then acknowledges a GRADE write about 1 us before a frame's ``sof`` and another while line 0 of a frame arrives, accepts either set for that frame but requires one set for all its lines, and requires the new set in the frame after it.
    * - SOFT_RESET and register accesses
      - The CONTROL write that sets SOFT_RESET is acknowledged as usual. The core's reset, and with it the reset of the control side of both crossings, is asserted from the ``clk_ctrl`` edge that performs the write, so READY reads 0 in the next access, and the sticky bits and OVERRUN_COUNT keep their values. Accesses while SOFT_RESET is 1 are performed as usual, and a WINDOW or GRADE write then is loaded as the core leaves reset. Clearing SOFT_RESET releases the core as the end of ``core_rst_n`` does.
-     - ``resets``, ``registers`` and ``config_reset`` set SOFT_RESET with traffic in flight or a configuration just written, wait up to 20 reads for READY to read 0 and check the searches after it. ``resets`` reads GRADE in the first cycle after the clearing write. That READY reads 0 in the very next access, and a configuration write while SOFT_RESET is 1, are not checked by the bench.
+     - ``resets``, ``registers`` and ``config_reset`` set SOFT_RESET with traffic in flight or a configuration just written and check the searches after it. ``config_reset`` requires READY to read 0 in the access right after the write that sets SOFT_RESET, and writes GRADE while SOFT_RESET is 1 and requires the new set from the first frame after READY. ``resets`` reads GRADE in the first cycle after the clearing write.
    * - Status event and an access to STATUS
      - A read in the ``clk_ctrl`` cycle in which an event arrives returns STATUS before the event. Where an event and a write that clears its bit meet in one ``clk_ctrl`` cycle, the bit stays set.
-     - Not checked by the bench. ``beyond_skew`` reads each row status bit before its event and eight ``clk_ctrl`` cycles after it, and every clearing write comes while no event is in flight.
+     - Not checked by the bench. The ``clk_ctrl`` cycle in which an event reaches STATUS cannot be seen at the ports, and the bench does not reach inside the design, so no run can place a read or a clearing write in that cycle. ``beyond_skew`` reads each row status bit before its event and eight ``clk_ctrl`` cycles after it, and every clearing write comes while no event is in flight.
    * - Overrun line and an access to OVERRUN_COUNT
      - A read in the cycle in which a count arrives returns the count before it. A write clears the count before the lines of its ``clk_ctrl`` cycle are added, so the count becomes the number of overrun lines that reach the control domain in that cycle, 1 for a single line.
-     - Not checked by the bench. ``registers`` writes OVERRUN_COUNT with no overrun line in flight.
+     - Not checked by the bench, since the cycle in which a count reaches OVERRUN_COUNT cannot be seen at the ports either. ``registers`` writes OVERRUN_COUNT with no overrun line in flight.
    * - Status event and a core reset
      - As section Resets gives, an event still in the crossing may be lost, and OVERRUN_COUNT can count an overrun line that the reset removes from the stream. Bits and counts that reached STATUS are kept.
      - ``stall`` resets the core while lines are dropped and accepts OVERRUN set and a higher count. ``resets``, ``beyond_skew`` and ``config_reset`` check that STATUS keeps its bits, set or cleared, across a core reset.
@@ -542,20 +552,26 @@ Where two requests can meet on one register, counter, storage or port, the table
      - The beat is withdrawn without a transfer: ``m_axis_tvalid`` falls as the reset is asserted, and the line is never completed.
      - ``stall`` resets the core with ``m_axis_tready`` low and a beat waiting, ``resets`` in the middle of a line. Both check ``m_axis_tvalid`` low through the reset.
    * - Both cameras' ``sof`` in one cycle
-     - A camera sees the other's ``sof`` from the next cycle on, so two ``sof`` in one cycle do not see each other. Each camera applies the pairing rule to the frames opened before. Where neither joins an earlier frame, both open a frame with the same number, one after the later of the two cameras' last frames, so their rows pair. A ``sof`` one cycle after the other's joins its frame.
-     - ``workload``, ``resets``, ``registers``, ``offsets`` and ``config_reset`` start both rows of most lines in one cycle, and ``frames`` starts the right row 17 cycles after the left or 9 cycles before it.
+     - A camera sees the other's ``sof`` from the next cycle on, so two ``sof`` in one cycle do not see each other. Each camera applies the pairing rule to the frames opened before. Where neither joins an earlier frame, both open one new frame together, so their rows pair. A ``sof`` one cycle after the other's joins its frame, unless its camera has had a ``sof`` since that frame opened.
+     - ``rejoin`` starts both cameras' frames in one cycle twice within the pairing window, where each pair opens a new frame, then one camera's frame one cycle after the other's, and requires every line searched. ``workload``, ``resets``, ``registers``, ``offsets`` and ``config_reset`` start both rows of most lines in one cycle, and ``frames`` starts the right row 17 cycles after the left or 9 cycles before it.
    * - Camera ``sof`` and the end of a core reset
      - The first pixel that the camera inputs can take is the one at the port in the cycle that ends with the edge setting READY. A frame whose ``sof`` comes earlier is ignored until the next ``sof``, on both cameras alike.
-     - ``resets`` starts a frame in the first cycle after ``core_rst_n``, SOFT_RESET and ``ctrl_rst_n`` end and checks that it is ignored, and the bench sends the next ``sof`` only after READY reads 1. A ``sof`` in the cycle in which READY is set is not checked by the bench.
+     - ``resets`` starts a frame in the first cycle after ``core_rst_n``, SOFT_RESET and ``ctrl_rst_n`` end and checks that it is ignored, and the bench sends the next ``sof`` only after READY reads 1. A ``sof`` in the cycle in which READY is set is not checked by the bench, since the edge that sets READY cannot be seen at the ports and the bench does not reach inside the design.
    * - Owed count and a frame's first row (drop and resume)
      - The block counts a row as started three cycles after its first pixel, and one cycle later for each cycle without a pixel before its second one. A line leaves the count two cycles after the cycle of its last beat. A row counted in the cycle in which the count falls sees the higher count. With the second pixel right after the first, a frame therefore resumes if its first pixel comes no earlier than one cycle before the last beat that brings the count below eight, and it is dropped whole otherwise. Where a left and a right row of different lines are counted in one cycle with seven lines owed, the left row is counted first and the right row's line is dropped.
-     - ``stall`` drops lines after a long stall, lets the count fall between the two cameras' ``sof`` of a frame, which is dropped whole, and resumes at the next frame. The bench keeps every frame start at least 32 cycles from a change of the owed count, so the meeting within those cycles, and two rows counted in one cycle with seven lines owed, are not checked by the bench.
+     - ``stall`` drops lines after a long stall, lets the count fall between the two cameras' ``sof`` of a frame, which is dropped whole, and resumes at the next frame. It then starts a left and a right row of different lines in one cycle with seven lines owed, and requires the left row's line to leave and the right camera's frame to be dropped. It holds the last beat that brings the count below eight so that a frame's first pixel comes one cycle before that beat, and requires the frame taken, and two cycles before it, and requires the frame dropped whole. Elsewhere the bench keeps every frame start at least 32 cycles from a change of the owed count.
    * - Overrun line 0 and the frame's configuration
      - Line 0 still carries ``m_axis_tuser`` on its first beat. The frame's set is adopted at its first searched line, so the lines after an overrun line 0 use the newest set, as line 0 would have.
-     - ``beyond_skew`` sends a left frame that no right ``sof`` joins and checks ``m_axis_tuser`` on its overrun line 0. A new configuration with an overrun line 0 is not checked by the bench.
+     - ``beyond_skew`` sends a left frame that no right ``sof`` joins and checks ``m_axis_tuser`` on its overrun line 0. ``offsets`` writes a new set and lets the right camera open a frame and lead by two rows, so that line 0 becomes an overrun line, and requires the later searched lines of that frame to use the new set.
    * - A row and the release of its storage
      - A staging row is free from the cycle after the last read of its line is issued, and a lane half from two cycles after the merge takes its line's last beat. A row counted in the cycle before that finds its storage held. Where no waiting row can give it up, the row is not stored and its line is an overrun line. This belongs to the free outcome beyond the skew limits.
-     - ``beyond_skew`` checks the order, the 512 beats and the content of every line beyond the skew limits, and accepts either outcome there. ``skew`` requires every line searched within them.
+     - ``beyond_skew`` checks the order, the 512 beats and the content of every line beyond the skew limits, and accepts either outcome there. ``frames`` requires every line searched within them.
+   * - A row and its frame's expiry
+     - A frame expires in the cycle in which the first row of the 128th later frame counts. A row of it that counts later is dropped and sets DROPPED, and so is every later row of a camera whose own frame expired, until that camera's next ``sof``. For a row that counts in the cycle of the expiry the outcome is free (section Frame expiry).
+     - ``frame_alias`` keeps the stream high while the left camera sends one row of a frame and the right camera opens 128 lone frames. It starts the left camera's next row of its frame one cycle after the first pixel of the 128th, so that the row counts one cycle after the expiry, and requires the row dropped and DROPPED set after a cleared status. ``frame_alias`` also requires the rows of a camera whose own frame expired dropped until its next ``sof``. A row that counts in the expiry cycle itself is not checked by the bench. With fewer than eight lines owed, lines of the 127 later frames have left before that row counts, so its line cannot leave in order, and during a drop the row is dropped as an owed line.
+   * - A frame's first rows during a drop, the joining camera's row counted first
+     - The rows of one frame can count in either camera's order, since a pause after a row's first pixel delays its count. During a drop a frame resumes at its first row that counts, whether that row's camera opened the frame or joined it, and the other camera's first row of the frame is then taken. Where either camera's first row of the frame was dropped, because eight lines were still owed when it counted, the other camera's first row is dropped too, and the frame is dropped whole.
+     - ``long_stall`` owes eight lines, drops a frame and resumes 8,000 cycles after the release with a frame whose opening camera leaves three cycles without a pixel after its first one, the other camera joining one cycle later, so that the joining row counts first. It does this with the left camera opening and again with the right, and requires line 0 and every later line searched. ``rejoin`` resumes in the same way 6,300 cycles after the release, within six line periods of the stall, and accepts line 0 as an overrun line. ``stall`` lets the count fall between the two cameras' ``sof`` of a frame, so that the opening row is dropped and the joining row counts after the fall, and requires the frame dropped whole and the next frame taken. The other order, a joining row dropped while eight lines are owed and the opening row counting after the fall, is not checked by the bench.
    * - Lane: right-row write and search read on the banks
      - A bank write takes the cycle after the lane takes a block's eighth pixel, or the row's last pixel, and the search read of that cycle slips one cycle. Results are unchanged and only the group takes longer.
      - ``workload``, at the top and at the lane (``+test=workload +clock=core``), searches while right rows arrive and checks every result, and its search rate includes the slips.
