@@ -25,14 +25,17 @@ bench:
 bench-lane:
 	signoff run signoff/stm_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 
-# Continuous integration: sign-off's function checks with mutants and coverage, the four-state reset check, and the lane
-# through global placement with its floorplan check and early constraint checks at both levels
+# Continuous integration: sign-off's function checks with mutants and coverage at both levels and on the ECO's
+# patched top, the four-state reset check, and the lane through global placement with its floorplan check and
+# early constraint checks at both levels
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff lock
 	signoff run signoff/huangshan_stm.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_top
 	signoff run signoff/stm_lane.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_lane
+	$(MAKE) eco-src
+	signoff run signoff/huangshan_stm_eco.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_eco
 	sh scripts/xcheck.sh
 	$(MAKE) global-place-lane check-floorplan-lane
 	signoff run signoff/stm_lane.toml --early build/stm_lane/5_1_global_place.odb --out build/signoff/early_lane
@@ -50,10 +53,10 @@ views: views-lane views-top $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)
 	@echo "views: top $(TOP_DIR)/6_final.gds, $(TOP_DIR)/8_final.v, $(TOP_DIR)/8_final.spef, $(TOP_SDC)"
 	@echo "views: PLL $(PLL_LEF) $(PLL_LIB_SLOW) $(PLL_LIB_FAST)"
 
-# Build both levels to GDS, sign each off, and run the project's own checks
+# Build both levels to GDS, sign each off, and run the project's own checks, then the same for the ECO's top
 # Every step runs, so that one failure does not hide the next; make fails at the end if any did.
 SIGNOFF_STEPS = signoff-lane signoff-top scan-shift-final flat-timing check-floorplan-lane check-floorplan-top check-own proofs \
-  check-antenna xcheck
+  check-antenna xcheck signoff-eco eco-checks
 
 signoff: views
 	@status=0; \

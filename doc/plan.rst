@@ -606,3 +606,60 @@ built from this RTL, and the netlists that sign-off judges are proved equal to i
        started the register from an unknown value. The change is in commit d22858e. The lane's first layout,
        synthesized just before it, was proved equal to the changed RTL, and the layouts built
        since are synthesized from it.
+
+ECO
+---
+
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera
+inputs and Frame expiry) by a functional ECO on the release's final top. The lanes, the top's
+outline and pins, and the RTL and scripts that build release 1.0 stay as they are. The patch in
+``eco/`` changes the camera input, the row sequencer and the top's wiring between them, with the
+bench, model and cases, and ``make`` applies it to a copy of the sources in ``build/eco/src``.
+
+The ECO stage reads the release's final top and changes only what the patch needs.
+
+1. Synthesis of the patched RTL, as the release's top was synthesized, gives the patched netlist.
+2. ``flow/netlist_diff.py`` compares it with the release's netlist. Registers, clock gates, macros
+   and ports match by name. Every other net of the patched netlist is proved equal to a net of the
+   release, or to the inverse of one, by a SAT solver on the combined logic, after random simulation
+   with refuted pairs fed back as patterns. What proves equal is taken from the release. The rest,
+   and the sinks whose source changed, is the patch.
+3. ``flow/top/eco_patch.tcl`` adds the patch's cells beside the logic they serve, removes the cells
+   that nothing reads any more, stitches each new register into the scan chain beside its nearest
+   neighbour, and clocks it from a new leaf buffer hung on the nearest branch of the existing tree
+   with room, since the tree's own leaves round the sequencer hold the kit's limit of eight sinks.
+   Every start cell is locked during legalization. Repair of slew, load, setup and hold then runs on
+   the global routes of the patch's nets only: every other net and every start cell away from them
+   is dont_touch. A start cell on a patch net may be resized, and is then legalized beside its old
+   place. The changed nets are routed globally and in detail, with the release's other wires kept.
+4. ``flow/top/eco_repair.tcl`` repairs setup and hold once more on the extracted wires, in the same
+   bounds, repairs antennas and reroutes what changed. The release's fix stage then runs twice, and
+   the release's final stage writes the views.
+
+The targets below bound what the stage may change. They follow from the netlist difference of the
+patched RTL, which adds 1,232 cells with 53 registers, removes 863 with 4 registers, and reconnects
+255 pins of kept cells (run record Frame-naming ECO, section Netlist difference).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - at most 2,000
+     - the 1,232 cells of the patch, with room for the repair's buffers and resized cells, the clock
+       leaves and the diodes, about 60% of the patch, as the release's own repair added about half
+       as many buffers as its synthesized logic had cells
+   * - ``cells_removed``
+     - at most 1,000
+     - the 863 cells that nothing reads, with the repeaters, hold buffers and diodes on their nets
+   * - ``cells_moved``
+     - at most 60
+     - only start cells on the patch's nets that repair resized may move, about 5% of the roughly 1,000
+       such cells
+   * - ``nets_rerouted``
+     - at most 4,000
+     - the about 1,900 nets of the patch, the nets of resized cells, and the nets of the release that
+       the router's markers name near new cells

@@ -2,6 +2,7 @@
 
 SBY ?= sby
 PROOF_DIR ?= build/proofs
+PROOF_SRC ?= .
 
 .PHONY: proofs proof-right-resumed
 
@@ -13,9 +14,10 @@ proofs: proof-right-resumed
 proof-right-resumed:
 	@echo "proofs: right_resumed never reset, stm_row_sequencer"
 	mkdir -p $(PROOF_DIR)
-	sed -f tests/proofs/right_resumed.sed rtl/stm_row_sequencer.sv > $(PROOF_DIR)/stm_row_sequencer_mutant.sv
+	sed -f $(PROOF_SRC)/tests/proofs/right_resumed.sed $(PROOF_SRC)/rtl/stm_row_sequencer.sv > $(PROOF_DIR)/stm_row_sequencer_mutant.sv
 	test "$$(grep -c "^      right_resumed <= " $(PROOF_DIR)/stm_row_sequencer_mutant.sv)" = 0
 	test "$$(grep -c "^    right_resumed <= right_resumed_next;" $(PROOF_DIR)/stm_row_sequencer_mutant.sv)" = 1
-	sed "s|@ROOT@|$(CURDIR)|; s|@WORK@|$(abspath $(PROOF_DIR))|" tests/proofs/right_resumed.sby > $(PROOF_DIR)/right_resumed.sby
+	sed "s|@ROOT@|$(abspath $(PROOF_SRC))|; s|@WORK@|$(abspath $(PROOF_DIR))|" $(PROOF_SRC)/tests/proofs/right_resumed.sby \
+	  > $(PROOF_DIR)/right_resumed.sby
 	$(SBY) -f $(PROOF_DIR)/right_resumed.sby
 	@echo "proofs: right_resumed PASS"

@@ -5,7 +5,12 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../extraction.tcl
 
-read_db $build_dir/7_fix2.odb
+# Read the last fix pass, or the stage that FINAL_INPUT names
+set final_input 7_fix2
+if {[info exists ::env(FINAL_INPUT)]} {
+  set final_input $::env(FINAL_INPUT)
+}
+read_db $build_dir/$final_input.odb
 
 # Write the final database and DEF
 # Both are written before extraction, which drops the router's patches from the database.

@@ -1,0 +1,124 @@
+# Functional ECO on the release 1.0 top
+
+ECO_PATCH ?= eco/frame_naming.patch
+ECO_SRC ?= build/eco/src
+ECO_DIR ?= build/huangshan_stm_eco
+ECO_SIGNOFF_DIR ?= build/signoff/huangshan_stm_eco
+STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-src synth-eco eco-top signoff-eco eco-checks
+
+# Apply the patch to a copy of the frozen sources
+# The copy holds the RTL, the bench, the model and the cases, which the patch changes together.
+ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null)
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	@echo "eco-src: $(ECO_PATCH) applied in $(ECO_SRC)"
+	touch $@
+eco-src: $(ECO_SRC)/applied
+
+# Synthesize the patched top as the release's top was synthesized
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(LANE_RTL) $(PLL_SLOW_LIB) flow/synth.tcl flow/synth.mk
+	@mkdir -p $(@D)
+	@echo "synth-eco: yosys, log in $(@D)/1_synth.log"
+	@SYNTH_TOP=huangshan_stm SYNTH_OUT=$(@D) SYNTH_FILES="$(ECO_RTL)" SYNTH_PARTITIONS=stm_lane SYNTH_PARTITION_FILES="$(LANE_RTL)" \
+	SYNTH_MACRO_LIBS="$(STAGING_SLOW_LIB) $(BANK_SLOW_LIB) $(PLL_SLOW_LIB)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_ABC=$(SYNTH_ABC) \
+	yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(@D)/1_synth.stat.txt
+synth-eco: $(ECO_DIR)/1_synth.v
+
+# Compare the release's netlist with the patched one
+# Logic that proves equal to a net of the release is taken from the release. The rest, with the sinks
+# that it feeds, is the patch.
+eco_json = JSON_MACRO_LIBS="$(STAGING_SLOW_LIB) $(PLL_SLOW_LIB) $(LANE_HANDOFF)/stm_lane_slow.lib" \
+  JSON_NETLIST=$(1) JSON_OUT=$(2) yosys -q -c flow/netlist_json.tcl
+$(ECO_DIR)/eco_diff.json: $(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(LANE_HANDOFF)/stm_lane_slow.lib flow/netlist_json.tcl \
+  flow/netlist_diff.py
+	$(call eco_json,$(TOP_DIR)/1_synth.v,$(ECO_DIR)/release_netlist.json)
+	$(call eco_json,$(ECO_DIR)/1_synth.v,$(ECO_DIR)/patched_netlist.json)
+	python3 flow/netlist_diff.py $(ECO_DIR)/release_netlist.json $(ECO_DIR)/patched_netlist.json --top huangshan_stm \
+	  --liberty $(STDCELL_SLOW_LIB) --out $@
+
+# Patch the release's final top, then extract, fix twice and finish as the release's top did
+eco_env = $(top_backend_env) BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/1_synth.v ECO_START=$(TOP_DIR)/8_final.odb \
+  ECO_DIFF=$(ECO_DIR)/eco_diff.json ECO_CHAINS=$(TOP_DIR)/scan_chains.txt
+eco_common = $(call stamps,flow/top/eco_common.tcl) $(top_backend_common)
+$(ECO_DIR)/9_patch_place.odb: $(TOP_DIR)/8_final.odb $(ECO_DIR)/eco_diff.json $(call stamps,flow/top/eco_patch.tcl) \
+  $(eco_common)
+	$(call run_stage,$(eco_env),flow/top/eco_patch.tcl,9_patch_place)
+$(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/9_patch_place.odb
+$(ECO_DIR)/9_patch.odb: $(ECO_DIR)/9_patch_place.odb $(call stamps,flow/top/eco_route.tcl) $(eco_common)
+	$(call run_stage,$(eco_env),flow/top/eco_route.tcl,9_patch)
+$(ECO_DIR)/9_patch.spef: $(ECO_DIR)/9_patch.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_patch,flow/extract.tcl,9_patch_extract)
+$(ECO_DIR)/9_repair.odb: $(ECO_DIR)/9_patch.spef $(call stamps,flow/top/eco_repair.tcl) $(eco_common)
+	$(call run_stage,$(eco_env),flow/top/eco_repair.tcl,9_repair)
+$(ECO_DIR)/9_repair.spef: $(ECO_DIR)/9_repair.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_repair,flow/extract.tcl,9_repair_extract)
+$(ECO_DIR)/9_fix.odb: $(ECO_DIR)/9_repair.spef $(top_fix_common)
+	$(call run_stage,$(eco_env) FIX_INPUT=9_repair FIX_STAGE=9_fix,flow/fix.tcl,9_fix)
+$(ECO_DIR)/9_fix.spef: $(ECO_DIR)/9_fix.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
+	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_fix,flow/extract.tcl,9_fix_extract)
+$(ECO_DIR)/9_fix2.odb: $(ECO_DIR)/9_fix.spef $(top_fix_common)
+	$(call run_stage,$(eco_env) FIX_INPUT=9_fix FIX_STAGE=9_fix2,flow/fix.tcl,9_fix2)
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/9_fix2.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
+	$(call run_stage,$(eco_env) FINAL_INPUT=9_fix2,flow/top/final.tcl)
+$(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.spef $(ECO_DIR)/8_final.v: $(ECO_DIR)/8_final.odb
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.odb $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
+	@echo "== 6_final.gds of the ECO"
+	$(PYTHON_EXE) flow/lane/gds.py $< $@ --top huangshan_stm --tech $(TOP_PLATFORM)/sg13g2.lyt \
+	  --lef $(TOP_LEFS) --gds $(TOP_GDS) $(LANE_GDS_FILE) --black-box stm_pll 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log; \
+	  exit $${PIPESTATUS[0]}
+eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/8_final.v $(ECO_DIR)/8_final.spef $(ECO_DIR)/scan_chains.txt
+
+# Count the ECO's cell changes against the release's top, and write the frozen part of its sign-off
+# configuration from them
+$(ECO_DIR)/reports/eco_cells.txt: $(ECO_DIR)/8_final.odb scripts/eco_cells.tcl
+	ECO_START_CELLS=$(ECO_DIR)/reports/9_patch_start_cells.txt ECO_CELLS_REPORT=$@ ECO_DB=$< \
+	  $(OPENROAD) -no_init -exit scripts/eco_cells.tcl
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DIR)/reports/eco_cells.txt
+	python3 scripts/eco_frozen.py $< --start $(TOP_DIR)/8_final.odb --out signoff/huangshan_stm_eco_frozen.toml
+
+# Sign the ECO's top off
+signoff-eco: eco-top views-lane $(ECO_SRC)/applied
+	signoff run signoff/huangshan_stm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Run the project's own checks on the ECO's top and the patched RTL
+# Each check runs, so that one failure does not hide the next.
+ECO_CHECKS = eco-flat-timing eco-scan-shift eco-floorplan eco-own eco-antenna eco-xcheck eco-proofs
+eco_levels = TOP_DIR=$(ECO_DIR) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) FLAT_DIR=build/flat_eco
+.PHONY: $(ECO_CHECKS)
+eco-checks:
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	  echo "== $$check $$(date +%T)"; \
+	  $(MAKE) --no-print-directory $$check || { echo "eco-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+eco-flat-timing:
+	$(MAKE) --no-print-directory $(eco_levels) flat-timing
+eco-scan-shift: $(ECO_DIR)/8_final.v $(LANE_DIR)/8_final.v
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(ECO_DIR) THREADS=$(THREADS) OUT=build/scan_shift_eco \
+	  LANE_VERILOG=$(LANE_DIR)/8_final.v TOP_VERILOG=$(ECO_DIR)/8_final.v sh scripts/scan_shift.sh
+eco-floorplan: $(ECO_DIR)/8_final.odb
+	$(top_env) CHECK_DB=$(ECO_DIR)/8_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	SUPPLY_CONFIG=signoff/huangshan_stm_eco.toml SUPPLY_DB=$(ECO_DIR)/8_final.odb $(OPENROAD) -no_init -exit \
+	  scripts/check_supply_points.tcl
+eco-own: $(ECO_SRC)/applied
+	@status=0; \
+	for target in check-pll check-topmetal2 check-hold-buffers; do \
+	  $(MAKE) --no-print-directory $(eco_levels) $$target || status=1; \
+	done; \
+	RTL_DIR=$(ECO_SRC)/rtl OUT=build/checks/latency_eco LIMIT=$(LATENCY_LIMIT) sh scripts/check_latency.sh || status=1; \
+	exit $$status
+eco-antenna: $(ECO_DIR)/6_final.gds
+	LAYOUT=$(ECO_DIR)/6_final.gds OUT=build/checks/antenna_eco sh scripts/check_antenna.sh
+eco-xcheck: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=build/xcheck_eco sh scripts/xcheck.sh
+eco-proofs: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory PROOF_SRC=$(ECO_SRC) PROOF_DIR=build/proofs_eco proofs
