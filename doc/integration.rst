@@ -7,6 +7,17 @@ Every measured figure below appears once, in a table that names the run it comes
 
 The block is signed off. Its sign-off on the release build ends in SIGNOFF PASS, as does the lane's, and flat timing across both levels and the stricter antenna check of the whole layout pass as well (section What was checked).
 
+Release 1.1
+-----------
+
+Release 1.1 changes how the block names and pairs camera frames (interface specification, section Camera inputs and its subsection Frame expiry) by a functional ECO on the release's top, so that its layout differs from release 1.0 only inside the top's core. For you as integrator the release keeps these as they are:
+
+* the top's outline, pins, pin order and LEF, and its power grid and supply points,
+* the four lanes, their layout, netlist and views, byte for byte,
+* the PLL's views and the clocking, the constraints of both modes and the port budgets below.
+
+These views are new with release 1.1: the top's GDS, gate-level netlist, SPEF at three corners and Liberty at three corners, written from the ECO's final top, and the flat timing reports across both levels. Release 1.1 has not been built for release yet, so the figures in the sections below are release 1.0's, and the ECO's figures on the release 1.0 build are in the run record Frame-naming ECO. The camera and stream ports behave as before within the skew limits. Beyond them, a frame that a camera sends while the other camera sends none is now never paired with a later frame, and frames that wait while 128 later frames open are dropped or leave as overrun lines, as the specification gives.
+
 Views
 -----
 

@@ -84,6 +84,10 @@ $(ECO_DIR)/reports/eco_cells.txt: $(ECO_DIR)/8_final.odb scripts/eco_cells.tcl
 eco-frozen: $(ECO_DIR)/reports/eco_cells.txt
 	python3 scripts/eco_frozen.py $< --start $(TOP_DIR)/8_final.odb --out signoff/huangshan_stm_eco_frozen.toml
 
+# Picture of the changed region round the row sequencer, for the run record
+runs/huangshan_stm_eco.png: $(ECO_DIR)/reports/eco_cells.txt scripts/eco_png.py
+	python3 scripts/eco_png.py $(ECO_DIR)/reports/eco_cells_boxes.txt $@ --area 1250 1050 1850 1450 --width 1200
+
 # Sign the ECO's top off
 signoff-eco: eco-top views-lane $(ECO_SRC)/applied
 	signoff run signoff/huangshan_stm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -231,3 +231,21 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 0
      -
      - Closure build
+   * - top ECO for frame naming, placement estimate repair, on the release build
+     - patch routed and extracted
+     - -2.13
+     - -138.3
+     - +0.040
+     -
+     - 0
+     -
+     - Frame-naming ECO
+   * - top ECO for frame naming, global-route repair, on the release build
+     - patch globally routed, detailed routing open
+     - +0.105
+     - 0.00
+     -
+     -
+     - 49
+     -
+     - Frame-naming ECO

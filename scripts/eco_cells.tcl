@@ -63,6 +63,26 @@ dict for {name entry} $start {
   }
 }
 
+# Write each logic cell's box with its kind, and the removed cells' places, for the picture
+set stream [open [file rootname $report]_boxes.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_fill $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set kind [expr {[dict exists $start $name] ? "kept" : "added"}]
+  set box [$inst getBBox]
+  puts $stream "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+dict for {name entry} $start {
+  if {![dict exists $present $name] && ![is_fill [lindex $entry 0]]} {
+    lassign $entry master x y
+    puts $stream "removed $x $y [expr {$x + 2000}] [expr {$y + 3780}]"
+  }
+}
+close $stream
+
 # Write the report, the counts first
 set stream [open $report w]
 dict for {kind count} $counts {

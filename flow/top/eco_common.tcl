@@ -120,7 +120,8 @@ proc read_start_cells {path} {
 }
 
 # Unroute the nets of every cell that is new, resized or moved since the last call
-# The first call takes the start database's cells as the reference.
+# The first call takes the start database's cells as the reference, unless the stage has set
+# eco_cell_places to the cells of its own input.
 proc unroute_changed_cells {start_cells} {
   global eco_cell_places
   set block [ord::get_db_block]
@@ -184,26 +185,50 @@ proc repair_with_attempts {command} {
   error "[lindex $command 0] stopped 20 times on nets whose global routes lost pins"
 }
 
-# Route in detail, then rip up and reroute the nets that the router's markers name
+# Route in detail, then rip up and reroute round the router's markers
 # A new cell under a kept wire can leave markers that the router does not clear in later passes: an
-# ECO routed with 64 passes stayed at 64 markers from the eighth pass on, and another at 32. The rounds
-# of rip-up name the nets, the kept ones included, and route them again along their guides.
+# ECO routed with 64 passes stayed at 64 markers from the eighth pass on, and another at 32. Ripping up
+# only the nets that the markers name left 59. Each round therefore unroutes every net on a cell within
+# the settings' window of a marker, the kept nets included, and routes them again along their guides.
 proc route_and_clear {stage passes rounds} {
   set ::route_iterations $passes
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set window [expr {int(5.0 * $units)}]
   set markers [route_in_detail $stage]
   for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
+    file copy -force $::build_dir/reports/${stage}_drc.rpt $::build_dir/reports/${stage}_drc_$round.rpt
     set stream [open $::build_dir/reports/${stage}_drc.rpt]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    set boxes {}
+    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+      [read $stream]] {
+      lappend boxes [list [expr {int($x1 * $units) - $window}] [expr {int($y1 * $units) - $window}] \
+        [expr {int($x2 * $units) + $window}] [expr {int($y2 * $units) + $window}]]
+    }
     close $stream
-    set unrouted 0
-    foreach entry $nets {
-      set net [[ord::get_db_block] findNet [string range $entry 4 end]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach marker $boxes {
+        lassign $marker x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
       }
     }
-    puts "ECO: rip-up round $round, $markers markers, $unrouted of [llength $nets] named nets unrouted"
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: rip-up round $round, $markers markers, [dict size $nets] nets round them unrouted"
     set markers [route_in_detail $stage]
   }
   return $markers

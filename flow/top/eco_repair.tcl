@@ -46,26 +46,8 @@ set moved [legalize_repair $start_cells]
 report_corners 9_repair_sized
 
 # Unroute the nets of every cell that the repair added, resized or moved, and route them again
-set unrouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $patch_cells $name] && [dict get $patch_cells $name] eq
-    [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
-    }
-  }
-}
-puts "ECO: unrouted $unrouted nets of repaired cells"
+set eco_cell_places $patch_cells
+unroute_changed_cells $start_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_repair_congestion.rpt
 set markers [route_and_clear 9_repair 12 3]
 

@@ -12,7 +12,8 @@ read_db $build_dir/9_patch_place.odb
 # Route the changed nets in detail
 set markers [route_and_clear 9_patch 12 3]
 if {$markers > 0} {
-  error "ECO: $markers routing markers remain"
+  write_db $build_dir/9_patch_markers.odb
+  error "ECO: $markers routing markers remain, database in 9_patch_markers.odb"
 }
 
 # Count the antenna violations on the new wires, which the repair stage repairs

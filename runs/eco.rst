@@ -1,0 +1,228 @@
+Frame-naming ECO
+================
+
+Release 1.1 fixes how frames are named and paired by a functional ECO on the signed-off top
+(design plan, section ECO). The interface specification states the rule in section Camera inputs,
+subsection Frame expiry and two new rows of the table in section Requests that meet, and the design
+review lists the faults found in the change (section Review of the frame-naming change). This record
+gives the reason lines from release 1.0, the netlist difference, the ECO stage's runs on the release
+build and what stays open.
+
+Reason
+------
+
+The patched bench, run once on the release's RTL (``signoff run`` with checks design and bench on the
+ECO's configuration, the sources of ``build/eco/src`` with ``rtl/`` taken from release 1.0), fails
+three of its twelve runs. These lines are the ECO's reason:
+
+::
+
+    fail run/test=rejoin: BENCH FAIL [451439.1 ns] frame 13 line 0 left searched, an overrun line was due
+    fail run/test=frame_alias: BENCH FAIL [248315.4 ns] frame 1 line 0 left searched, an overrun line was due
+    fail run/test=long_stall: BENCH FAIL [626193.9 ns] long stall: 6 lines still owed at cycle 72044
+
+The other nine runs pass on release 1.0. The same bench passes every run on the patched RTL.
+
+Bench
+-----
+
+The bench keeps sign-off's limit of twelve runs. ``reset_min`` covers both halves of its sweep in one
+run, and the former ``skew`` frames open ``frames``. ``rejoin``, ``frame_alias`` and ``long_stall``
+are the three runs of the design review's section Surviving mutants, each extended by the cases of
+the review of the change, and the checks of the meetings that the top can make were added to
+``reset_min``, ``offsets``, ``config_reset`` and ``stall``. Each new check was seen to fail on a
+scratch copy of the patched RTL with one fault put in, and none of those copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What it adds
+     - Release 1.0
+   * - ``rejoin``
+     - a camera's second ``sof`` within the pairing window of a frame it joined (the design review's
+       run), frames opened by both cameras in one cycle and then by one of them again (E-1), frames whose
+       joining row counts before the opening one, the first after reset among them (E-2), and a resume
+       6,300 cycles after a stall with the joining row first
+     - fails, first error above
+   * - ``frame_alias``
+     - 129 lone right frames while a left row waits (the design review's run), the right camera silent
+       while the left opens 255 frames and then sending ``sol`` rows (E-3), queue heads 128 frames
+       apart (E-4), and a row that counts one cycle after its frame expired
+     - fails, first error above
+   * - ``long_stall``
+     - a stall across 127 frames, so that the next frame lies 128 after the last decided line (E-5),
+       across 255 frames (mutant 93), and resumes whose joining row counts first, with the left camera
+       opening and with the right (E-7)
+     - fails, first error above
+   * - ``stall``
+     - a frame whose opening row is dropped and whose joining row counts after the owed count fell,
+       dropped whole, a right frame opened alone by a late ``sof``, and left and right rows of different
+       lines counted in one cycle with seven lines owed
+     - passes
+   * - ``reset_min``, ``offsets``, ``config_reset``
+     - the outcomes of the table's meetings that the top can make: which value a register keeps across a
+       control reset, a core reset during a write, configuration writes just before and after a frame's
+       ``sof``, READY in the access after SOFT_RESET and a write during it
+     - passes
+
+Netlist difference
+------------------
+
+``flow/netlist_diff.py`` compared the release's synthesized top, ``build/huangshan_stm/1_synth.v``,
+with the synthesis of the patched RTL, which ``make synth-eco`` writes with the release's script and
+settings. The patched netlist has 13,914 cells against the release's 13,667 (Yosys's statistics of
+the two runs), and both were read as Yosys writes them as JSON:
+
+::
+
+    netlist_diff: read 20341 and 20604 cells (1 s)
+    netlist_diff: 5957 registers, clock gates and macros matched by name (1 s)
+    netlist_diff: encoded 37890 variables (2 s)
+    netlist_diff: round 1: 5481 new nets proved equal to old ones, 6234 proofs, 753 refuted (17 s)
+    netlist_diff: round 2: 5528 new nets proved equal to old ones, 6440 proofs, 912 refuted (21 s)
+    netlist_diff: round 3: 5528 new nets proved equal to old ones, 6440 proofs, 912 refuted (21 s)
+    netlist_diff: 377 new nets proved equal to an old net inverted (22 s)
+    netlist_diff: add 1232 cells (53 registers), remove 863 (4 registers), reconnect 255 pins (29 s)
+
+The first comparison, by structure alone, found 5,607 cells to add. ABC maps the whole flat top at
+once, so unchanged logic comes out in other gates, and only the proofs of equal function bring the
+patch down to the logic that the change reaches. Most of it is the row sequencer's decision: the
+expiry of queue heads and of the last decided line enters the choice of the line to decide, and with
+it the next state of each queue entry, the storage counts, the feed and the configuration adoption.
+The 53 new registers are the cameras' claim flags and newest frame numbers, the sequencer's newest
+frame, the frames and lost flags of both cameras and the last dropped frame. The four removed
+registers held the flag of an opening row, which the sequencer no longer reads.
+
+ECO stage
+---------
+
+The stage was developed on the release build itself: each run below started from its final top
+(``build/huangshan_stm/8_final.odb`` of release 1.0, checksum f88a6e58) and the release's lane views,
+with the netlist difference of the same patched RTL or an earlier form of it, at 6 or 8 threads. The
+release's lane database and GDS were only read (checksums 7c36a8f2 and 20f98c99 before and after).
+
+The first run placed each new cell at the mean of its neighbours, the drivers of its clock and reset
+among them, so that the new registers landed up to a millimetre from their logic near the clock
+root, and it left the patch in synthesis's smallest sizes without buffers. Extracted, its worst path
+read -18.5 ns:
+
+::
+
+    9_fix_before slow: setup WNS -18.478 ns, TNS -2694.081 ns; hold WNS 0.165 ns, TNS 0.000 ns
+    9_fix_before slew, capacitance and fanout violators: 189, 28, 119
+
+Clock, reset and wide nets no longer place a cell, and each new register takes a new leaf buffer on
+the nearest branch of the tree with room, within 15 to 115 um of that branch's driver. The second
+form repaired the patch on the placement's estimate, with every other net and every start cell away
+from the patch kept dont_touch, and read -0.23 ns there but -2.1 ns once routed and extracted, on a
+sequencer path of twenty gates through long wires. A repair on the extracted wires only resized,
+since its rebuffering stopped on nets whose global routes had lost pins (RSZ-0074), and left the
+worst path where it was (TNS -138 to -30 ns, WNS -2.1 ns). The stage now repairs on the global routes
+of the patch's nets, as the release's route stage did with its margin of 0.3 ns, keeps each net that
+stops the repair and runs it again, and repairs once more on the extracted wires in a stage of its
+own.
+
+The last run took the patched RTL as committed. Its patch stage, at 8 threads, gave:
+
+::
+
+    ECO: add 1232 cells, remove 863, reconnect 255 pins
+    ECO: removed 930 cells
+    ECO: stitched 53 new flops into the chains
+    ECO: legalized 1242 new cells, the farthest 314.1 um from its planned place
+    ECO: repair may change 1871 nets and the cells on them, 21826 cells and 21350 nets are kept
+    9_patch_global slow: setup WNS -3.481 ns, TNS -325.509 ns; hold WNS -0.556 ns, TNS -61.744 ns
+    ECO: repair_design attempt 1 stopped on net _06445_, which is kept from now on
+    ECO: repair_design attempt 2 stopped on net g_link\[0\].u_feed_slice.skid_data\[13\], which is kept from now on
+    ECO: 0 firm start cells kept their masters, repair resized 39 start cells, 17 of them moved
+    9_patch_global_repair slow: setup WNS 0.105 ns, TNS 0.000 ns; hold WNS -0.556 ns, TNS -58.863 ns
+    9_patch_global_repair fast: setup WNS 2.995 ns, TNS 0.000 ns; hold WNS -0.230 ns, TNS -25.175 ns
+
+The ten new leaf buffers stand 15 to 115 um from their branches' drivers. The hold figures on the
+global routes lie on the release's own paths into the staging SRAMs, which repair may not touch, and
+which the release met on its extracted wires. The 17 resized start cells that moved are the only start
+cells off their places.
+
+Detailed routing did not close. The router's first 12 passes left 35 markers, and three rounds of
+rip-up of every net on a cell within 5 um of a marker (143, 148 and 148 nets) left 47 and 49:
+
+::
+
+    Detailed routing left 35 markers
+    ECO: rip-up round 1, 35 markers, 143 nets round them unrouted
+    ECO: rip-up round 2, 47 markers, 148 nets round them unrouted
+    ECO: rip-up round 3, 49 markers, 148 nets round them unrouted
+
+A detailed route of six passes on the placed database of the run before, which had the same
+repair, left 86 markers, of which the report shows 58 spacing and 27 short markers on Metal2, each between a new cell's pin or wire and a kept net's wire that passes over the new cell,
+such as ``_06935_`` beside ``eco_16249``. Those kept wires belong to nets whose cells lie away from the
+marker, so ripping up the nets of nearby cells does not free the track. An earlier form of the stage,
+which repaired on the placement's estimate, routed its patch with no marker left after 64 passes, so
+the markers come with the repair's buffers on the global routes, placed under kept wiring. The stage
+stops on any marker left, and the later stages of this run (extraction, repair on extracted wires,
+the two fix passes, the final database, sign-off and the project's checks) were not reached.
+
+Before and after
+----------------
+
+The ECO's top was not completed, so only the stage's own figures and the release's can be set side by
+side. Sign-off's frozen check on the routed patch of the earlier form of the stage, which repaired on
+the placement's estimate and routed with no marker left, on an earlier form of the RTL patch (1,148
+cells to add, before findings E-1 to E-7 were fixed), gives the change's size (``signoff run`` with
+check frozen).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Release 1.0 top
+     - ECO
+   * - setup, slow corner
+     - +0.201 ns, extracted
+     - +0.105 ns on the global routes, last run; not extracted
+   * - hold, fast corner
+     - +0.040 ns, extracted
+     - not reached
+   * - cells added, removed, resized, moved
+     - none
+     - 1,448, 910, 46 and 27, earlier form's routed patch
+   * - nets rerouted
+     - none
+     - 3,825, earlier form's routed patch
+   * - routing markers
+     - 0
+     - 49, last run
+   * - IR drop, DRC, LVS, antennas
+     - 0.74%, clean, clean, 0 markers
+     - not reached
+
+.. image:: huangshan_stm_eco.png
+
+The picture is that earlier run's routed patch round the row sequencer, 600 x 400 um from
+(1250, 1050) um: new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
+
+What failed or went unchecked
+-----------------------------
+
+* The ECO's top is not complete: its detailed routing leaves markers between new cells and kept
+  wires that pass over them (section ECO stage). A rip-up of the nets whose wires cross each marker's
+  window, not only those on nearby cells, or placing the repair's buffers clear of kept wiring, are
+  the next steps. Its extracted timing, fix passes, final database, sign-off, flat timing, scan shift,
+  antenna and other checks were not run.
+* The frozen part of the ECO's configuration, ``signoff/huangshan_stm_eco_frozen.toml``, was generated
+  from the earlier form's routed patch and must be generated again (``make eco-frozen``) from the
+  ECO's final top. The ECO's goals in the design plan are derived from the netlist difference and that
+  run, and have not been judged on a final top.
+* Release 1.1's build from a clean clone, its ``--release`` sign-off and its hand-off have not been
+  run.
+* Mutant 91 survives on the patched RTL (design review, section Surviving mutants).
+* The second camera's first row of a resumed frame is taken with eight lines owed (review finding
+  E-6), and five meetings of requests stay unchecked by the bench, each with its reason in the
+  interface specification, section Requests that meet.
+* The netlist difference matches registers by name, and the two registers that synthesis leaves
+  unnamed by the name of their input net. Its proofs cover the combinational logic between registers,
+  ports and macros only. That the patched database equals the patched synthesis is for sign-off's
+  equivalence check on a complete ECO, which was not reached.

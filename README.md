@@ -40,6 +40,24 @@ The table gives the release build's figures.
 | TopMetal2 lines wider than 5 um | 5 um apart over 50 um | none wider than 5 um, 5.00 um | check-topmetal2 |
 | Scan | four chains a level, shift without loss | 4 chains of 4,886 to 4,890 cells, no bit lost | make scan-shift-final |
 
+## Release 1.1, under way
+
+Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet: its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
+
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 7991f32; the layout figures from the ECO stage run on release 1.0's build (runs/eco.rst, section ECO stage).
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Bench on the patched RTL | every run passes | 17 items of 12 runs pass | ECO sign-off, bench |
+| New runs on release 1.0's RTL | fail, as the ECO's reason | `rejoin`, `frame_alias` and `long_stall` fail, the other nine pass | ECO bench with the release's RTL (runs/eco.rst, section Reason) |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20, survivors 91 and 98 | ECO sign-off, mutants |
+| Mutant 98 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
+| Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
+| Netlist difference | smallest patch | 1,232 cells added with 53 registers, 863 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
+| ECO's setup after repair | met | +0.105 ns on the global routes, not yet extracted | ECO stage, last run |
+| ECO's detailed routing | no marker | 49 markers left, not closed | ECO stage, last run |
+| ECO's sign-off, flat timing, own checks | SIGNOFF PASS, all pass | not reached | |
+
 ## What is closed and what is open
 
 Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and two passes of the fix stage, one unbroken `make signoff` with SIGNOFF PASS at both levels, the `--release` sign-off of both levels, the hand-off (`make handoff`) from that build, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
@@ -47,19 +65,21 @@ Closed: the specification, the review table with each case's test (doc/design_re
 Open:
 
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
-- Mutant 91 of the top's draw. The only inputs found that tell it apart make the design itself depart from the specification: a camera can join a frame that already has its start of frame, and frame numbers wrap after 128 frames of one camera alone or of a long stall. Scratch bench runs show the design failing both, and neither is in the bench (doc/design_review.rst, section Surviving mutants). The RTL was not changed, since it is frozen and a change needs a rebuild of both levels.
-- Ten meetings of requests that the bench does not check, listed in doc/interface.rst, section Requests that meet.
+- Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
+- Mutant 91 survives on the ECO's RTL. An earlier form of the change let `rejoin` catch it through the resume fault E-7, and with E-7 fixed no input found reaches it. The argument that none exists is not proved (doc/design_review.rst, section Surviving mutants).
+- The second camera's first row of a resumed frame is taken even with eight lines owed, so the owed count can reach nine (review finding E-6). Release 1.1 keeps this behaviour of release 1.0, and the bench does not check it.
+- Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench five, each with its reason in doc/interface.rst, section Requests that meet.
 - The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
 ## Using the repository
 
-You need the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
+You need the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`. The ECO's netlist difference needs the Python package `python-sat` (`pip install python-sat`), and its patch needs `patch` and `git`.
 
 The test command, which CI runs, is:
 
     make ci
 
-It checks the locked limits, runs the bench with mutants and coverage at both levels as sign-off does, runs the four-state reset check, takes the lane through global placement with its floorplan check, and runs sign-off's early constraint checks on the lane's placed database and the top's netlist.
+It checks the locked limits, runs the bench with mutants and coverage at both levels and on the ECO's patched top as sign-off does, runs the four-state reset check, takes the lane through global placement with its floorplan check, and runs sign-off's early constraint checks on the lane's placed database and the top's netlist.
 
 Other targets:
 
@@ -74,8 +94,12 @@ Other targets:
 | `make views-lane views-top` | both levels to GDS, with the lane's hand-off views in build/stm_lane/handoff |
 | `make views` | the hand-off views of both levels and the PLL |
 | `make flat-timing lane-budgets` | flat timing across both levels and the lane budgets, after both sign-off runs |
-| `make signoff` | every level to GDS, sign-off at each level, and the project's own checks |
+| `make signoff` | every level to GDS, sign-off at each level, and the project's own checks, then the ECO's top with its sign-off and checks |
 | `make handoff` | the views of both levels and the PLL, flat timing, the sign-off reports and a manifest in build/handoff, taken from the last `make signoff` without rebuilding, with the top's LEF and Liberty written from its final database, and a failure on any missing or empty view |
+| `make eco-src` | the release's sources with the ECO's patch applied, in build/eco/src |
+| `make eco-top` | the ECO's top from the release's final top: patched synthesis, netlist difference, patch, routing, repair, two fix passes, final database and GDS in build/huangshan_stm_eco |
+| `make signoff-eco eco-checks` | sign-off of the ECO's top, then flat timing, scan shift, floorplan, own checks, antennas, the four-state reset check and the mutant proof on it |
+| `make eco-frozen` | the frozen part of the ECO's sign-off configuration, written from the ECO's cell changes |
 | `make check-own` | the PLL, TopMetal2, hold-buffer and latency checks |
 | `make check-antenna` | the antenna check of the top's GDS with a stricter copy of the kit's deck, about 20 minutes |
 
@@ -91,6 +115,7 @@ Other targets:
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | model/ | the reference model and the case generator |
 | tb/, tests/ | the bench, its cases and the four-state reset check |
+| eco/ | the ECO's patch of the RTL, bench, model, cases and proof miter |
 | signoff/, designs/ | sign-off configuration, locked limits and design descriptions |
 | doc/ | the plan, the interface specification, the review table and integration notes |
 | runs/ | run records, pictures and report excerpts |
