@@ -158,7 +158,15 @@ rip-up of every net on a cell within 5 um of a marker (143, 148 and 148 nets) le
 A detailed route of six passes on the placed database of the run before, which had the same
 repair, left 86 markers, of which the report shows 58 spacing and 27 short markers on Metal2, each between a new cell's pin or wire and a kept net's wire that passes over the new cell,
 such as ``_06935_`` beside ``eco_16249``. Those kept wires belong to nets whose cells lie away from the
-marker, so ripping up the nets of nearby cells does not free the track. An earlier form of the stage,
+marker, so ripping up the nets of nearby cells does not free the track. In the last run's first route,
+at 10 threads, the 35 markers were 25 spacing and 10 short markers, most of them between new cells
+and the clock tree's wires, such as ``clknet_1_0_0_clock_region_spine1_1_out_regs`` beside
+``eco_21784``.
+
+A third form of the rip-up, committed with this record, also unroutes every signal net whose pins span
+a marker's window, and the nets that the markers name, clock nets among them. Its first round unrouted
+631 nets, and the router was at 66 markers after eight of its twelve passes when this record was
+written. Whether it closes is open. An earlier form of the stage,
 which repaired on the placement's estimate, routed its patch with no marker left after 64 passes, so
 the markers come with the repair's buffers on the global routes, placed under kept wiring. The stage
 stops on any marker left, and the later stages of this run (extraction, repair on extracted wires,
@@ -208,9 +216,9 @@ What failed or went unchecked
 -----------------------------
 
 * The ECO's top is not complete: its detailed routing leaves markers between new cells and kept
-  wires that pass over them (section ECO stage). A rip-up of the nets whose wires cross each marker's
-  window, not only those on nearby cells, or placing the repair's buffers clear of kept wiring, are
-  the next steps. Its extracted timing, fix passes, final database, sign-off, flat timing, scan shift,
+  wires that pass over them, the clock tree's among them (section ECO stage). The rip-up of every net
+  that crosses a marker's window was still running, and placing the patch's cells clear of kept
+  wiring is the other way. Its extracted timing, fix passes, final database, sign-off, flat timing, scan shift,
   antenna and other checks were not run.
 * The frozen part of the ECO's configuration, ``signoff/huangshan_stm_eco_frozen.toml``, was generated
   from the earlier form's routed patch and must be generated again (``make eco-frozen``) from the

@@ -187,9 +187,11 @@ proc repair_with_attempts {command} {
 
 # Route in detail, then rip up and reroute round the router's markers
 # A new cell under a kept wire can leave markers that the router does not clear in later passes: an
-# ECO routed with 64 passes stayed at 64 markers from the eighth pass on, and another at 32. Ripping up
-# only the nets that the markers name left 59. Each round therefore unroutes every net on a cell within
-# the settings' window of a marker, the kept nets included, and routes them again along their guides.
+# ECO routed with 64 passes stayed at 64 markers from the eighth pass on, and another at 32. The kept
+# wire in such a marker often belongs to a net whose cells lie away from it, so ripping up the nets on
+# nearby cells left 47 and 49. Each round therefore unroutes the nets that the markers name, the nets
+# on cells within 5 um of a marker, and every signal net whose pins span a marker's window, kept nets
+# included, and routes them again along their guides.
 proc route_and_clear {stage passes rounds} {
   set ::route_iterations $passes
   set block [ord::get_db_block]
@@ -199,14 +201,20 @@ proc route_and_clear {stage passes rounds} {
   for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
     file copy -force $::build_dir/reports/${stage}_drc.rpt $::build_dir/reports/${stage}_drc_$round.rpt
     set stream [open $::build_dir/reports/${stage}_drc.rpt]
+    set text [read $stream]
+    close $stream
     set boxes {}
-    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
-      [read $stream]] {
+    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
       lappend boxes [list [expr {int($x1 * $units) - $window}] [expr {int($y1 * $units) - $window}] \
         [expr {int($x2 * $units) + $window}] [expr {int($y2 * $units) + $window}]]
     }
-    close $stream
     set nets [dict create]
+    foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
     foreach inst [$block getInsts] {
       if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
         continue
@@ -217,7 +225,7 @@ proc route_and_clear {stage passes rounds} {
         if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
               dict set nets [$net getName] $net
             }
           }
@@ -225,10 +233,27 @@ proc route_and_clear {stage passes rounds} {
         }
       }
     }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set box [$net getTermBBox]
+      foreach marker $boxes {
+        lassign $marker x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
     }
-    puts "ECO: rip-up round $round, $markers markers, [dict size $nets] nets round them unrouted"
+    set unrouted 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts "ECO: rip-up round $round, $markers markers, $unrouted nets named by or crossing them unrouted"
     set markers [route_in_detail $stage]
   }
   return $markers

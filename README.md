@@ -42,7 +42,7 @@ The table gives the release build's figures.
 
 ## Release 1.1, under way
 
-Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet: its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
+Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet: the ECO's top does not route clean, so its sign-off and checks have not been reached, and its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
 
 The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 7991f32; the layout figures from the ECO stage run on release 1.0's build (runs/eco.rst, section ECO stage).
 
@@ -55,7 +55,7 @@ The table gives what has been run for release 1.1. The function checks come from
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
 | Netlist difference | smallest patch | 1,232 cells added with 53 registers, 863 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
 | ECO's setup after repair | met | +0.105 ns on the global routes, not yet extracted | ECO stage, last run |
-| ECO's detailed routing | no marker | 49 markers left, not closed | ECO stage, last run |
+| ECO's detailed routing | no marker | 49 markers left after three rounds of rip-up, not closed; a wider rip-up was running | ECO stage, last run |
 | ECO's sign-off, flat timing, own checks | SIGNOFF PASS, all pass | not reached | |
 
 ## What is closed and what is open
