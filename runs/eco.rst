@@ -234,3 +234,8 @@ What failed or went unchecked
   unnamed by the name of their input net. Its proofs cover the combinational logic between registers,
   ports and macros only. That the patched database equals the patched synthesis is for sign-off's
   equivalence check on a complete ECO, which was not reached.
+* Repeats left in the ECO's code: the Liberty function parser of ``flow/netlist_diff.py`` repeats the
+  token reader of ``scripts/cell_models.py``, which writes Verilog where the ECO needs a tree; the
+  unroute loop of ``unroute_changed_cells`` repeats the one in the fix stage, and the ECO's synthesis
+  rule repeats the top's. Sharing them means editing the fix stage and the synthesis rules that built
+  release 1.0, so they were left for a change that rebuilds it.
