@@ -631,9 +631,17 @@ The ECO stage reads the release's final top and changes only what the patch need
    Every start cell is locked during legalization. Repair of slew, load, setup and hold then runs on
    the global routes of the patch's nets only: every other net and every start cell away from them
    is dont_touch. A start cell on a patch net may be resized, and is then legalized beside its old
-   place. The changed nets are routed globally and in detail, with the release's other wires kept.
-4. ``flow/top/eco_repair.tcl`` repairs setup and hold once more on the extracted wires, in the same
-   bounds, repairs antennas and reroutes what changed. The release's fix stage then runs twice, and
+   place. Each legalization keeps cells from under the clock tree's Metal1 and Metal2 wires.
+4. ``flow/top/eco_route.tcl`` routes the changed nets in detail with every other routed net held as
+   fixed wiring for the session, so that the router cannot move the release's wires, the clock tree's
+   among them. A kept signal net whose Metal1 or Metal2 wire crosses a new cell is routed again, since
+   it may block the cell's pins. Routing runs in rounds of a session each: the first routes the
+   changed nets, and each later round also frees the nets that the markers so far name, except clock
+   nets with the tree's double-spacing rule. ``flow/top/eco_fill.tcl`` fills the rows once no marker
+   is left.
+5. ``flow/top/eco_repair.tcl`` repairs setup and hold once more on the extracted wires, in the same
+   bounds, and its changes are routed in rounds as the patch's were. ``flow/top/eco_antenna.tcl`` then
+   repairs antennas, up to three times, each repair routed in rounds. The release's fix stage then runs twice, and
    the release's final stage writes the views.
 
 The targets below bound what the stage may change. They follow from the netlist difference of the
@@ -661,5 +669,5 @@ patched RTL, which adds 1,232 cells with 53 registers, removes 863 with 4 regist
        such cells
    * - ``nets_rerouted``
      - at most 4,000
-     - the about 1,900 nets of the patch, the nets of resized cells, and the nets of the release that
-       the router's markers name near new cells
+     - the about 1,900 nets of the patch, the nets of resized cells, the about 550 kept signal nets
+       whose low wires cross a new cell, and the nets that the router's markers name

@@ -51,12 +51,42 @@ $(ECO_DIR)/9_patch_place.odb: $(TOP_DIR)/8_final.odb $(ECO_DIR)/eco_diff.json $(
   $(eco_common)
 	$(call run_stage,$(eco_env),flow/top/eco_patch.tcl,9_patch_place)
 $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/9_patch_place.odb
-$(ECO_DIR)/9_patch.odb: $(ECO_DIR)/9_patch_place.odb $(call stamps,flow/top/eco_route.tcl) $(eco_common)
-	$(call run_stage,$(eco_env),flow/top/eco_route.tcl,9_patch)
+
+# Route in rounds of a session each, until no marker is left
+# Arguments: the rounds' stage name, the input database, the output database, and the file of cell
+# places that the first round routes the changes against.
+eco_rounds = rm -f $(ECO_DIR)/$(3).odb; \
+  for round in 1 2 3 4 5 6 7 8 9 10; do \
+    echo "== $(1) round $$round $$(date +%T)"; \
+    $(eco_env) ROUTE_STAGE=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_PLACES=$(ECO_DIR)/reports/$(4) \
+      ROUTE_ROUND=$$round $(OPENROAD) -no_init -exit -log $(ECO_DIR)/logs/$(1)_$$round.log flow/top/eco_route.tcl \
+      || exit 1; \
+    test -f $(ECO_DIR)/$(3).odb && break; \
+  done; \
+  test -f $(ECO_DIR)/$(3).odb || { echo "ECO: $(1) left markers after ten rounds"; exit 1; }
+eco_route_scripts = $(call stamps,flow/top/eco_route.tcl flow/top/eco_fill.tcl flow/detail_route.tcl)
+$(ECO_DIR)/9_patch.odb: $(ECO_DIR)/9_patch_place.odb $(eco_route_scripts) $(eco_common)
+	@$(call eco_rounds,9_patch_route,9_patch_place,9_patch_routed,9_patch_start_cells.txt)
+	$(call run_stage,$(eco_env) FILL_INPUT=9_patch_routed FILL_OUTPUT=9_patch,flow/top/eco_fill.tcl,9_patch)
 $(ECO_DIR)/9_patch.spef: $(ECO_DIR)/9_patch.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_patch,flow/extract.tcl,9_patch_extract)
-$(ECO_DIR)/9_repair.odb: $(ECO_DIR)/9_patch.spef $(call stamps,flow/top/eco_repair.tcl) $(eco_common)
-	$(call run_stage,$(eco_env),flow/top/eco_repair.tcl,9_repair)
+
+# Repair on the extracted wires, route in rounds, then repair antennas and route again, up to three
+# times
+$(ECO_DIR)/9_repair.odb: $(ECO_DIR)/9_patch.spef $(call stamps,flow/top/eco_repair.tcl flow/top/eco_antenna.tcl) \
+  $(eco_route_scripts) $(eco_common)
+	$(call run_stage,$(eco_env),flow/top/eco_repair.tcl,9_repair_place)
+	@$(call eco_rounds,9_repair_route,9_repair_place,9_repair_routed,9_repair_places.txt)
+	@rm -f $(ECO_DIR)/reports/9_repair_routed_antenna_clean.txt; \
+	for antenna in 1 2 3; do \
+	  echo "== 9_repair antenna round $$antenna $$(date +%T)"; \
+	  $(eco_env) ANTENNA_INPUT=9_repair_routed $(OPENROAD) -no_init -exit \
+	    -log $(ECO_DIR)/logs/9_repair_antenna_$$antenna.log flow/top/eco_antenna.tcl || exit 1; \
+	  test -f $(ECO_DIR)/reports/9_repair_routed_antenna_clean.txt && break; \
+	  $(call eco_rounds,9_repair_antenna,9_repair_antenna,9_repair_routed,9_repair_antenna_places.txt); \
+	done; \
+	test -f $(ECO_DIR)/reports/9_repair_routed_antenna_clean.txt || { echo "ECO: antennas remain"; exit 1; }
+	$(call run_stage,$(eco_env) FILL_INPUT=9_repair_routed FILL_OUTPUT=9_repair,flow/top/eco_fill.tcl,9_repair)
 $(ECO_DIR)/9_repair.spef: $(ECO_DIR)/9_repair.odb $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_repair,flow/extract.tcl,9_repair_extract)
 $(ECO_DIR)/9_fix.odb: $(ECO_DIR)/9_repair.spef $(top_fix_common)

@@ -124,7 +124,28 @@ of the patch's nets, as the release's route stage did with its margin of 0.3 ns,
 stops the repair and runs it again, and repairs once more on the extracted wires in a stage of its
 own.
 
-The last run took the patched RTL as committed. Its patch stage, at 8 threads, gave:
+The patched RTL as committed, with every net free to the router, left 35 markers after the router's
+first 12 passes, 25 spacing and 10 short markers on Metal2, most of them between new cells and the
+clock tree's root nets, such as ``clknet_1_0_0_clock_region_spine1_1_out_regs`` beside ``eco_21784``.
+In that placement 124 clock nets had Metal1 or Metal2 wires over changed cells, 16 of them with the
+tree's double-spacing rule. More passes stopped at 32 markers, and rounds in the same session that
+ripped up the nets round the markers ended at 47, 49 and 66.
+
+The stage now differs in three ways, and the run below is the first with all of them.
+
+* Every legalization of the ECO keeps cells from under the clock tree's Metal1 and Metal2 wires, by a
+  placement blockage 0.5 um wider than each such shape, for the legalizer only. No clock net then
+  crosses a changed cell (none of 1,512, against 124 clock nets before).
+* Detailed routing holds every routed net that the change leaves alone: for the routing session each
+  becomes a special net whose wires are fixed shapes, and only the changed nets are routed. The 551
+  kept signal nets whose Metal1 or Metal2 wires cross a changed cell are routed again instead, since
+  they may block its pins.
+* Routing runs in rounds of a session each. The first routes the changed nets in five passes, and
+  each later round holds every net but those that the markers so far name, with the router's full
+  schedule.
+
+The run started from the release's final top as before, at 6 threads for the patch stage and 12 for
+routing. Its patch stage gave:
 
 ::
 
@@ -133,44 +154,58 @@ The last run took the patched RTL as committed. Its patch stage, at 8 threads, g
     ECO: stitched 53 new flops into the chains
     ECO: legalized 1242 new cells, the farthest 314.1 um from its planned place
     ECO: repair may change 1871 nets and the cells on them, 21826 cells and 21350 nets are kept
-    9_patch_global slow: setup WNS -3.481 ns, TNS -325.509 ns; hold WNS -0.556 ns, TNS -61.744 ns
-    ECO: repair_design attempt 1 stopped on net _06445_, which is kept from now on
-    ECO: repair_design attempt 2 stopped on net g_link\[0\].u_feed_slice.skid_data\[13\], which is kept from now on
-    ECO: 0 firm start cells kept their masters, repair resized 39 start cells, 17 of them moved
-    9_patch_global_repair slow: setup WNS 0.105 ns, TNS 0.000 ns; hold WNS -0.556 ns, TNS -58.863 ns
-    9_patch_global_repair fast: setup WNS 2.995 ns, TNS 0.000 ns; hold WNS -0.230 ns, TNS -25.175 ns
+    9_patch_global slow: setup WNS -3.342 ns, TNS -286.989 ns; hold WNS -0.556 ns, TNS -61.744 ns
+    ECO: 0 firm start cells kept their masters, repair resized 42 start cells, 25 of them moved
+    9_patch_global_repair slow: setup WNS 0.080 ns, TNS 0.000 ns; hold WNS -0.556 ns, TNS -56.802 ns
+    9_patch_global_repair fast: setup WNS 2.995 ns, TNS 0.000 ns; hold WNS -0.230 ns, TNS -24.245 ns
 
 The ten new leaf buffers stand 15 to 115 um from their branches' drivers. The hold figures on the
 global routes lie on the release's own paths into the staging SRAMs, which repair may not touch, and
-which the release met on its extracted wires. The 17 resized start cells that moved are the only start
+which the release met on its extracted wires. The 25 resized start cells that moved are the only start
 cells off their places.
 
-Detailed routing did not close. The router's first 12 passes left 35 markers, and three rounds of
-rip-up of every net on a cell within 5 um of a marker (143, 148 and 148 nets) left 47 and 49:
+Three faults of the router had to be worked round. It refuses the guides of a special net (DRT-0218),
+so the held nets' guides are set aside and restored after routing. With the release's access points
+in the database it corrupted its heap while writing new ones (SIGABRT in ``dbITerm::setAccessPoint``,
+seen under gdb), so the stage clears them first, as a session read from DEF has none. A second route
+in one session, after the first had held and released nets, refused the guides of three freed nets
+that a fresh session took, and went from 83 markers to 159 and then 200, where fresh sessions went
+from 85 to 25 and 12. A freed net whose guides the router still refuses stays held.
+
+The first round left 85 markers, and the later rounds, at 1 to 4 minutes each, left 25, 12, 6, 3
+and 3. The last three lay between freed signal nets and clock nets, which the stage then held in
+every case; clock nets without the tree's double-spacing rule are now freed too, and the run went on
+from its sixth round with that rule, at 12 threads:
 
 ::
 
-    Detailed routing left 35 markers
-    ECO: rip-up round 1, 35 markers, 143 nets round them unrouted
-    ECO: rip-up round 2, 47 markers, 148 nets round them unrouted
-    ECO: rip-up round 3, 49 markers, 148 nets round them unrouted
+    ECO: 9_patch_route round 1 left 85 markers, 134 signal nets named so far are free
+    ECO: 9_patch_route round 2 left 25 markers, 148 signal nets named so far are free
+    ECO: 9_patch_route round 3 left 12 markers, 155 signal nets named so far are free
+    ECO: 9_patch_route round 4 left 6 markers, 158 signal nets named so far are free
+    ECO: 9_patch_route round 5 left 3 markers, 158 signal nets named so far are free
+    ECO: 9_patch_route round 6 left 3 markers, 158 signal nets named so far are free
+    ECO: 9_patch_route round 7 left 1 markers, 162 signal nets named so far are free
+    ECO: released 23266 held nets
+    Every signal net has a wire
+    ECO: 18 nets over the antenna ratio
 
-A detailed route of six passes on the placed database of the run before, which had the same
-repair, left 86 markers, of which the report shows 58 spacing and 27 short markers on Metal2, each between a new cell's pin or wire and a kept net's wire that passes over the new cell,
-such as ``_06935_`` beside ``eco_16249``. Those kept wires belong to nets whose cells lie away from the
-marker, so ripping up the nets of nearby cells does not free the track. In the last run's first route,
-at 10 threads, the 35 markers were 25 spacing and 10 short markers, most of them between new cells
-and the clock tree's wires, such as ``clknet_1_0_0_clock_region_spine1_1_out_regs`` beside
-``eco_21784``.
+The eighth round left no marker. No round needed to hold a refused net again: the refusals came only
+with several routes in one session.
 
-A third form of the rip-up, committed with this record, also unroutes every signal net whose pins span
-a marker's window, and the nets that the markers name, clock nets among them. Its first round unrouted
-631 nets, and the router was at 66 markers after eight of its twelve passes when this record was
-written. Whether it closes is open. An earlier form of the stage,
-which repaired on the placement's estimate, routed its patch with no marker left after 64 passes, so
-the markers come with the repair's buffers on the global routes, placed under kept wiring. The stage
-stops on any marker left, and the later stages of this run (extraction, repair on extracted wires,
-the two fix passes, the final database, sign-off and the project's checks) were not reached.
+Extracted, the patched top misses setup by far more than its global routes showed:
+
+::
+
+    9_repair_before slow: setup WNS -3.250 ns, TNS -151.484 ns; hold WNS 0.104 ns, TNS 0.000 ns
+    9_repair_before fast: setup WNS 2.678 ns, TNS 0.000 ns; hold WNS 0.003 ns, TNS 0.000 ns
+    9_repair_sized slow: setup WNS -2.857 ns, TNS -14.475 ns; hold WNS 0.206 ns, TNS 0.000 ns
+
+The worst path runs from ``u_sequencer.right_head[2]`` through 25 cells to ``line_first``, and its
+last two gates, new cells of the patch, take 1.03 and 2.07 ns on their output nets. The patch's cells
+were legalized up to 314 um from their planned places, since the rows round the sequencer are full,
+and the repair on the extracted wires stopped six times on nets whose global routes had lost pins
+(RSZ-0074), each then kept as it was. The legalization, not the routing, sets this figure.
 
 Before and after
 ----------------

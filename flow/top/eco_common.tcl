@@ -1,5 +1,12 @@
 # Shared steps of the ECO's stages
 
+# Detailed routing of the changes, in rounds of a session each
+# The first round routes the changed nets in five passes: the markers stopped falling after five or
+# six, and each later pass took six minutes on one thread. Later rounds run the router's full
+# schedule on the few nets that they free.
+set eco_first_iterations 5
+set eco_round_iterations 20
+
 # Keep every net and cell away from the patch as it is
 # The patch's nets are those on a cell that the start database lacks. A start cell on such a net may be
 # resized; every other start cell and every other net is set dont_touch, so that repair cannot reach
@@ -89,7 +96,9 @@ proc legalize_repair {start_cells} {
     }
   }
   move_off_blocks
+  set keepouts [block_clock_wires]
   detailed_placement -max_displacement $::repair_displacement
+  unblock $keepouts
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -185,76 +194,296 @@ proc repair_with_attempts {command} {
   error "[lindex $command 0] stopped 20 times on nets whose global routes lost pins"
 }
 
-# Route in detail, then rip up and reroute round the router's markers
-# A new cell under a kept wire can leave markers that the router does not clear in later passes: an
-# ECO routed with 64 passes stayed at 64 markers from the eighth pass on, and another at 32. The kept
-# wire in such a marker often belongs to a net whose cells lie away from it, so ripping up the nets on
-# nearby cells left 47 and 49. Each round therefore unroutes the nets that the markers name, the nets
-# on cells within 5 um of a marker, and every signal net whose pins span a marker's window, kept nets
-# included, and routes them again along their guides.
-proc route_and_clear {stage passes rounds} {
-  set ::route_iterations $passes
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set window [expr {int(5.0 * $units)}]
-  set markers [route_in_detail $stage]
-  for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
-    file copy -force $::build_dir/reports/${stage}_drc.rpt $::build_dir/reports/${stage}_drc_$round.rpt
-    set stream [open $::build_dir/reports/${stage}_drc.rpt]
-    set text [read $stream]
-    close $stream
-    set boxes {}
-    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-      lappend boxes [list [expr {int($x1 * $units) - $window}] [expr {int($y1 * $units) - $window}] \
-        [expr {int($x2 * $units) + $window}] [expr {int($y2 * $units) + $window}]]
+# List the cells that are new, resized or moved since a record of places
+proc changed_cells {places} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
     }
-    set nets [dict create]
-    foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-      set net [$block findNet [string range $entry 4 end]]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
+    if {![dict exists $places $name]
+      || [dict get $places $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
     }
-    foreach inst [$block getInsts] {
-      if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      foreach marker $boxes {
-        lassign $marker x1 y1 x2 y2
-        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-              dict set nets [$net getName] $net
-            }
-          }
-          break
-        }
-      }
-    }
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-        continue
-      }
-      set box [$net getTermBBox]
-      foreach marker $boxes {
-        lassign $marker x1 y1 x2 y2
-        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-          dict set nets [$net getName] $net
-          break
-        }
-      }
-    }
-    set unrouted 0
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-      }
-    }
-    puts "ECO: rip-up round $round, $markers markers, $unrouted nets named by or crossing them unrouted"
-    set markers [route_in_detail $stage]
   }
-  return $markers
+  return $changed
+}
+
+# Record every cell's master and place
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# List a wire's shapes, each as a layer and a box or as a via and its point
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list via $via [$point x] [$point y] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [[$via getBottomLayer] getName]]
+      } else {
+        lappend shapes [list box [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [[$path_shape cget -layer] getName]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Hold every routed net that the change leaves alone as fixed wiring
+# The detailed router rips up any net round a marker, the clock tree's root nets too, and with the
+# patch's cells among the tree's wires it left 32 to 66 markers that it never cleared. A held net is
+# special for one routing session, so that the router sees its wires as fixed shapes and routes only
+# the rest. Nets on the changed cells are routed, with what wire they have. A signal net with a low
+# wire over a changed cell may block that cell's pins, so it is unrouted and routed again instead.
+# Clock nets stay held, and the patch keeps its cells from under them. The router stops on the guides
+# of a special net (DRT-0218), so held nets' guides are written to a file for release_wires, and each
+# held wire is detached from its net until release_wires, in the same session.
+proc hold_wires {cells guide_file free_nets} {
+  set block [ord::get_db_block]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set boxes [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend boxes "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set touched [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set low_layers {Metal1 Metal2}
+
+  # Clear the access points that the release's routing stored
+  # With them in the database, the router corrupted its heap while writing new ones (SIGABRT in
+  # dbITerm::setAccessPoint), as a session read from DEF, which has none, does not.
+  set pattern_count 0
+  foreach inst [$block getInsts] {
+    set pattern_count [expr {max($pattern_count, [$inst getPinAccessIdx] + 1)}]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      for {set index 0} {$index < $pattern_count} {incr index} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+
+  # Hold or unroute each routed net
+  set held {}
+  set crossing {}
+  set stream [open $guide_file w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || [dict exists $touched [$net getName]]
+      || [dict exists $free_nets [$net getName]]} {
+      continue
+    }
+    set shapes [wire_shapes [$net getWire]]
+    set clock [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
+    if {!$clock && [shapes_cross $shapes $boxes $bin $low_layers]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend crossing [$net getName]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        # Give the box a direction, 1 for horizontal and 2 for vertical
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction
+      }
+    }
+    puts $stream [list net [$net getName]]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      puts $stream [list guide [$net getName] [[$guide getLayer] getName] \
+        [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    dict set ::eco_held_wires [$net getName] $wire
+    $net setSpecial
+    lappend held $net
+  }
+  close $stream
+  puts "ECO: held [llength $held] routed nets, unrouted [llength $crossing] signal nets over [llength $cells]\
+    changed cells"
+}
+
+# Tell whether any shape on the low layers crosses a box of a binned set
+proc shapes_cross {shapes boxes bin layers} {
+  foreach shape $shapes {
+    if {[lindex $shape end] ni $layers} {
+      continue
+    }
+    lassign [lrange $shape end-4 end-1] x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        if {![dict exists $boxes "$x $y"]} {
+          continue
+        }
+        foreach box [dict get $boxes "$x $y"] {
+          lassign $box bx1 by1 bx2 by2
+          if {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Route the unrouted nets in detail with every other net held, and count the markers
+# The free nets are not held either. The router's log is captured, since it names each net whose
+# guides it refuses (DRT-0218): those are returned with the markers, or an empty count if the router
+# stopped on them.
+proc route_held {stage cells free_nets} {
+  set held_file $::build_dir/${stage}_held.txt
+  hold_wires $cells $held_file $free_nets
+
+  # Capture the router's log
+  # The capture returns an error's message in place of the result.
+  set markers [with_output_to_variable output [list route_in_detail $stage]]
+  puts $output
+  release_wires $held_file
+  set refused {}
+  foreach {all name} [regexp -all -inline {Guide is not connected to design for net (\S+)} $output] {
+    lappend refused $name
+  }
+  if {![string is integer -strict $markers]} {
+    if {[llength $refused] == 0} {
+      error "detailed routing stopped: $markers"
+    }
+    set markers ""
+  }
+  return [list $markers $refused]
+}
+
+# Replace a routed net's guides by the global cells that its wire passes
+# A kept net's guides come from the release's global route, before its fix stages resized and moved
+# cells, so they may miss a pin once the net is free. Its wire reaches every pin, so guides drawn
+# round the wire do too.
+proc guide_from_wire {net} {
+  set block [ord::get_db_block]
+  set step [lindex [[$block getGCellGrid] getGridX] 1]
+  $net clearGuides
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign [lrange $shape end-4 end-1] x1 y1 x2 y2
+    set box [odb::Rect]
+    $box init [expr {$x1 / $step * $step}] [expr {$y1 / $step * $step}] \
+      [expr {($x2 / $step + 1) * $step}] [expr {($y2 / $step + 1) * $step}]
+    if {[lindex $shape 0] eq "via"} {
+      set via [lindex $shape 1]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      odb::dbGuide_create $net $bottom $top $box 0
+      odb::dbGuide_create $net $top $bottom $box 0
+    } else {
+      set layer [lindex $shape 1]
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+  }
+}
+
+# Give the held nets back their wires and guides
+proc release_wires {guide_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set released 0
+  set stream [open $guide_file]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "net"} {
+      set net [$block findNet [lindex $line 1]]
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      [dict get $::eco_held_wires [$net getName]] attach $net
+      incr released
+      continue
+    }
+    lassign $line kind name layer via_layer x1 y1 x2 y2 congested to_term jumper
+    set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] $via_layer $box $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+  close $stream
+  puts "ECO: released $released held nets"
+}
+
+# Keep cells from under the clock tree's low wires while legalizing
+# The tree's nets have double spacing, and a new cell under one of their Metal2 wires leaves the
+# router a pin that it can reach only by moving the tree. Each low shape of a clock net becomes a
+# placement blockage, 0.5 um wider on each side, until unblock removes them.
+proc block_clock_wires {} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set keepouts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape end] ni {Metal1 Metal2}} {
+        continue
+      }
+      lassign [lrange $shape end-4 end-1] x1 y1 x2 y2
+      lappend keepouts [odb::dbBlockage_create $block [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] $y2]
+    }
+  }
+  puts "ECO: [llength $keepouts] placement blockages over the clock tree's low wires"
+  return $keepouts
+}
+
+# Remove the blockages of block_clock_wires
+proc unblock {keepouts} {
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
 }

@@ -515,7 +515,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+set keepouts [block_clock_wires]
 detailed_placement -max_displacement {600 600}
+unblock $keepouts
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -45,30 +45,15 @@ release_kept $kept
 set moved [legalize_repair $start_cells]
 report_corners 9_repair_sized
 
-# Unroute the nets of every cell that the repair added, resized or moved, and route them again
+# Unroute the nets of every cell that the repair added, resized or moved, and route them globally
+# The routing rounds that follow reach the cells changed since the recorded places.
 set eco_cell_places $patch_cells
 unroute_changed_cells $start_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_repair_congestion.rpt
-set markers [route_and_clear 9_repair 12 3]
-
-# Repair antennas on the patch's wires
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-  puts "Antenna round $round"
-  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-  set markers [route_and_clear 9_repair 12 3]
+set stream [open $build_dir/reports/9_repair_places.txt w]
+dict for {name entry} $patch_cells {
+  puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
 }
-if {$markers > 0} {
-  error "ECO: $markers routing markers remain"
-}
-if {[check_antennas] > 0} {
-  error "antenna violations remain after $antenna_rounds rounds"
-}
-stop_on_wireless_nets
-
-# Fill the rows again
-filler_placement $filler_cells
-global_connect
-check_placement
-write_db $build_dir/9_repair.odb
-report_stage_time 9_repair
+close $stream
+write_db $build_dir/9_repair_place.odb
+report_stage_time 9_repair_place

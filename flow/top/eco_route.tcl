@@ -1,30 +1,86 @@
-# Detailed routing of the ECO's patch
+# Detailed routing of the ECO's changes, one round a session
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../detail_route.tcl
 source [file dirname [info script]]/eco_common.tcl
 
-# Load the patched and globally routed top
-# Its changed nets have global routes and no wires, and every other net keeps the release's wires.
-read_db $build_dir/9_patch_place.odb
+# Read the round's input and the nets that earlier rounds freed
+# The first round routes the nets of every cell changed since the recorded places, with every other
+# routed net held. Each later round holds every net but those that the markers so far name, so that
+# the router may move both nets of a marker. On the release build, rounds that also freed every net
+# routed before went from 83 markers to 159, and rounds that freed only the named nets went from 85 to
+# 21 and 7. Each round is a session of its own: a second route in one session, after the first had
+# held and released nets, refused guides that a fresh session took, and did not converge.
+set stage $::env(ROUTE_STAGE)
+set round $::env(ROUTE_ROUND)
+set free_file $build_dir/reports/${stage}_free.txt
+set refused_file $build_dir/reports/${stage}_refused.txt
+set free_nets [dict create]
+set refused_nets [dict create]
+if {$round == 1} {
+  file delete $free_file $refused_file
+  read_db $build_dir/$::env(ROUTE_INPUT).odb
+  set cells [changed_cells [read_start_cells $::env(ROUTE_PLACES)]]
+  set ::route_iterations $eco_first_iterations
+} else {
+  read_db $build_dir/${stage}_round.odb
+  set cells {}
+  foreach {file names} [list $free_file free_nets $refused_file refused_nets] {
+    if {[file exists $file]} {
+      set stream [open $file]
+      foreach name [split [string trim [read $stream]] "\n"] {
+        dict set $names $name 1
+      }
+      close $stream
+    }
+  }
+  set ::route_iterations $eco_round_iterations
+}
+set block [ord::get_db_block]
+puts "ECO: $stage round $round, [dict size $free_nets] nets free, [dict size $refused_nets] refused before"
 
-# Route the changed nets in detail
-set markers [route_and_clear 9_patch 12 3]
-if {$markers > 0} {
-  write_db $build_dir/9_patch_markers.odb
-  error "ECO: $markers routing markers remain, database in 9_patch_markers.odb"
+# Route, and hold again any freed net whose guides the router refuses
+# In a session that had routed once before, the router refused the guides of three freed nets
+# (DRT-0218), guides drawn round their wires too. A net refused so stays held in later rounds.
+lassign [route_held $stage $cells $free_nets] markers refused
+if {$markers eq ""} {
+  set stream [open $refused_file a]
+  foreach name $refused {
+    puts $stream $name
+  }
+  close $stream
+  puts "ECO: the router refused the guides of [llength $refused] freed nets, which stay held"
+  write_db $build_dir/${stage}_round.odb
+  exit
 }
 
-# Count the antenna violations on the new wires, which the repair stage repairs
-# repair_antennas crashed in a session that had removed cells while the router's record was open
-# (SIGSEGV in setDiodeLoc), so the next stage repairs them in a session of its own.
-puts "ECO: [check_antennas] nets over the antenna ratio, left to the repair stage"
-stop_on_wireless_nets
+# Free the nets that the markers name for the next round
+# Clock nets with the tree's double-spacing rule stay held. The leaf and trunk nets that the markers
+# named had none, and the last markers of a run lay between them and freed signal nets.
+if {$markers > 0} {
+  file copy -force $build_dir/reports/${stage}_drc.rpt $build_dir/reports/${stage}_drc_$round.rpt
+  set stream [open $build_dir/reports/${stage}_drc.rpt]
+  set named [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set stream [open $free_file a]
+  foreach entry $named {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"
+      || [dict exists $refused_nets [$net getName]] || [dict exists $free_nets [$net getName]]} {
+      continue
+    }
+    guide_from_wire $net
+    dict set free_nets [$net getName] 1
+    puts $stream [$net getName]
+  }
+  close $stream
+  puts "ECO: $stage round $round left $markers markers, [dict size $free_nets] signal nets named so far are free"
+  write_db $build_dir/${stage}_round.odb
+  exit
+}
 
-# Fill the rows again
-filler_placement $filler_cells
-global_connect
-check_placement
-write_db $build_dir/9_patch.odb
-report_stage_time 9_patch
+# Write the routed database once no marker is left
+stop_on_wireless_nets
+write_db $build_dir/$::env(ROUTE_OUTPUT).odb
+report_stage_time ${stage}_round_$round
