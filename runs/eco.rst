@@ -210,11 +210,9 @@ and the repair on the extracted wires stopped six times on nets whose global rou
 Before and after
 ----------------
 
-The ECO's top was not completed, so only the stage's own figures and the release's can be set side by
-side. Sign-off's frozen check on the routed patch of the earlier form of the stage, which repaired on
-the placement's estimate and routed with no marker left, on an earlier form of the RTL patch (1,148
-cells to add, before findings E-1 to E-7 were fixed), gives the change's size (``signoff run`` with
-check frozen).
+The ECO's top was not completed: the run reached the repair stage on the extracted wires, and the
+figures below come from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
+routed patch, ``9_patch.odb``, against the release's final top.
 
 .. list-table::
    :header-rows: 1
@@ -225,36 +223,38 @@ check frozen).
      - ECO
    * - setup, slow corner
      - +0.201 ns, extracted
-     - +0.105 ns on the global routes, last run; not extracted
+     - -3.250 ns extracted after routing, -2.857 ns after the repair on the extracted wires
    * - hold, fast corner
      - +0.040 ns, extracted
-     - not reached
+     - +0.003 ns extracted after routing, +0.026 ns after the repair
    * - cells added, removed, resized, moved
      - none
-     - 1,448, 910, 46 and 27, earlier form's routed patch
-   * - nets rerouted
+     - 1,470, 930, 42 and 25 in the routed patch
+   * - nets routed again
      - none
-     - 3,825, earlier form's routed patch
+     - the patch's nets, 551 kept signal nets over changed cells and the 162 nets that the markers named
    * - routing markers
      - 0
-     - 49, last run
+     - 0 after eight rounds in the patch
    * - IR drop, DRC, LVS, antennas
      - 0.74%, clean, clean, 0 markers
-     - not reached
+     - not reached; 18 nets over the antenna ratio before the repair stage's antenna rounds
 
 .. image:: huangshan_stm_eco.png
 
-The picture is that earlier run's routed patch round the row sequencer, 600 x 400 um from
-(1250, 1050) um: new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
+The picture is this run's routed patch round the row sequencer, 600 x 400 um from (1250, 1050) um:
+new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
 
 What failed or went unchecked
 -----------------------------
 
-* The ECO's top is not complete: its detailed routing leaves markers between new cells and kept
-  wires that pass over them, the clock tree's among them (section ECO stage). The rip-up of every net
-  that crosses a marker's window was still running, and placing the patch's cells clear of kept
-  wiring is the other way. Its extracted timing, fix passes, final database, sign-off, flat timing, scan shift,
-  antenna and other checks were not run.
+* The ECO's top is not complete. Its patch routes clean, but extracted it misses setup by 3.25 ns,
+  2.86 ns after the repair on the extracted wires, on a sequencer path whose last new gate drives a
+  900 um net: the patch's cells were legalized up to 314 um from their planned places, and the global
+  routes' estimate, on which the patch was repaired, read that path as met. The fix passes, final
+  database, sign-off, flat timing, scan shift, antenna and other checks were not run on it. Placing
+  the patch nearer its logic, with room made round the sequencer, and repairing long patch nets by
+  their length, are the next steps.
 * The frozen part of the ECO's configuration, ``signoff/huangshan_stm_eco_frozen.toml``, was generated
   from the earlier form's routed patch and must be generated again (``make eco-frozen``) from the
   ECO's final top. The ECO's goals in the design plan are derived from the netlist difference and that

@@ -249,3 +249,12 @@ Each row is a run that decided something. Timing is the slow corner in functiona
      - 49
      -
      - Frame-naming ECO
+   * - top ECO for frame naming, held wiring and routing rounds, on the release build
+     - patch routed and extracted, repaired on the extracted wires
+     - -2.857
+     - -14.5
+     - +0.026
+     -
+     - 0
+     -
+     - Frame-naming ECO
