@@ -641,7 +641,8 @@ The ECO stage reads the release's final top and changes only what the patch need
    is left.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold once more on the extracted wires, in the same
    bounds, and its changes are routed in rounds as the patch's were. ``flow/top/eco_antenna.tcl`` then
-   repairs antennas, up to three times, each repair routed in rounds. The release's fix stage then runs twice, and
+   places a diode beside each gate pin over the antenna ratio, up to three times, each time routed in
+   rounds. The release's fix stage then runs twice, and
    the release's final stage writes the views.
 
 The targets below bound what the stage may change. They follow from the netlist difference of the

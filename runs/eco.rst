@@ -201,6 +201,16 @@ Extracted, the patched top misses setup by far more than its global routes showe
     9_repair_before fast: setup WNS 2.678 ns, TNS 0.000 ns; hold WNS 0.003 ns, TNS 0.000 ns
     9_repair_sized slow: setup WNS -2.857 ns, TNS -14.475 ns; hold WNS 0.206 ns, TNS 0.000 ns
 
+The repair resized or added 735 cells, and their routing, in the same rounds, left 200, 40, 18, 5, 1
+and 1 markers and none after the seventh round. 21 nets then broke the antenna ratio at 23 gate pins.
+``repair_antennas`` stopped with SIGSEGV in ``setDiodeLoc`` on this database, in a session of its own,
+as it had in a session that had removed cells, so ``flow/top/eco_antenna.tcl`` places one diode beside
+each such pin itself, legalizes the diodes alone and leaves their nets to the routing rounds. Three
+such rounds left 18, 18 and 18 nets over the ratio, each routed clean in two routing rounds: a
+diode beside the gate did not lower ``check_antennas``'s cumulative Metal3 ratio of those nets (215 to
+508 against 200), so the stage stopped there, before its fill, and its extraction, fix passes, final
+database, sign-off and checks were not run. Why the diodes do not count is not traced.
+
 The worst path runs from ``u_sequencer.right_head[2]`` through 25 cells to ``line_first``, and its
 last two gates, new cells of the patch, take 1.03 and 2.07 ns on their output nets. The patch's cells
 were legalized up to 314 um from their planned places, since the rows round the sequencer are full,
@@ -210,8 +220,8 @@ and the repair on the extracted wires stopped six times on nets whose global rou
 Before and after
 ----------------
 
-The ECO's top was not completed: the run reached the repair stage on the extracted wires, and the
-figures below come from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
+The ECO's top was not completed: the run reached the antenna rounds after the repair on the extracted
+wires, and the figures below come from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
 routed patch, ``9_patch.odb``, against the release's final top.
 
 .. list-table::
@@ -238,7 +248,7 @@ routed patch, ``9_patch.odb``, against the release's final top.
      - 0 after eight rounds in the patch
    * - IR drop, DRC, LVS, antennas
      - 0.74%, clean, clean, 0 markers
-     - not reached; 18 nets over the antenna ratio before the repair stage's antenna rounds
+     - not reached; ``check_antennas`` finds 18 nets over the ratio after three rounds of diodes
 
 .. image:: huangshan_stm_eco.png
 
@@ -248,6 +258,9 @@ new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
 What failed or went unchecked
 -----------------------------
 
+* The ECO's antenna rounds leave 18 nets over ``check_antennas``'s Metal3 ratio, with a diode beside
+  each violating gate, and ``repair_antennas`` stops with SIGSEGV on the ECO's database. The stage
+  stops there.
 * The ECO's top is not complete. Its patch routes clean, but extracted it misses setup by 3.25 ns,
   2.86 ns after the repair on the extracted wires, on a sequencer path whose last new gate drives a
   900 um net: the patch's cells were legalized up to 314 um from their planned places, and the global

@@ -8,7 +8,8 @@ source [file dirname [info script]]/eco_common.tcl
 # A session with none only records that, and the stage's loop ends.
 set input $::env(ANTENNA_INPUT)
 read_db $build_dir/$input.odb
-set violations [check_antennas]
+set report $build_dir/reports/${input}_antenna.rpt
+set violations [check_antennas -report_file $report]
 puts "ECO: $violations nets over the antenna ratio"
 if {$violations == 0} {
   set stream [open $build_dir/reports/${input}_antenna_clean.txt w]
@@ -18,18 +19,59 @@ if {$violations == 0} {
 }
 
 # Record the cells before the repair, whose new diodes the next routing round reaches
+set block [ord::get_db_block]
 set stream [open $build_dir/reports/9_repair_antenna_places.txt w]
 dict for {name entry} [cell_places] {
   puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
 }
 close $stream
 
-# Insert diodes and route their nets globally
-set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# List each gate pin that the report marks over a ratio
+# repair_antennas stopped with SIGSEGV in setDiodeLoc on the ECO's database, whose removed cells
+# leave gaps among its instances, so the diodes are placed here.
+set stream [open $report]
+set targets [dict create]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+    continue
+  }
+  if {[string match *VIOLATED* $line]} {
+    dict set targets "$inst_name/$pin_name" [list $net_name $inst_name $pin_name]
+  }
 }
-global_route -start_incremental
-repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-global_route -end_incremental
+close $stream
+
+# Place a diode beside each such gate, and legalize the diodes alone
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes {}
+set index 0
+dict for {key target} $targets {
+  lassign $target net_name inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  while {[$block findInst eco_diode_[incr index]] ne "NULL"} {}
+  set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$block findNet $net_name]
+  lappend diodes $diode
+}
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set keepouts [block_clock_wires]
+detailed_placement -max_displacement $repair_displacement
+unblock $keepouts
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: placed [llength $diodes] antenna diodes beside [dict size $targets] gate pins over the ratio"
 write_db $build_dir/9_repair_antenna.odb
