@@ -205,11 +205,29 @@ The repair resized or added 735 cells, and their routing, in the same rounds, le
 and 1 markers and none after the seventh round. 21 nets then broke the antenna ratio at 23 gate pins.
 ``repair_antennas`` stopped with SIGSEGV in ``setDiodeLoc`` on this database, in a session of its own,
 as it had in a session that had removed cells, so ``flow/top/eco_antenna.tcl`` places one diode beside
-each such pin itself, legalizes the diodes alone and leaves their nets to the routing rounds. Three
-such rounds left 18, 18 and 18 nets over the ratio, each routed clean in two routing rounds: a
-diode beside the gate did not lower ``check_antennas``'s cumulative Metal3 ratio of those nets (215 to
-508 against 200), so the stage stopped there, before its fill, and its extraction, fix passes, final
-database, sign-off and checks were not run. Why the diodes do not count is not traced.
+each such pin itself and legalizes the diodes alone. A first form left each diode's net with its
+wire, and three rounds left 18, 18 and 18 nets over the ratio (cumulative Metal3 ratios of 215 to 508
+against 200), as if no diode counted, which points to the routing rounds leaving a net that kept its
+wire unjoined to its new diode (not checked). The stage now unroutes each diode's net and routes it globally again while the diode joins
+it, and the rounds route it in detail:
+
+::
+
+    ECO: 21 nets over the antenna ratio
+    ECO: placed 23 antenna diodes beside 23 gate pins over the ratio, 21 nets unrouted
+    ECO: 9_repair_antenna round 1 left 1 markers, 2 signal nets named so far are free
+    ECO: 1 nets over the antenna ratio
+    ECO: placed 1 antenna diodes beside 1 gate pins over the ratio, 1 nets unrouted
+    ECO: 0 nets over the antenna ratio
+
+With the repair's cells routed and the diodes in, the release's fix stage read the top again and
+left it far from met:
+
+::
+
+    9_fix_before slow: setup WNS -3.269 ns, TNS -34.433 ns; hold WNS 0.204 ns, TNS 0.000 ns
+    9_fix_before fast: setup WNS 2.678 ns, TNS 0.000 ns; hold WNS 0.023 ns, TNS 0.000 ns
+    9_fix_sized slow: setup WNS -2.890 ns, TNS -27.089 ns; hold WNS 0.204 ns, TNS 0.000 ns
 
 The worst path runs from ``u_sequencer.right_head[2]`` through 25 cells to ``line_first``, and its
 last two gates, new cells of the patch, take 1.03 and 2.07 ns on their output nets. The patch's cells
@@ -220,7 +238,7 @@ and the repair on the extracted wires stopped six times on nets whose global rou
 Before and after
 ----------------
 
-The ECO's top was not completed: the run reached the antenna rounds after the repair on the extracted
+The ECO's top was not completed: the run reached the fix passes after the repair on the extracted
 wires, and the figures below come from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
 routed patch, ``9_patch.odb``, against the release's final top.
 
@@ -248,7 +266,7 @@ routed patch, ``9_patch.odb``, against the release's final top.
      - 0 after eight rounds in the patch
    * - IR drop, DRC, LVS, antennas
      - 0.74%, clean, clean, 0 markers
-     - not reached; ``check_antennas`` finds 18 nets over the ratio after three rounds of diodes
+     - not reached; ``check_antennas`` finds none after two rounds of diodes (24 diodes)
 
 .. image:: huangshan_stm_eco.png
 
@@ -258,9 +276,8 @@ new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
 What failed or went unchecked
 -----------------------------
 
-* The ECO's antenna rounds leave 18 nets over ``check_antennas``'s Metal3 ratio, with a diode beside
-  each violating gate, and ``repair_antennas`` stops with SIGSEGV on the ECO's database. The stage
-  stops there.
+* ``repair_antennas`` stops with SIGSEGV on the ECO's database, so the stage places its own diodes,
+  one a violating gate pin and round. The kit's stricter antenna deck was not run on the ECO.
 * The ECO's top is not complete. Its patch routes clean, but extracted it misses setup by 3.25 ns,
   2.86 ns after the repair on the extracted wires, on a sequencer path whose last new gate drives a
   900 um net: the patch's cells were legalized up to 314 um from their planned places, and the global

@@ -45,6 +45,14 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Place a diode beside each such gate, and legalize the diodes alone
+# The global router's record is open while the diodes join their nets, so that it routes those nets
+# again. With the nets keeping their wires, three rounds of diodes left 18 of 21 nets over the ratio,
+# as if no diode counted.
+set_routing_layers -signal [join $global_route_layers -] -clock [join $global_route_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes {}
 set index 0
@@ -73,5 +81,17 @@ unblock $keepouts
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO: placed [llength $diodes] antenna diodes beside [dict size $targets] gate pins over the ratio"
+
+# Unroute the diodes' nets and route them globally
+set unrouted 0
+foreach diode $diodes {
+  set wire [[[$diode findITerm A] getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+global_route -end_incremental
+puts "ECO: placed [llength $diodes] antenna diodes beside [dict size $targets] gate pins over the ratio,\
+  $unrouted nets unrouted"
 write_db $build_dir/9_repair_antenna.odb
