@@ -229,6 +229,11 @@ left it far from met:
     9_fix_before fast: setup WNS 2.678 ns, TNS 0.000 ns; hold WNS 0.023 ns, TNS 0.000 ns
     9_fix_sized slow: setup WNS -2.890 ns, TNS -27.089 ns; hold WNS 0.204 ns, TNS 0.000 ns
 
+The fix stage is the release's own script, whose detailed routing lets every net move. On the 382
+nets of its 206 changed cells it went from 9,884 violations in its first pass to 4 in its eleventh,
+at 12 threads, and was still running, at 4, when this record was written, so its result, the second
+fix pass, the final database and the GDS are not part of it.
+
 The worst path runs from ``u_sequencer.right_head[2]`` through 25 cells to ``line_first``, and its
 last two gates, new cells of the patch, take 1.03 and 2.07 ns on their output nets. The patch's cells
 were legalized up to 314 um from their planned places, since the rows round the sequencer are full,
@@ -238,8 +243,8 @@ and the repair on the extracted wires stopped six times on nets whose global rou
 Before and after
 ----------------
 
-The ECO's top was not completed: the run reached the fix passes after the repair on the extracted
-wires, and the figures below come from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
+The ECO's top was not completed: the run reached the first fix pass, and the figures below come
+from its databases up to there. Cells come from ``scripts/eco_cells.tcl`` on the
 routed patch, ``9_patch.odb``, against the release's final top.
 
 .. list-table::
@@ -281,8 +286,9 @@ What failed or went unchecked
 * The ECO's top is not complete. Its patch routes clean, but extracted it misses setup by 3.25 ns,
   2.86 ns after the repair on the extracted wires, on a sequencer path whose last new gate drives a
   900 um net: the patch's cells were legalized up to 314 um from their planned places, and the global
-  routes' estimate, on which the patch was repaired, read that path as met. The fix passes, final
-  database, sign-off, flat timing, scan shift, antenna and other checks were not run on it. Placing
+  routes' estimate, on which the patch was repaired, read that path as met. The first fix pass was
+  still routing when this record was written, and the second, the final database, sign-off, flat
+  timing, scan shift, the stricter antenna deck and the other checks were not run on it. Placing
   the patch nearer its logic, with room made round the sequencer, and repairing long patch nets by
   their length, are the next steps.
 * The frozen part of the ECO's configuration, ``signoff/huangshan_stm_eco_frozen.toml``, was generated

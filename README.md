@@ -44,7 +44,7 @@ The table gives the release build's figures.
 
 Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. The ECO's patch now routes with no marker left, with every net that the change leaves alone held as fixed wiring, but extracted it misses setup by 2.9 ns after repair, so its sign-off and checks have not been reached, and its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 7991f32; the layout figures from the ECO stage of commit 15df6ab run on release 1.0's build (runs/eco.rst, section ECO stage).
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 7991f32; the layout figures from the ECO stage of commit 7a6ee68 run on release 1.0's build (runs/eco.rst, section ECO stage).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
