@@ -208,8 +208,8 @@ as it had in a session that had removed cells, so ``flow/top/eco_antenna.tcl`` p
 each such pin itself and legalizes the diodes alone. A first form left each diode's net with its
 wire, and three rounds left 18, 18 and 18 nets over the ratio (cumulative Metal3 ratios of 215 to 508
 against 200), as if no diode counted, which points to the routing rounds leaving a net that kept its
-wire unjoined to its new diode (not checked). The stage now unroutes each diode's net and routes it globally again while the diode joins
-it, and the rounds route it in detail:
+wire unjoined to its new diode (not checked). The stage now unroutes each diode's net and routes it
+globally again while the diode joins it, and the rounds route it in detail:
 
 ::
 
