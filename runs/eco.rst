@@ -230,9 +230,22 @@ left it far from met:
     9_fix_sized slow: setup WNS -2.890 ns, TNS -27.089 ns; hold WNS 0.204 ns, TNS 0.000 ns
 
 The fix stage is the release's own script, whose detailed routing lets every net move. On the 382
-nets of its 206 changed cells it went from 9,884 violations in its first pass to 4 in its eleventh,
-at 12 threads, and was still running, at 4, when this record was written, so its result, the second
-fix pass, the final database and the GDS are not part of it.
+nets of its 206 changed cells it went from 9,884 violations in its first pass to 4 in its eleventh
+and to no marker at the end, at 12 threads, but left 46 nets over the antenna ratio, and its
+``repair_antennas`` then stopped with SIGSEGV in ``setDiodeLoc``, as on the repair stage's database:
+
+::
+
+    Detailed routing left 0 markers
+    [INFO ANT-0002] Found 46 net violations.
+    Antenna round 1
+    [INFO GRT-0012] Found 46 antenna violations.
+    Signal 11 received
+
+The release's fix stage therefore cannot serve the ECO as it stands. Its routing would need the ECO's
+held rounds and its antennas the ECO's own diodes, in an ECO form of the stage, so that the script
+that built release 1.0 stays as it is. The second fix pass, the final database and the GDS were not
+reached.
 
 The worst path runs from ``u_sequencer.right_head[2]`` through 25 cells to ``line_first``, and its
 last two gates, new cells of the patch, take 1.03 and 2.07 ns on their output nets. The patch's cells
@@ -281,14 +294,16 @@ new cells red, removed cells blue, kept cells grey (``scripts/eco_png.py``).
 What failed or went unchecked
 -----------------------------
 
-* ``repair_antennas`` stops with SIGSEGV on the ECO's database, so the stage places its own diodes,
-  one a violating gate pin and round. The kit's stricter antenna deck was not run on the ECO.
+* ``repair_antennas`` stops with SIGSEGV on the ECO's database, in the repair stage and in the
+  release's fix stage alike, so the repair stage places its own diodes, one a violating gate pin and
+  round, and the fix stage stops. The kit's stricter antenna deck was not run on the ECO.
 * The ECO's top is not complete. Its patch routes clean, but extracted it misses setup by 3.25 ns,
   2.86 ns after the repair on the extracted wires, on a sequencer path whose last new gate drives a
   900 um net: the patch's cells were legalized up to 314 um from their planned places, and the global
-  routes' estimate, on which the patch was repaired, read that path as met. The first fix pass was
-  still routing when this record was written, and the second, the final database, sign-off, flat
-  timing, scan shift, the stricter antenna deck and the other checks were not run on it. Placing
+  routes' estimate, on which the patch was repaired, read that path as met. The first fix pass routed
+  clean but stopped in ``repair_antennas`` (SIGSEGV) on 46 nets over the ratio, and the second, the
+  final database, sign-off, flat timing, scan shift, the stricter antenna deck and the other checks
+  were not run on it. Placing
   the patch nearer its logic, with room made round the sequencer, and repairing long patch nets by
   their length, are the next steps.
 * The frozen part of the ECO's configuration, ``signoff/huangshan_stm_eco_frozen.toml``, was generated

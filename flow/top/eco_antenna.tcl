@@ -20,11 +20,7 @@ if {$violations == 0} {
 
 # Record the cells before the repair, whose new diodes the next routing round reaches
 set block [ord::get_db_block]
-set stream [open $build_dir/reports/9_repair_antenna_places.txt w]
-dict for {name entry} [cell_places] {
-  puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
-}
-close $stream
+write_cell_places $build_dir/reports/9_repair_antenna_places.txt [cell_places]
 
 # List each gate pin that the report marks over a ratio
 # repair_antennas stopped with SIGSEGV in setDiodeLoc on the ECO's database, whose removed cells

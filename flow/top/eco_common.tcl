@@ -133,19 +133,11 @@ proc read_start_cells {path} {
 # eco_cell_places to the cells of its own input.
 proc unroute_changed_cells {start_cells} {
   global eco_cell_places
-  set block [ord::get_db_block]
   if {![info exists eco_cell_places]} {
     set eco_cell_places $start_cells
   }
   set unrouted 0
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] [$inst getLocation]]
-    dict set places $name $place
-    if {[dict exists $eco_cell_places $name] && [dict get $eco_cell_places $name] eq $place} {
-      continue
-    }
+  foreach inst [changed_cells $eco_cell_places] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -158,7 +150,7 @@ proc unroute_changed_cells {start_cells} {
       }
     }
   }
-  set eco_cell_places $places
+  set eco_cell_places [cell_places]
   puts "ECO: unrouted $unrouted nets of new, resized or moved cells"
 }
 
@@ -217,6 +209,15 @@ proc cell_places {} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return $places
+}
+
+# Write a record of places as read_start_cells reads it
+proc write_cell_places {path places} {
+  set stream [open $path w]
+  dict for {name entry} $places {
+    puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
+  }
+  close $stream
 }
 
 # List a wire's shapes, each as a layer and a box or as a via and its point

@@ -24,16 +24,8 @@ puts "ECO: add [llength [dict get $diff added]] cells, remove [llength [dict get
   reconnect [llength [dict get $diff reconnect]] pins"
 
 # Record every cell of the start database with its master and place
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-set stream [open $build_dir/reports/9_patch_start_cells.txt w]
-dict for {name entry} $start_cells {
-  puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
-}
-close $stream
+set start_cells [cell_places]
+write_cell_places $build_dir/reports/9_patch_start_cells.txt $start_cells
 
 # Start the global router's record of changed nets
 remove_fillers

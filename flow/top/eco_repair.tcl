@@ -19,10 +19,7 @@ foreach corner $corners {
 report_corners 9_repair_before
 set block [ord::get_db_block]
 set start_cells [read_start_cells $build_dir/reports/9_patch_start_cells.txt]
-set patch_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set patch_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set patch_cells [cell_places]
 
 # Start the global router's record of changed nets
 remove_fillers
@@ -50,10 +47,6 @@ report_corners 9_repair_sized
 set eco_cell_places $patch_cells
 unroute_changed_cells $start_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_repair_congestion.rpt
-set stream [open $build_dir/reports/9_repair_places.txt w]
-dict for {name entry} $patch_cells {
-  puts $stream "$name [lindex $entry 0] [join [lindex $entry 1]]"
-}
-close $stream
+write_cell_places $build_dir/reports/9_repair_places.txt $patch_cells
 write_db $build_dir/9_repair_place.odb
 report_stage_time 9_repair_place

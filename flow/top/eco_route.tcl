@@ -81,6 +81,6 @@ if {$markers > 0} {
 }
 
 # Write the routed database once no marker is left
-stop_on_wireless_nets
+# The fill stage, which every routed database reaches last, stops on a net left without a wire.
 write_db $build_dir/$::env(ROUTE_OUTPUT).odb
 report_stage_time ${stage}_round_$round

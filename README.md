@@ -66,7 +66,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The ECO's top misses setup by 2.9 ns extracted, on a sequencer path whose last new gate drives a 900 um net, since the patch's cells were legalized up to 314 um from their planned places and the repair on global routes read that path as met (runs/eco.rst, section ECO stage). Release 1.1 waits on it.
+- The ECO's top misses setup by 2.9 ns extracted, on a sequencer path whose last new gate drives a 900 um net, since the patch's cells were legalized up to 314 um from their planned places and the repair on global routes read that path as met (runs/eco.rst, section ECO stage). Release 1.1 waits on it. The release's fix stage also stops on the ECO's top: its routing leaves 46 nets over the antenna ratio and `repair_antennas` then stops with SIGSEGV, so the ECO needs a fix stage of its own with the held routing rounds and its own diodes.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. An earlier form of the change let `rejoin` catch it through the resume fault E-7, and with E-7 fixed no input found reaches it. The argument that none exists is not proved (doc/design_review.rst, section Surviving mutants).
