@@ -274,6 +274,9 @@ proc write_cell_places {path places} {
 }
 
 # List a wire's shapes, each as a layer and a box or as a via and its point
+# The path iterator leaves out the patches that the detailed router adds for minimum area (RECT in a
+# DEF's routing, 41,027 of them in the release's top), so wire_patches reads those from the wire's
+# opcodes. A net held without them let the router draw over them, unmarked.
 proc wire_shapes {wire} {
   set shapes {}
   set iterator [odb::dbWirePathItr]
@@ -297,7 +300,61 @@ proc wire_shapes {wire} {
       }
     }
   }
-  return $shapes
+  return [concat $shapes [wire_patches $wire]]
+}
+
+# List the patch rectangles of a wire, each as a layer and a box
+# A patch is stored as four offsets from the wire's last point, on the layer of its path. The
+# opcodes are those of the database's wire encoding: 0 path, 1 short, 2 junction, 4 x, 5 y, 7 via,
+# 8 technology via, 13 virtual wire and 14 rectangle, each with its operand in the data.
+proc wire_patches {wire} {
+  set tech [[ord::get_db] getTech]
+  set block [$wire getBlock]
+  set patches {}
+  set layer NULL
+  set x 0
+  set y 0
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 0x1f}]
+    set data [$wire getData $index]
+    switch $opcode {
+      0 {
+        set layer [odb::dbTechLayer_getTechLayer $tech $data]
+      }
+      1 - 2 - 13 {
+        set layer NULL
+      }
+      4 {
+        set x $data
+      }
+      5 {
+        set y $data
+      }
+      7 - 8 {
+        set via [expr {$opcode == 8 ? [odb::dbTechVia_getTechVia $tech $data] : [odb::dbVia_getVia $block $data]}]
+        if {$layer ne "NULL"} {
+          set bottom [$via getBottomLayer]
+          set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+        }
+      }
+      14 {
+        # Stop where the layer is not known rather than drop the patch
+        if {$layer eq "NULL"} {
+          error "patch of net [[$wire getNet] getName] after a junction or short, on no known layer"
+        }
+        set offsets [list $data]
+        for {set operand 1} {$operand <= 3} {incr operand} {
+          lappend offsets [$wire getData [expr {$index + $operand}]]
+        }
+        lassign $offsets dx1 dy1 dx2 dy2
+        lappend patches [list box $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] \
+          [$layer getName]]
+        incr index 3
+      }
+    }
+  }
+  return $patches
 }
 
 # Hold every routed net that the change leaves alone as fixed wiring
