@@ -158,7 +158,7 @@ Each case is covered by the test or run below, and its state is that of the rele
 Review of the frame-naming change
 ---------------------------------
 
-Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 was found by the bench while it looked for an input that tells mutant 91 apart. Each fix is in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench).
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. The fixes of E-1 to E-7 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). E-8 is not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +204,11 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - medium
      - A frame resumes at whichever camera's first row of it counts first, unless either camera's first row of that frame was dropped, and the frame is then dropped whole.
      - ``long_stall`` (both orders), ``stall`` (the opening row dropped)
+   * - E-8 A frame is taken from one camera after the other camera's first row of it was dropped
+     - With eight lines owed and the stream held, the right camera opens frame E with a row of one pixel, the left camera joins E and then opens G, and the right camera joins G one cycle later. The left rows of E and G are dropped. The right row of E counts only at the right camera's next pixel, the first of G, and is dropped last, so the sequencer remembers E as the frame of the last dropped first row. Once two lines have left, the right row of G counts and resumes G, and the left camera's line 1 of G is taken as its partner. Lines G.0 and G.1 leave, where the specification drops G whole. In a second form, once a frame has resumed, the other camera's first row of an older frame whose first row was dropped is taken, and the owed count reaches nine.
+     - medium
+     - Not fixed. Every frame whose first row was dropped during a drop must stay dropped, not only the last one, and a resume must take only the resumed frame's first rows.
+     - Not covered. ``long_stall`` extended by the first form fails on the design, since line 0 of the second frame leaves as a line that no camera row asked for.
 
 Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs. Two mutants survive:
 

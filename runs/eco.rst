@@ -515,7 +515,9 @@ What failed or went unchecked
   it fails sign-off.
 * Release 1.1's build from a clean clone, its ``--release`` sign-off and its hand-off have not been
   run.
-* Mutant 91 survives on the patched RTL (design review, section Surviving mutants).
+* Mutant 91 survives on the patched RTL. Every input found that tells it apart passes through the
+  open review finding E-8, on which the design departs from the specification as well (design review,
+  section Review of the frame-naming change).
 * The second camera's first row of a resumed frame is taken with eight lines owed (review finding
   E-6), and five meetings of requests stay unchecked by the bench, each with its reason in the
   interface specification, section Requests that meet.
