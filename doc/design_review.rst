@@ -213,7 +213,7 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
 Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs. Two mutants survive:
 
 * Mutant 98, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 10 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
-* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives again. It differs from the design only where the right queue's head has a lower line number than the left queue's head of the same frame. While a bench run of an earlier form of the change reached that state through E-7, where a frame's joining row was dropped and the opening row then resumed the frame, ``rejoin`` caught the mutant. With E-7 fixed, a frame's first rows are taken or dropped together. Rows of one camera arrive in name order, a row whose line was decided is ignored, a dropped line is taken again only at a new frame, and frame names no longer repeat within a row's wait, so no input found reaches the state. That argument is not proved, and the mutant stays open.
+* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. A bounded check of both camera inputs, the left staging, the row sequencer and its mutant reaches that state in 25 core cycles, through the second form of E-8, where the owed count of nine (E-6) lets a ninth undecided left row overwrite the left queue's head. It starts from a fixed prefix that owes eight lines and lets the merge end and send decided lines at any time. The first form of E-8 tells the mutant apart on the top as well. With ``long_stall`` extended by it, the mutant stops deciding lines at G.0 and the run ends with 2 lines still owed, while the design fails the same run by sending lines G.0 and G.1. Restricted to inputs on which the design keeps the drop rules, the check finds no such state within 27 cycles, from that prefix and from the same prefix on the right camera. Every input found that tells the mutant apart makes the design depart from the specification, so no bench run that passes can catch the mutant, and no proof of equivalence from the specification exists while E-8 stands.
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
 
