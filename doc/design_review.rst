@@ -158,7 +158,7 @@ Each case is covered by the test or run below, and its state is that of the rele
 Review of the frame-naming change
 ---------------------------------
 
-Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. The fixes of E-1 to E-7 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). E-8 is not fixed.
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. The fixes of E-1 to E-8 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). The fix of E-8 also removes the owed count of nine that E-6 reports.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +197,8 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
    * - E-6 Gaps in the specification
      - The text did not say whether an own ``sof`` in the cycle of the other camera's opening counts as one since that opening, nor in which cycle a frame opens for expiry, and the table of meetings had no row for a row meeting its frame's expiry. Beside the change, the second camera's first row of a resumed frame is taken even with eight lines owed, and the owed count reached nine in one of the review's cases.
      - low
-     - The three points are stated in section Camera inputs, subsection Frame expiry and two new rows of the table. The owed count of nine comes from the release's resume logic, which the change keeps, and is not fixed.
-     - ``rejoin`` and ``frame_alias`` for the text. The count of nine is not covered by the bench and stays open.
+     - The three points are stated in section Camera inputs, subsection Frame expiry and two new rows of the table. The owed count of nine came from the resume logic, which took the other camera's first row of any frame once a frame had resumed. With the fix of E-8 it takes only the resumed frame's first row, which pairs with a row already counted and owes no new line, or a later frame's first row while fewer than eight lines are owed.
+     - ``rejoin`` and ``frame_alias`` for the text, ``long_stall`` for the count of nine (E-8, second form)
    * - E-7 A frame's joining row that counts first during a drop is dropped
      - In a resume 8,000 cycles after a stall, the opening camera pauses three cycles after its first pixel and the joining camera's row counts first. Neither an opening row nor one after it, that row was dropped, and line 0 left as an overrun line where the specification requires it searched. The release behaves the same.
      - medium
@@ -207,15 +207,17 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
    * - E-8 A frame is taken from one camera after the other camera's first row of it was dropped
      - With eight lines owed and the stream held, the right camera opens frame E with a row of one pixel, the left camera joins E and then opens G, and the right camera joins G one cycle later. The left rows of E and G are dropped. The right row of E counts only at the right camera's next pixel, the first of G, and is dropped last, so the sequencer remembers E as the frame of the last dropped first row. Once two lines have left, the right row of G counts and resumes G, and the left camera's line 1 of G is taken as its partner. Lines G.0 and G.1 leave, where the specification drops G whole. In a second form, once a frame has resumed, the other camera's first row of an older frame whose first row was dropped is taken, and the owed count reaches nine.
      - medium
-     - Not fixed. Every frame whose first row was dropped during a drop must stay dropped, not only the last one, and a resume must take only the resumed frame's first rows.
-     - Not covered. ``long_stall`` extended by the first form fails on the design, since line 0 of the second frame leaves as a line that no camera row asked for.
+     - The sequencer keeps the newest frame whose first row was dropped during the drop, and a frame resumes only if it is later than that frame, so every frame with a dropped first row stays dropped. It also keeps the resumed frame. The other camera then resumes at its first row of that frame, or of a later frame under the same rule as the first resume, and its first row of an earlier frame is dropped. A later frame's first row that finds eight lines owed starts the drop again.
+     - ``long_stall`` (both forms)
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs. Two mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs. Two mutants survive:
 
-* Mutant 98, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 10 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
-* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. A bounded check of both camera inputs, the left staging, the row sequencer and its mutant reaches that state in 25 core cycles, through the second form of E-8, where the owed count of nine (E-6) lets a ninth undecided left row overwrite the left queue's head. It starts from a fixed prefix that owes eight lines and lets the merge end and send decided lines at any time. The first form of E-8 tells the mutant apart on the top as well. With ``long_stall`` extended by it, the mutant stops deciding lines at G.0 and the run ends with 2 lines still owed, while the design fails the same run by sending lines G.0 and G.1. Restricted to inputs on which the design keeps the drop rules, the check finds no such state within 27 cycles, from that prefix and from the same prefix on the right camera. Every input found that tells the mutant apart makes the design depart from the specification, so no bench run that passes can catch the mutant, and no proof of equivalence from the specification exists while E-8 stands.
+* Mutant 98, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
+* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. Mutant 91 therefore stays open, neither caught nor proved equivalent.
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
+
+Mutant 109 of the ECO's draw, the frame comparison of ``right_resumes`` reduced to a test of inequality, so that a right row of a frame before the newest dropped one can resume, is caught by ``long_stall``, which lets the right camera's first row of the earlier of two dropped frames count once the owed count has fallen.
 
 Surviving mutants
 -----------------

@@ -33,6 +33,34 @@ the review of the change, and the checks of the meetings that the top can make w
 ``reset_min``, ``offsets``, ``config_reset`` and ``stall``. Each new check was seen to fail on a
 scratch copy of the patched RTL with one fault put in, and none of those copies is kept.
 
+``long_stall`` also plays both forms of review finding E-8. In the first, the first rows of two
+frames are dropped in turn while eight lines are owed, the right camera's row of the earlier frame
+last, and both frames must be dropped whole. A second schedule does the same, but the right camera's
+row of the earlier frame counts only once the owed count has fallen, and it must still be dropped.
+In the second form, the right camera's first row of a frame is dropped, the right camera resumes the
+next frame once one line has left, and the left camera's first row of the dropped frame counts one
+cycle after that resume. It must be dropped, and only the resumed frame's lines may leave. The fixed
+sequencer passes all three. Each was seen to fail on a scratch copy of the fixed RTL with a fault
+put in: the last dropped frame kept in place of the newest, mutant 109 of sign-off's draw (a resume
+test of inequality against the newest dropped frame, on the right camera), and the other camera's
+first row of any frame taken once a frame has resumed. The first error lines, in that order:
+
+::
+
+    BENCH FAIL [1515312.5 ns] cycle 174472: a line leaves that no camera row asked for (beat 4000000040000000)
+    BENCH FAIL [1789590.2 ns] frame 447 line 0 left as an overrun line within the skew limits
+    BENCH FAIL [1709729.6 ns] frame 438 line 0 beat 281: pixels 562 and 563 are 40000000 40000000, expected 85875533 975c5533
+
+The first and third come from the bench before the second schedule was added, which starts the
+third schedule 26,383 cycles later. On that bench the patched RTL before the fix fails the run with
+the first and third of these lines. In the second form its owed count reaches nine, as a display
+added to a scratch copy of its sequencer showed (review finding E-6), and a line owed at the stall
+then leaves overrun results from its beat 281.
+
+With this bench, sign-off's checks design, bench, mutants and coverage pass on the ECO's
+configuration: all twelve runs, 30 of 30 mutants over all modules and 18 of 20 in control logic
+(mutants 91 and 98 survive), 100% of lines and 99.5% of branches.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 56 28
@@ -53,8 +81,10 @@ scratch copy of the patched RTL with one fault put in, and none of those copies 
      - fails, first error above
    * - ``long_stall``
      - a stall across 127 frames, so that the next frame lies 128 after the last decided line (E-5),
-       across 255 frames (mutant 93), and resumes whose joining row counts first, with the left camera
-       opening and with the right (E-7)
+       across 255 frames (mutant 93), resumes whose joining row counts first, with the left camera
+       opening and with the right (E-7), two frames whose first rows are dropped in turn, also with
+       the earlier frame's right row counted after the owed count fell, and a dropped frame's first
+       row that counts after the next frame resumed (E-8, both forms)
      - fails, first error above
    * - ``stall``
      - a frame whose opening row is dropped and whose joining row counts after the owed count fell,
@@ -85,6 +115,18 @@ the two runs), and both were read as Yosys writes them as JSON:
     netlist_diff: round 3: 5528 new nets proved equal to old ones, 6440 proofs, 912 refuted (21 s)
     netlist_diff: 377 new nets proved equal to an old net inverted (22 s)
     netlist_diff: add 1232 cells (53 registers), remove 863 (4 registers), reconnect 255 pins (29 s)
+
+The patch with the fix of review finding E-8 synthesizes to 13,928 cells, and its comparison with
+the same release netlist gives:
+
+::
+
+    netlist_diff: round 3: 5566 new nets proved equal to old ones, 6395 proofs, 829 refuted (30 s)
+    netlist_diff: 310 new nets proved equal to an old net inverted (31 s)
+    netlist_diff: add 1467 cells (61 registers), remove 882 (4 registers), reconnect 255 pins (45 s)
+
+The eight registers beyond the earlier 53 hold the resumed frame. The ECO stage below was run
+with the earlier patch and its 1,232 added cells.
 
 The first comparison, by structure alone, found 5,607 cells to add. ABC maps the whole flat top at
 once, so unchanged logic comes out in other gates, and only the proofs of equal function bring the
@@ -515,11 +557,16 @@ What failed or went unchecked
   it fails sign-off.
 * Release 1.1's build from a clean clone, its ``--release`` sign-off and its hand-off have not been
   run.
-* Mutant 91 survives on the patched RTL. Every input found that tells it apart passes through the
-  open review finding E-8, on which the design departs from the specification as well (design review,
-  section Review of the frame-naming change).
-* The second camera's first row of a resumed frame is taken with eight lines owed (review finding
-  E-6), and five meetings of requests stay unchecked by the bench, each with its reason in the
+* Mutant 91 survives on the patched RTL with review finding E-8 fixed. A bounded check finds no input
+  that tells it apart within 26 cycles, and an induction proof with every register held equal fails
+  in its induction step, so it is neither caught nor proved equivalent (design review, section
+  Review of the frame-naming change).
+* The ECO stage has not been run with the patch that fixes review finding E-8, so its placement,
+  routing and sign-off figures above belong to the earlier patch.
+* Two outcomes of the fixed sequencer are not played by the bench: the other camera resuming at a
+  later frame when it never joins the resumed one, and a later frame's first row that finds eight
+  lines owed after a resume, which starts the drop again.
+* Four meetings of requests stay unchecked by the bench, each with its reason in the
   interface specification, section Requests that meet.
 * The netlist difference matches registers by name, and the two registers that synthesis leaves
   unnamed by the name of their input net. Its proofs cover the combinational logic between registers,

@@ -74,9 +74,8 @@ Open:
 - The ECO's top misses setup by 1.7 ns extracted, on new sequencer paths whose weak gates drive detoured nets, and sign-off finds 31 shorts and 227 spacing violations that the routing rounds, which hold every kept net as fixed wiring, did not mark (runs/eco.rst, section Run to sign-off). The stage as now committed reads -0.894 ns extracted after routing its patch, but its routing rounds stop on one marker against `VDD`, and it and the ECO's fix pass have not been run to a final top. Each check that failed on the ECO's sign-off is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
-- During a drop, the ECO's sequencer takes a frame from one camera after the other camera's first row of that frame was dropped, where the specification drops the frame whole (review finding E-8, doc/design_review.rst, section Review of the frame-naming change). E-8 is not fixed. Mutant 91 survives on the ECO's RTL, since every input found that tells it apart passes through E-8 and fails on the design too.
-- The second camera's first row of a resumed frame is taken even with eight lines owed, so the owed count can reach nine (review finding E-6). Release 1.1 keeps this behaviour of release 1.0, and the bench does not check it.
-- Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench five, each with its reason in doc/interface.rst, section Requests that meet.
+- Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
+- Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
 - The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
 ## Using the repository
