@@ -636,12 +636,13 @@ The ECO stage reads the release's final top and changes only what the patch need
    estimate Metal5 at 0.209 fF/um, fitted to the extracted wires of a routed patch, where the kit's
    correlation gives 0.086 fF/um.
 4. ``flow/top/eco_route.tcl`` routes the changed nets in detail with every other routed net held as
-   fixed wiring for the session, so that the router cannot move the release's wires, the clock tree's
-   among them. A kept signal net whose Metal1 or Metal2 wire crosses a new cell is routed again, since
-   it may block the cell's pins. Routing runs in rounds of a session each: the first routes the
-   changed nets, and each later round also frees the nets that the markers so far name, except clock
-   nets with the tree's double-spacing rule. ``flow/top/eco_fill.tcl`` fills the rows once no marker
-   is left.
+   fixed wiring for the session, its patch rectangles included, so that the router cannot move the
+   release's wires, the clock tree's among them. A kept signal net whose Metal1 or Metal2 wire crosses
+   a new cell is routed again, since it may block the cell's pins. Routing runs in rounds of a session
+   each: the first routes the changed nets, and each later round also frees the nets that the markers
+   so far name, except clock nets with the tree's double-spacing rule, and the signal nets with a wire
+   within 2 um of a marker against a supply. ``flow/top/eco_fill.tcl`` fills the rows once no marker is
+   left.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold on the extracted wires, in the same bounds, with
    the kept cells on paths short of the ECO's setup margin free to be resized, and upsizes the drivers
    of slew and load violators. Its changes are routed in rounds as the patch's were.

@@ -60,17 +60,19 @@ $(ECO_DIR)/9_patch_place.odb: $(TOP_DIR)/8_final.odb $(ECO_DIR)/eco_diff.json \
 $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/9_patch_place.odb
 
 # Route in rounds of a session each, until no marker is left
+# The repair pass on the release build kept one marker against a supply from its sixth round to its
+# tenth, and its eleventh, with the nets round that marker free, cleared it.
 # Arguments: the rounds' stage name, the input database, the output database, and the file of cell
 # places that the first round routes the changes against.
 eco_rounds = rm -f $(ECO_DIR)/$(3).odb; \
-  for round in 1 2 3 4 5 6 7 8 9 10; do \
+  for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
     echo "== $(1) round $$round $$(date +%T)"; \
     $(eco_env) ROUTE_STAGE=$(1) ROUTE_INPUT=$(2) ROUTE_OUTPUT=$(3) ROUTE_PLACES=$(ECO_DIR)/reports/$(4) \
       ROUTE_ROUND=$$round $(OPENROAD) -no_init -exit -log $(ECO_DIR)/logs/$(1)_$$round.log flow/top/eco_route.tcl \
       || exit 1; \
     test -f $(ECO_DIR)/$(3).odb && break; \
   done; \
-  test -f $(ECO_DIR)/$(3).odb || { echo "ECO: $(1) left markers after ten rounds"; exit 1; }
+  test -f $(ECO_DIR)/$(3).odb || { echo "ECO: $(1) left markers after twelve rounds"; exit 1; }
 eco_route_scripts = $(call stamps,flow/top/eco_route.tcl flow/top/eco_fill.tcl flow/detail_route.tcl)
 $(ECO_DIR)/9_patch.odb: $(ECO_DIR)/9_patch_place.odb $(eco_route_scripts) $(eco_common)
 	@$(call eco_rounds,9_patch_route,9_patch_place,9_patch_routed,9_patch_start_cells.txt)

@@ -61,8 +61,50 @@ if {$markers eq ""} {
 if {$markers > 0} {
   file copy -force $build_dir/reports/${stage}_drc.rpt $build_dir/reports/${stage}_drc_$round.rpt
   set stream [open $build_dir/reports/${stage}_drc.rpt]
-  set named [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  set report [read $stream]
   close $stream
+  set named [lsort -unique [regexp -all -inline {net:\S+} $report]]
+
+  # Name also the nets round a marker against a supply
+  # A freed net that shorted a supply's via stack, where its pin lay beside a strap, kept the same
+  # marker for five rounds, since every net round it stayed held. The signal nets with a wire within
+  # 2 um of such a marker are freed with it, so that the router can move the pin's neighbours.
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $units}]
+  foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+    set supply 0
+    foreach entry [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $entry 4 end]]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      }
+    }
+    if {!$supply} {
+      continue
+    }
+    set bx1 [expr {round($x1 * $units) - $margin}]
+    set by1 [expr {round($y1 * $units) - $margin}]
+    set bx2 [expr {round($x2 * $units) + $margin}]
+    set by2 [expr {round($y2 * $units) + $margin}]
+    set neighbours 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach shape [wire_shapes [$net getWire]] {
+        lassign [lrange $shape end-4 end-1] sx1 sy1 sx2 sy2
+        if {$sx2 >= $bx1 && $sx1 <= $bx2 && $sy2 >= $by1 && $sy1 <= $by2} {
+          lappend named net:[$net getName]
+          incr neighbours
+          break
+        }
+      }
+    }
+    puts "ECO: a marker against a supply at ($x1, $y1) names $neighbours nets with wires within 2 um"
+  }
+  set named [lsort -unique $named]
+
   set stream [open $free_file a]
   foreach entry $named {
     set net [$block findNet [string range $entry 4 end]]
