@@ -483,6 +483,85 @@ final top (``make eco-flops``). With a hold margin of 1 ns given, it was seen to
     check_eco_flops: worst hold slack at a new register 0.361 ns, at u_sequencer.left_frame[3]$_DFFE_PN0P_/D
     check_eco_flops: PASS
 
+Held wiring and its patches
+---------------------------
+
+The detailed router adds small rectangles to a net's wire where a segment would break a minimum-area
+rule, stored as patches (``RECT`` in a DEF's routing). The release's top holds 41,027 of them, 31,656
+on Metal2, 7,913 on Metal3, 1,413 on Metal4 and 45 on Metal5. The stage read a held net's shapes with
+the database's path iterator, which leaves patches out, so every held net lost its patches for the
+routing session and the router drew new wires over them without a marker. Each of the 258 faults that
+sign-off's routing check found on the run to sign-off lies within 0.4 um of a patch of one of its two
+nets, such as a Metal2 patch of ``cfg_offset[8]`` 0.17 um from a wire of ``cfg_t2[1]``, where the rule
+is 0.21 um. ``wire_patches`` in ``flow/top/eco_common.tcl`` now reads them from the wire's encoding, and
+stops on a patch whose layer it cannot tell. Read over the release's top, it finds all 41,027.
+
+Run G is the stage as committed with that fix, from the release's top at 8 threads. Its patch stage
+repeated run F's figures exactly (-0.432 ns on the global routes in a fresh session). Its patch was
+routed in seven rounds, which left 271, 161, 28, 5, 2, 1 and 0 markers, with the 570 kept nets whose
+low wires cross a changed cell routed again and 337 nets that the markers named freed. Sign-off's
+routing check, run alone on the routed patch with a copy of the ECO's configuration that names it,
+passes:
+
+::
+
+    PASS  routing      6 of 6 items passed, 135 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Extracted, the routed patch reads -0.966 ns, and the repair on its extracted wires -0.641 ns in its
+own session, where eight nets stopped the repair (RSZ-0074) and were kept:
+
+::
+
+    9_repair_before slow: setup WNS -0.966 ns, TNS -78.969 ns; hold WNS 0.114 ns, TNS 0.000 ns
+    9_repair_sized slow: setup WNS -0.641 ns, TNS -28.451 ns; hold WNS 0.206 ns, TNS 0.000 ns
+    9_repair_sized fast: setup WNS 2.678 ns, TNS 0.000 ns; hold WNS 0.028 ns, TNS 0.000 ns
+
+The worst path after that repair runs from the release's ``left_name[5]`` through 26 cells to the
+new register ``u_sequencer.dropped_frame[4]``. Eight of them are the release's own, and an unchanged
+sg13g2_nand4_1 among them takes 1.00 ns. Five rebuffer cells of the repair add 0.13 to 0.24 ns each.
+
+The repair's changes were routed in rounds that left 148, 47, 23, 13, 5, 2, 1, 1, 1 and 1 markers.
+From the sixth round to the tenth one marker stayed, a short on Metal2 between the freed net
+``net5404`` and the via stack of a ``VSS`` strap on TopMetal1 at (1561.8, 1315.3) um, beside the
+output pin of the release's buffer ``place5404``. Every net round it was held, so the router could
+not move the pin's neighbours. The rounds now also free the signal nets with a wire within 2 um of a
+marker against a supply, and the eleventh round, with the 28 nets so named free, cleared that short.
+
+The rounds after it did not converge. They left 4, 1 and 1 markers, each round's few in other places
+of one crowded area round (1550, 1300) um, where each round cleared one marker and made another.
+There the patch placed its cells densest. The 25 um tile at (1575, 1300) um holds 163 cell pins after
+the patch, where the densest tile of the release's whole top holds 110, and the 50 um tile round it
+went from 38% to 76% of its area in cells.
+
+.. image:: huangshan_stm_eco_run_g.png
+
+The picture is run G's top after its seventeenth repair round, 250 x 200 um from (1450, 1200) um,
+with new cells red, removed cells blue and kept cells grey (``scripts/eco_cells.tcl`` on that round's
+database, then ``scripts/eco_png.py`` with ``--area 1450 1200 1700 1400 --width 1000``). At that point
+the stage had added 1,651 cells, removed 929, resized 78 start cells and moved 55.
+
+Two further changes to the rounds were tried from the fourteenth round on, and neither is kept:
+
+* Freeing the nets within 2 um of every marker, not only of one against a supply: rounds 14 to 17
+  left 1, 2, 4 and 14 markers, with 14 to 29 nets named round each marker.
+* Freeing for each round only the nets that the last round's markers name, with their neighbours,
+  instead of every net named so far, and drawing each freed net's guides one global cell wider round
+  its wire and on every layer from Metal1 to Metal5: round 18, with the 250 nets so freed, was still
+  working on one region, on one thread, after 40 minutes, and was stopped.
+
+Run G therefore has no repaired top, and its fix pass, final database and sign-off were not run.
+
+Two changes to the patch itself were tried and not kept:
+
+* Holding the 570 kept nets whose low wires cross a changed cell, instead of routing them again, left
+  1,187 markers after the patch's first round, 868 of them shorts at the new cells' pins, and after
+  two rounds 894 nets were free against 882 in run G, so it saved no rerouted net.
+* A padding of two sites on each side of each new cell in the patch's legalization lowered the densest
+  tile to 128 pins after legalization and 144 after the repair steps, but the global routes then read
+  -0.716 ns in a fresh session against -0.432 ns, and its routing was not run.
+
 Before and after
 ----------------
 
@@ -534,11 +613,14 @@ What failed or went unchecked
   round, and the fix stage stops. On the run to sign-off the kit's stricter antenna deck finds no
   marker on the ECO's GDS with the lanes (``make eco-antenna``).
 * The ECO's top misses setup by 1.697 ns and hold by 0.008 ns extracted (run to sign-off), on new
-  sequencer paths whose weak gates drive detoured nets. The ECO's fix pass was not run on it. The
-  stage as committed (run F) reads -0.894 ns extracted after routing its patch, and its routing stops
-  after ten rounds on one marker between a freed net and ``VDD``, which no round can free.
-* Sign-off finds 31 shorts and 227 spacing violations on Metal2 and Metal4 in the ECO's routing, which
-  the held routing rounds did not mark. The cause is not traced, and no fix has been written.
+  sequencer paths whose weak gates drive detoured nets. The ECO's fix pass was not run on it. Run G
+  reads -0.966 ns extracted after routing its patch and -0.641 ns after its repair on extracted wires,
+  whose routing rounds did not converge in the crowded area round (1550, 1300) um, so no top of run G
+  was finished, fixed or signed off.
+* Sign-off's 31 shorts and 227 spacing violations on the run to sign-off came from the patches that
+  held nets lost. The fix was checked by sign-off's routing check on run G's routed patch only. Run F's
+  marker against ``VDD`` was not traced further. Run G's marker against ``VSS`` was cleared once the
+  nets round it were freed.
 * The ECO routed 4,298 nets again, over its goal of 4,000, and its sign-off has no row in
   ``runs/signoff.csv`` yet. Each check that failed on the run to sign-off has a row in
   ``signoff/pending`` under the ECO's configuration, with its figure.

@@ -42,9 +42,9 @@ The table gives the release build's figures.
 
 ## Release 1.1, under way
 
-Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. The ECO's top has been built once to sign-off on release 1.0's build, and there it misses setup by 1.7 ns, and sign-off finds shorts and spacing violations in its routing that the stage's routing rounds did not mark, and four registers left without their reset tie, a fault since fixed in the patch stage (runs/eco.rst, section Run to sign-off). Its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
+Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. The ECO's top has been built once to sign-off on release 1.0's build, and there it missed setup by 1.7 ns, and sign-off found shorts and spacing violations in its routing and four registers left without their reset tie (runs/eco.rst, section Run to sign-off). Both faults are now fixed in the stage. The routing faults lay beside the router's patch rectangles, which held nets lost during the routing rounds, and sign-off's routing check passes on the routed patch of run G, the stage's latest run. Run G's repair pass, however, did not converge in its routing rounds in the crowded area where the patch places its cells densest (runs/eco.rst, section Held wiring and its patches). The patch now also fixes review finding E-8, and the ECO stage has not been run with that patch. Its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 7991f32; the layout figures from the ECO's run to sign-off on release 1.0's build, whose patch stage was the form before commit a44b866 split its repair into sessions and whose repair pass is that of commit a44b866, and from sign-off on that top (runs/eco.rst, sections Timing of the patch and Run to sign-off).
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 68d3563 with the fix of E-8. The layout figures come from the ECO's run to sign-off on release 1.0's build, from sign-off on that top (runs/eco.rst, sections Timing of the patch and Run to sign-off), and from run G of the stage of commit 6c53d63 (section Held wiring and its patches), all with the patch before the fix of E-8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,11 +53,11 @@ The table gives what has been run for release 1.1. The function checks come from
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20, survivors 91 and 98 | ECO sign-off, mutants |
 | Mutant 98 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
-| Netlist difference | smallest patch | 1,232 cells added with 53 registers, 863 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
-| ECO's setup | met | -1.697 ns extracted on the final top, 156 endpoints (-3.250 ns on the earlier form); -0.894 ns extracted after routing the patch of the stage as committed | ECO sign-off, slack; runs/eco.rst, run F |
+| Netlist difference | smallest patch | 1,467 cells added with 61 registers, 882 removed with 4 registers, 255 pins reconnected (1,232, 863 and 255 before the fix of E-8, the patch of every layout run below) | `flow/netlist_diff.py` |
+| ECO's setup | met | -1.697 ns extracted on the final top, 156 endpoints (-3.250 ns on the earlier form); in run G -0.966 ns extracted after routing the patch and -0.641 ns after the repair on extracted wires, not routed | ECO sign-off, slack; runs/eco.rst, run G |
 | ECO's hold | met | -0.008 ns extracted, one endpoint | ECO sign-off, slack |
 | ECO's equivalence with the patched synthesis | proved | every register but the four on the removed tie cell | ECO sign-off, equiv |
-| ECO's routing | no marker, DRC and LVS clean | no marker from the router, but 31 shorts and 227 spacing violations by sign-off's routing check, 218 by DRC, and the 31 shorts by LVS | ECO sign-off, routing, drc and lvs |
+| ECO's routing | no marker, DRC and LVS clean | no marker from the router, but 31 shorts and 227 spacing violations by sign-off's routing check, 218 by DRC, and the 31 shorts by LVS, each beside a lost patch; after the fix, the routing check passes on run G's routed patch, and run G's repair pass left markers after 17 rounds | ECO sign-off, routing, drc and lvs; sign-off's routing check on run G's patch |
 | Frozen start | unchanged but for the listed cells | PASS, with 1,690 cells added, 930 removed, 59 moved | ECO sign-off, frozen |
 | ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | cells met, 4,298 nets rerouted against at most 4,000 | ECO sign-off, goals |
 | New registers' clock and hold | arrivals read against the release's, hold met | arrival 3.718 to 4.211 ns slow against the release's 3.717 to 4.217 ns, worst hold +0.361 ns | `make eco-flops` |
@@ -71,7 +71,8 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The ECO's top misses setup by 1.7 ns extracted, on new sequencer paths whose weak gates drive detoured nets, and sign-off finds 31 shorts and 227 spacing violations that the routing rounds, which hold every kept net as fixed wiring, did not mark (runs/eco.rst, section Run to sign-off). The stage as now committed reads -0.894 ns extracted after routing its patch, but its routing rounds stop on one marker against `VDD`, and it and the ECO's fix pass have not been run to a final top. Each check that failed on the ECO's sign-off is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
+- The ECO's top missed setup by 1.7 ns extracted on its run to sign-off. Run G, with the routing faults fixed, reads -0.966 ns extracted after routing its patch and -0.641 ns after its repair, but the repair's routing rounds did not converge in the crowded area round the row sequencer, where the patch places its cells at 163 pins in a 25 um tile against the release's densest 110 (runs/eco.rst, section Held wiring and its patches). The ECO's fix pass, final top and sign-off wait on that. Each check that failed on the ECO's sign-off is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
+- The ECO stage has not been run with the patch that fixes review finding E-8, which adds 1,467 cells where the layout runs added 1,232.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
