@@ -553,6 +553,22 @@ Two further changes to the rounds were tried from the fourteenth round on, and n
 
 Run G therefore has no repaired top, and its fix pass, final database and sign-off were not run.
 
+The patch with the fix of review finding E-8 went through the patch stage once, as committed, from
+the release's top at 8 threads, with its netlist difference against the same release netlist. It
+adds 1,478 cells with the clock leaves, removes 950, and its global routes read in the check step:
+
+::
+
+    9_patch_global_check slow: setup WNS -2.152 ns, TNS -161.974 ns; hold WNS 0.171 ns, TNS 0.000 ns
+    9_patch_global_check fast: setup WNS 2.062 ns, TNS 0.000 ns; hold WNS 0.008 ns, TNS 0.000 ns
+
+That is 1.7 ns worse than the earlier patch's -0.432 ns. The worst path runs from ``left_name[13]``
+through 37 cells, 27 of them new gates, to ``u_sequencer.dropped_frame[0]``. In the fixed RTL the
+right row's decision reads the resumed frame and the owed count that the left row's decision leaves,
+and the update of the newest dropped frame compares the right row's frame with what the left row's
+drop leaves, so the two decisions are chained. Which RTL terms the path's gates come from was not
+traced. The densest 25 um tile then holds 178 pins. That patch was not routed.
+
 Two changes to the patch itself were tried and not kept:
 
 * Holding the 570 kept nets whose low wires cross a changed cell, instead of routing them again, left

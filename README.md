@@ -72,7 +72,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 Open:
 
 - The ECO's top missed setup by 1.7 ns extracted on its run to sign-off. Run G, with the routing faults fixed, reads -0.966 ns extracted after routing its patch and -0.641 ns after its repair, but the repair's routing rounds did not converge in the crowded area round the row sequencer, where the patch places its cells at 163 pins in a 25 um tile against the release's densest 110 (runs/eco.rst, section Held wiring and its patches). The ECO's fix pass, final top and sign-off wait on that. Each check that failed on the ECO's sign-off is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
-- The ECO stage has not been run with the patch that fixes review finding E-8, which adds 1,467 cells where the layout runs added 1,232.
+- The ECO stage has been run with the patch that fixes review finding E-8 only through its patch stage, whose global routes read -2.152 ns, 1.7 ns worse than the earlier patch, on a 37-cell path into the sequencer's newest dropped frame, where the fix chains the right row's decision after the left row's (runs/eco.rst, section Held wiring and its patches). That patch adds 1,467 cells where the layout runs added 1,232.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
