@@ -372,11 +372,7 @@ proc hold_wires {cells guide_file free_nets} {
   set boxes [dict create]
   foreach inst $cells {
     set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend boxes "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+    bin_box boxes $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   set touched [dict create]
   foreach inst $cells {
@@ -460,7 +456,17 @@ proc hold_wires {cells guide_file free_nets} {
     changed cells"
 }
 
-# Tell whether any shape on the low layers crosses a box of a binned set
+# Add a box to a set binned by squares of a given side, for shapes_cross
+proc bin_box {boxes_name bin x1 y1 x2 y2} {
+  upvar $boxes_name boxes
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      dict lappend boxes "$x $y" [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+# Tell whether any shape on the given layers crosses a box of a binned set
 proc shapes_cross {shapes boxes bin layers} {
   foreach shape $shapes {
     if {[lindex $shape end] ni $layers} {

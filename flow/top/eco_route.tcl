@@ -71,37 +71,31 @@ if {$markers > 0} {
   # 2 um of such a marker are freed with it, so that the router can move the pin's neighbours.
   set units [$block getDbUnitsPerMicron]
   set margin [expr {2 * $units}]
+  set bin [expr {10 * $units}]
+  set supply_boxes [dict create]
   foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
-    set supply 0
     foreach entry [regexp -all -inline {net:\S+} $sources] {
       set net [$block findNet [string range $entry 4 end]]
       if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
-        set supply 1
+        bin_box supply_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+          [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]
+        puts "ECO: marker against [$net getName] at ($x1, $y1)"
+        break
       }
     }
-    if {!$supply} {
-      continue
-    }
-    set bx1 [expr {round($x1 * $units) - $margin}]
-    set by1 [expr {round($y1 * $units) - $margin}]
-    set bx2 [expr {round($x2 * $units) + $margin}]
-    set by2 [expr {round($y2 * $units) + $margin}]
+  }
+  if {[dict size $supply_boxes] > 0} {
+    set layers [lmap layer [[[ord::get_db] getTech] getLayers] {$layer getName}]
     set neighbours 0
     foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-      }
-      foreach shape [wire_shapes [$net getWire]] {
-        lassign [lrange $shape end-4 end-1] sx1 sy1 sx2 sy2
-        if {$sx2 >= $bx1 && $sx1 <= $bx2 && $sy2 >= $by1 && $sy1 <= $by2} {
-          lappend named net:[$net getName]
-          incr neighbours
-          break
-        }
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+        && [shapes_cross [wire_shapes [$net getWire]] $supply_boxes $bin $layers]} {
+        lappend named net:[$net getName]
+        incr neighbours
       }
     }
-    puts "ECO: a marker against a supply at ($x1, $y1) names $neighbours nets with wires within 2 um"
+    puts "ECO: the markers against a supply name $neighbours nets with wires within 2 um"
   }
   set named [lsort -unique $named]
 
