@@ -578,6 +578,60 @@ Two changes to the patch itself were tried and not kept:
   tile to 128 pins after legalization and 144 after the repair steps, but the global routes then read
   -0.716 ns in a fresh session against -0.432 ns, and its routing was not run.
 
+Depth of the fix
+----------------
+
+The fix of review finding E-8 chained the two rows' decisions. The right row compared its frame with
+the resumed frame that the left row's decision left, with an 8-bit subtraction after that choice,
+and the update of the newest dropped frame compared the right row's frame with the frame that the
+left row's drop left, after the right row's whole decision. The sequencer now makes each comparison
+of the right row's frame in parallel, against the resumed frame, the newest dropped frame and the
+left row's frame, and the left row's outcome only chooses among the results. The decided line's name
+is chosen by the right head's age alone, since an older right head is never paired with the left
+head nor younger than it, and the first-line flag by the same choice between the two heads' own
+line-number tests.
+
+The restructured sequencer is the sequencer of commit 68d3563 in function. Yosys's equivalence
+passes (``equiv_make``, ``equiv_simple``, ``equiv_induct``) prove all 1,335 of its equivalence points
+against that sequencer, with registers matched by name and a plain stand-in for the kit's clock
+gate. The same check fails on a copy whose first-line flag takes the other head's test. The proof was
+run once and is not part of the flow. The bench, mutants and coverage on the ECO's configuration
+pass as before, but mutant 103 of the new draw survives (design review, section Review of the
+frame-naming change).
+
+OpenSTA on the synthesized netlists, with an ideal clock and no wires, gives the worst slack into
+the sequencer's registers at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist
+     - Worst slack
+     - Endpoint
+   * - release 1.0
+     - +3.09 ns
+     - ``feed_group_beat[7]``
+   * - patch of commit 68d3563
+     - +2.11 ns
+     - ``right_queue_stored[6]``
+   * - restructured patch
+     - +2.99 ns
+     - ``right_queue_stored[3]``
+
+The restructured patch's comparison with the release's netlist gives:
+
+::
+
+    netlist_diff: round 3: 5658 new nets proved equal to old ones, 6537 proofs, 879 refuted (22 s)
+    netlist_diff: 317 new nets proved equal to an old net inverted (23 s)
+    netlist_diff: add 1423 cells (61 registers), remove 854 (4 registers), reconnect 255 pins (33 s)
+
+Run H took the restructured patch through the patch stage from the release's top at 8 threads. With
+the comparisons in parallel but the decided name chosen as before, the check step read -1.125 ns on
+the global routes, against -2.152 ns, on a path from ``u_sequencer.left_head[2]`` through the
+decision to ``issue_group[7]``.
+
 Before and after
 ----------------
 

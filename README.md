@@ -44,16 +44,16 @@ The table gives the release build's figures.
 
 Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. The ECO's top has been built once to sign-off on release 1.0's build, and there it missed setup by 1.7 ns, and sign-off found shorts and spacing violations in its routing and four registers left without their reset tie (runs/eco.rst, section Run to sign-off). Both faults are now fixed in the stage. The routing faults lay beside the router's patch rectangles, which held nets lost during the routing rounds, and sign-off's routing check passes on the routed patch of run G, the stage's latest run. Run G's repair pass, however, did not converge in its routing rounds in the crowded area where the patch places its cells densest (runs/eco.rst, section Held wiring and its patches). The patch now also fixes review finding E-8, and the ECO stage has not been run with that patch. Its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch of commit 68d3563 with the fix of E-8. The layout figures come from the ECO's run to sign-off on release 1.0's build, from sign-off on that top (runs/eco.rst, sections Timing of the patch and Run to sign-off), and from run G of the stage of commit 6c53d63 (section Held wiring and its patches), all with the patch before the fix of E-8.
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch with the fix of E-8 and the sequencer's decisions restructured for timing, which this commit's patch holds (runs/eco.rst, section Depth of the fix). The layout figures come from the ECO's run to sign-off on release 1.0's build, from sign-off on that top (runs/eco.rst, sections Timing of the patch and Run to sign-off), and from run G of the stage of commit 6c53d63 (section Held wiring and its patches), all with the patch before the fix of E-8.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Bench on the patched RTL | every run passes | 17 items of 12 runs pass | ECO sign-off, bench |
 | New runs on release 1.0's RTL | fail, as the ECO's reason | `rejoin`, `frame_alias` and `long_stall` fail, the other nine pass | ECO bench with the release's RTL (runs/eco.rst, section Reason) |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20, survivors 91 and 98 | ECO sign-off, mutants |
-| Mutant 98 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 17 of 20, survivors 91, 99 and 103 | ECO sign-off, mutants |
+| Mutant 99 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
-| Netlist difference | smallest patch | 1,467 cells added with 61 registers, 882 removed with 4 registers, 255 pins reconnected (1,232, 863 and 255 before the fix of E-8, the patch of every layout run below) | `flow/netlist_diff.py` |
+| Netlist difference | smallest patch | 1,423 cells added with 61 registers, 854 removed with 4 registers, 255 pins reconnected (1,232, 863 and 255 before the fix of E-8, the patch of every layout run below but run H) | `flow/netlist_diff.py` |
 | ECO's setup | met | -1.697 ns extracted on the final top, 156 endpoints (-3.250 ns on the earlier form); in run G -0.966 ns extracted after routing the patch and -0.641 ns after the repair on extracted wires, not routed | ECO sign-off, slack; runs/eco.rst, run G |
 | ECO's hold | met | -0.008 ns extracted, one endpoint | ECO sign-off, slack |
 | ECO's equivalence with the patched synthesis | proved | every register but the four on the removed tie cell | ECO sign-off, equiv |
@@ -76,6 +76,7 @@ Open:
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
+- Mutant 103 of the ECO's draw, a dropped right first row never kept as the newest dropped frame, survives on the restructured sequencer. The bench does not yet play the order of rows that tells it apart (design review, section Review of the frame-naming change).
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
 - The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
