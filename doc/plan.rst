@@ -628,10 +628,13 @@ The ECO stage reads the release's final top and changes only what the patch need
    cells that nothing reads any more, stitches each new register into the scan chain beside its
    nearest neighbour, and clocks it from a new leaf buffer hung on the nearest branch of the existing
    tree with room, since the tree's own leaves round the sequencer hold the kit's limit of eight sinks.
-   Every start cell is locked during legalization. ``flow/top/eco_patch_repair.tcl`` then repairs
+   With every start cell locked, the new cells are legalized, spread by the global placer at a
+   density of 0.6, and legalized again. ``flow/top/eco_patch_repair.tcl`` then repairs
    slew and load, then setup and hold, on the global routes of the patch's nets
    only, one step a session: every other net and every start cell away from them is dont_touch. A
-   start cell on a patch net may be resized, and is then legalized beside its old place. Each
+   start cell on a patch net may be resized, and is then legalized beside its old place. After each
+   setup repair of the ECO, the repair buffers that only drive another repair buffer, or are its only
+   load, are taken out. Each
    legalization keeps cells from under the clock tree's Metal1 and Metal2 wires. The ECO's stages
    estimate Metal5 at 0.209 fF/um, fitted to the extracted wires of a routed patch, where the kit's
    correlation gives 0.086 fF/um.

@@ -630,7 +630,52 @@ The restructured patch's comparison with the release's netlist gives:
 Run H took the restructured patch through the patch stage from the release's top at 8 threads. With
 the comparisons in parallel but the decided name chosen as before, the check step read -1.125 ns on
 the global routes, against -2.152 ns, on a path from ``u_sequencer.left_head[2]`` through the
-decision to ``issue_group[7]``.
+decision to ``issue_group[7]``. Half of its 8.8 ns ran in new gates that the patch had placed at
+the mean of their drivers: a gate with one near and one far driver sat halfway, so that the path
+crossed 291, 161, 249 and 253 um nets between them.
+
+The further steps of run H, each judged on the check step's global routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Patch stage
+     - Setup, slow
+     - Worst path, densest 25 um tile
+   * - as committed, comparisons in parallel (H1)
+     - -1.125 ns
+     - to ``issue_group[7]``, 155 pins
+   * - new cells spread by the global placer at density 0.6 from their legal places, start cells
+       locked, and legalized again (H2)
+     - -0.715 ns
+     - to ``u_sequencer.decided_name[4]``, 147 pins
+   * - H2 with the repair's buffer chains removed (H3)
+     - -0.621 ns
+     - to ``line_first``, 147 pins
+   * - H3 with the decided name chosen by the right head's age alone, the restructured patch as
+       committed, placed and repaired as H3 (H4)
+     - -0.387 ns
+     - to ``line_first``, 182 pins
+
+In H2 the worst path held 16 buffers of the smallest size in a row, all of the setup repair's own
+(``rebuffer8552`` to ``rebuffer8567``), on a net of about 40 um, and they added 1.9 ns. The timing
+step now takes out every repair buffer that drives only another repair buffer or is the only load of
+one, and moves its loads to its input net. It took out 28 buffers in H3 and 9 in H4, and the path to
+``u_sequencer.decided_name[4]`` went from -0.71 ns to -0.06 ns. OpenROAD's ``remove_buffers`` was
+tried first, and the incremental global route that was open then stopped with an edge usage of
+65,535 (GRT-0229), since that command destroys the buffers' nets.
+
+In H3 the worst path chose the decided line's name and then tested its 12 line bits for zero, and a
+sg13g2_nor4_2 drove the result 1.2 mm to the release's ``line_first`` register at (2786, 1206) um.
+With the name chosen by the right head's age and each head's line bits tested ahead of that choice,
+the same path reads -0.39 ns in H4. Its tile of 182 pins at (1550, 1250) um holds 36 cells, 15 of
+them new. The 75 um square round it holds 824 pins in H4, against 782 in H3.
+
+The placer was also tried in other forms on H1's legalized patch. Starting from a fresh initial
+placement of the new cells read -0.674 ns, and a density of 0.5 read -0.734 ns. Its timing-driven
+mode stopped with a floating-point exception in both forms. From the planned places, where many new
+cells share a point, it threw cells up to 1,745 um away, so the stage legalizes them first.
 
 Before and after
 ----------------

@@ -7,6 +7,10 @@
 set eco_first_iterations 5
 set eco_round_iterations 20
 
+# Place the patch's cells at this density, a little above the release's placement density, since
+# the start cells round the patch are fixed
+set eco_place_density 0.6
+
 # Load the kit's layer RC with Metal5's capacitance corrected
 # The kit's correlation gives Metal5 0.086 fF/um. A fit of the extracted wires of a routed patch, 3,615
 # nets over 100 um, reads Metal5 at 0.187 fF/um nominal and 0.209 fF/um at the slow corner, where the
@@ -237,6 +241,59 @@ proc repair_with_attempts {command} {
     return
   }
   error "[lindex $command 0] stopped 20 times on nets whose global routes lost pins"
+}
+
+# Remove the chains of buffers that setup repair strings on one net
+# repair_timing put up to 16 buffers of the smallest size in a row on a 40 um net, and a fresh session
+# read that path 1.9 ns slower. A repair buffer belongs to a chain when it drives only another repair
+# buffer, or is the only load of one. Each is taken out by hand, its loads moved to its input net:
+# remove_buffers destroys nets, which broke the incremental route that was open (GRT-0229). The
+# emptied nets are returned, for the caller to destroy once that route has ended.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set input_loads 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr input_loads
+      }
+    }
+    set driver [$input_net getFirstOutput]
+    if {([llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]])
+      || ($input_loads == 1 && $driver ne "" && $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]])} {
+      lappend chain $inst
+    }
+  }
+  set emptied {}
+  foreach inst $chain {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    lappend emptied $output_net
+  }
+  puts "ECO: removed [llength $chain] repair buffers in chains"
+  return $emptied
 }
 
 # List the cells that are new, resized or moved since a record of places

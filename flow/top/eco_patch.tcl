@@ -541,7 +541,12 @@ foreach chain $chains {
 close $stream
 puts "ECO: stitched [dict size $stitched] new flops into the chains"
 
-# Legalize the new cells with every start cell locked
+# Legalize the new cells, spread them by wire length and density, and legalize them again, with
+# every start cell locked
+# Legalized straight from the planned places, a gate with one near and one far driver sat halfway
+# between them, and the patch's worst path crossed four nets of 160 to 290 um. The placer shortens
+# such nets and spreads the cells. It starts from legal places: from the planned ones, where many
+# cells share a point, it threw cells up to 1.7 mm away.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -551,6 +556,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set keepouts [block_clock_wires]
+detailed_placement -max_displacement {600 600}
+global_placement -skip_initial_place -density $eco_place_density
 detailed_placement -max_displacement {600 600}
 unblock $keepouts
 foreach inst $locked {

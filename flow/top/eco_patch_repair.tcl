@@ -41,6 +41,7 @@ if {$step ne "check"} {
     timing {
       repair_with_attempts [list repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+      set emptied_nets [remove_buffer_chains]
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_pin_swap \
         -skip_gate_cloning -skip_buffer_removal
     }
@@ -52,6 +53,11 @@ if {$step ne "check"} {
   legalize_repair $start_cells
   unroute_changed_cells $start_cells
   global_route -end_incremental
+  if {[info exists emptied_nets]} {
+    foreach net $emptied_nets {
+      odb::dbNet_destroy $net
+    }
+  }
   write_db $build_dir/9_patch_repair.odb
   report_stage_time 9_patch_repair_$step
   exit

@@ -41,6 +41,7 @@ global_route -start_incremental
 set kept [keep_outside_patch $start_cells [cells_on_failing_paths $eco_setup_margin]]
 repair_with_attempts [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal]
+set emptied_nets [remove_buffer_chains]
 report_corners ${repair_stage}_setup
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal
@@ -57,6 +58,9 @@ report_corners ${repair_stage}_sized
 set eco_cell_places $patch_cells
 unroute_changed_cells $start_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/${repair_stage}_congestion.rpt
+foreach net $emptied_nets {
+  odb::dbNet_destroy $net
+}
 write_cell_places $build_dir/reports/${repair_stage}_places.txt $patch_cells
 write_db $build_dir/${repair_stage}_place.odb
 report_stage_time ${repair_stage}_place
