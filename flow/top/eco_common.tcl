@@ -419,7 +419,9 @@ proc wire_patches {wire} {
 # patch's cells among the tree's wires it left 32 to 66 markers that it never cleared. A held net is
 # special for one routing session, so that the router sees its wires as fixed shapes and routes only
 # the rest. Nets on the changed cells are routed, with what wire they have. A signal net with a low
-# wire over a changed cell may block that cell's pins, so it is unrouted and routed again instead.
+# wire over a changed cell may block that cell's pins, so it is unrouted and routed again instead,
+# within its stored guides and the global cells of its old wire. Its stored guides alone missed a pin
+# of net6208 in run H's repair, and the router refused them (DRT-0218) in every round.
 # Clock nets stay held, and the patch keeps its cells from under them. The router stops on the guides
 # of a special net (DRT-0218), so held nets' guides are written to a file for release_wires, and each
 # held wire is detached from its net until release_wires, in the same session.
@@ -477,6 +479,7 @@ proc hold_wires {cells guide_file free_nets} {
     set shapes [wire_shapes [$net getWire]]
     set clock [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
     if {!$clock && [shapes_cross $shapes $boxes $bin $low_layers]} {
+      guide_from_wire $net 0
       odb::dbWire_destroy [$net getWire]
       lappend crossing [$net getName]
       continue
@@ -573,14 +576,16 @@ proc route_held {stage cells free_nets} {
   return [list $markers $refused]
 }
 
-# Replace a routed net's guides by the global cells that its wire passes
+# Replace a routed net's guides by the global cells that its wire passes, or add those cells
 # A kept net's guides come from the release's global route, before its fix stages resized and moved
 # cells, so they may miss a pin once the net is free. Its wire reaches every pin, so guides drawn
 # round the wire do too.
-proc guide_from_wire {net} {
+proc guide_from_wire {net {clear 1}} {
   set block [ord::get_db_block]
   set step [lindex [[$block getGCellGrid] getGridX] 1]
-  $net clearGuides
+  if {$clear} {
+    $net clearGuides
+  }
   foreach shape [wire_shapes [$net getWire]] {
     lassign [lrange $shape end-4 end-1] x1 y1 x2 y2
     set box [odb::Rect]
