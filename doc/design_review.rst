@@ -210,12 +210,12 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - The sequencer keeps the newest frame whose first row was dropped during the drop, and a frame resumes only if it is later than that frame, so every frame with a dropped first row stays dropped. It also keeps the resumed frame. The other camera then resumes at its first row of that frame, or of a later frame under the same rule as the first resume, and its first row of an earlier frame is dropped. A later frame's first row that finds eight lines owed starts the drop again.
      - ``long_stall`` (both forms)
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8, catches 30 of 30 mutants over all modules and 17 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Three mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 
 * Mutant 99, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
 * Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. Mutant 91 therefore stays open, neither caught nor proved equivalent.
 
-* Mutant 103, ``right_drop & right_sof`` stuck at 0 in ``right_drops_frame``, so that a dropped first row of the right camera never becomes the newest dropped frame, survives. It differs from the design where the right camera's first row of a frame is dropped during a drop, no left first row of that frame or a later one has been dropped, and the left camera's first row of that frame then counts while fewer than eight lines are owed, before either camera resumes. The design drops that row, since every frame whose first row was dropped stays dropped, and the mutant resumes the frame at it. The bench does not yet play that order.
+Mutant 103 of the ECO's draw, ``right_drop & right_sof`` stuck at 0 in ``right_drops_frame``, so that a dropped first row of the right camera never becomes the newest dropped frame, is caught by ``long_stall``. Its last schedule owes eight lines, lets the right camera alone open a frame, whose row is dropped, and lets the left camera join that frame once one line has left, before either camera resumes. The design drops the frame whole, since its first row was dropped, and the mutant resumes it at the left row.
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
 

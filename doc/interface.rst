@@ -571,7 +571,7 @@ Where two requests can meet on one register, counter, storage or port, the table
      - ``frame_alias`` keeps the stream high while the left camera sends one row of a frame and the right camera opens 128 lone frames. It starts the left camera's next row of its frame one cycle after the first pixel of the 128th, so that the row counts one cycle after the expiry, and requires the row dropped and DROPPED set after a cleared status. ``frame_alias`` also requires the rows of a camera whose own frame expired dropped until its next ``sof``. A row that counts in the expiry cycle itself is not checked by the bench. With fewer than eight lines owed, lines of the 127 later frames have left before that row counts, so its line cannot leave in order, and during a drop the row is dropped as an owed line.
    * - A frame's first rows during a drop, the joining camera's row counted first
      - The rows of one frame can count in either camera's order, since a pause after a row's first pixel delays its count. During a drop a frame resumes at its first row that counts, whether that row's camera opened the frame or joined it, and the other camera's first row of the frame is then taken. Where either camera's first row of the frame was dropped, because eight lines were still owed when it counted, the other camera's first row is dropped too, and the frame is dropped whole. This holds for every frame whose first row was dropped during the drop, not only the last. Once a frame has resumed, the other camera's first row of an earlier frame is dropped.
-     - ``long_stall`` owes eight lines, drops a frame and resumes 8,000 cycles after the release with a frame whose opening camera leaves three cycles without a pixel after its first one, the other camera joining one cycle later, so that the joining row counts first. It does this with the left camera opening and again with the right, and requires line 0 and every later line searched. ``rejoin`` resumes in the same way 6,300 cycles after the release, within six line periods of the stall, and accepts line 0 as an overrun line. ``stall`` lets the count fall between the two cameras' ``sof`` of a frame, so that the opening row is dropped and the joining row counts after the fall, and requires the frame dropped whole and the next frame taken. ``long_stall`` also drops the first rows of two frames in turn, the right camera's row of the earlier frame last, and requires both frames dropped whole and only the frame after them taken, once with that right row counted while eight lines are owed and once after the count fell. The second is the other order: the left camera's joining row of the earlier frame is dropped while eight lines are owed, and the right camera's opening row counts after the fall. It then lets the left camera's first row of a dropped frame count one cycle after the right camera resumed the next frame, and requires that row dropped and only the resumed frame's lines to leave.
+     - ``long_stall`` owes eight lines, drops a frame and resumes 8,000 cycles after the release with a frame whose opening camera leaves three cycles without a pixel after its first one, the other camera joining one cycle later, so that the joining row counts first. It does this with the left camera opening and again with the right, and requires line 0 and every later line searched. ``rejoin`` resumes in the same way 6,300 cycles after the release, within six line periods of the stall, and accepts line 0 as an overrun line. ``stall`` lets the count fall between the two cameras' ``sof`` of a frame, so that the opening row is dropped and the joining row counts after the fall, and requires the frame dropped whole and the next frame taken. ``long_stall`` also drops the first rows of two frames in turn, the right camera's row of the earlier frame last, and requires both frames dropped whole and only the frame after them taken, once with that right row counted while eight lines are owed and once after the count fell. The second is the other order: the left camera's joining row of the earlier frame is dropped while eight lines are owed, and the right camera's opening row counts after the fall. It then lets the left camera's first row of a dropped frame count one cycle after the right camera resumed the next frame, and requires that row dropped and only the resumed frame's lines to leave. Last, the right camera alone opens a frame while eight lines are owed, and the left camera joins it once one line has left, before either camera resumes: that frame must be dropped whole and the next one taken.
    * - Lane: right-row write and search read on the banks
      - A bank write takes the cycle after the lane takes a block's eighth pixel, or the row's last pixel, and the search read of that cycle slips one cycle. Results are unchanged and only the group takes longer.
      - ``workload``, at the top and at the lane (``+test=workload +clock=core``), searches while right rows arrive and checks every result, and its search rate includes the slips.

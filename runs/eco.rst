@@ -57,9 +57,27 @@ the first and third of these lines. In the second form its owed count reaches ni
 added to a scratch copy of its sequencer showed (review finding E-6), and a line owed at the stall
 then leaves overrun results from its beat 281.
 
+The last schedule of ``long_stall`` owes eight lines, lets the right camera alone open frame 8,
+whose row is dropped, releases the stream 100 cycles later, and lets the left camera join frame 8
+850 cycles after the release, while seven lines are owed and before either camera resumes. Frame 8
+must be dropped whole, and the two-line frame that follows 7,000 cycles after the release must be
+searched. It catches mutant 103 of the draw on the restructured sequencer (section Depth of the fix),
+which keeps no dropped right first row as the newest dropped frame and so resumes frame 8 at the
+left row. On a scratch copy of the patched RTL with that mutant made by hand, the run's first error
+lines are:
+
+::
+
+    BENCH FAIL [2155048.0 ns] frame 467 line 0 left as an overrun line within the skew limits
+    BENCH FAIL [2164136.5 ns] cycle 249217: a line leaves that no camera row asked for (beat 24e8000024710000)
+
+The bench matches lines in order, so the mutant's lone line of frame 8 is first taken for line 0 of
+the next frame. The schedule adds 23,330 cycles, and ``long_stall`` now runs 250,976 cycles, so the
+bench's watchdog moved from 2 ms to 2.5 ms.
+
 With this bench, sign-off's checks design, bench, mutants and coverage pass on the ECO's
 configuration: all twelve runs, 30 of 30 mutants over all modules and 18 of 20 in control logic
-(mutants 91 and 98 survive), 100% of lines and 99.5% of branches.
+(mutants 91 and 99 survive), 100% of lines and 99.5% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +614,8 @@ passes (``equiv_make``, ``equiv_simple``, ``equiv_induct``) prove all 1,335 of i
 against that sequencer, with registers matched by name and a plain stand-in for the kit's clock
 gate. The same check fails on a copy whose first-line flag takes the other head's test. The proof was
 run once and is not part of the flow. The bench, mutants and coverage on the ECO's configuration
-pass as before, but mutant 103 of the new draw survives (design review, section Review of the
-frame-naming change).
+pass as before. Mutant 103 of the new draw survived that bench, and a schedule added to ``long_stall``
+now catches it (section Bench).
 
 OpenSTA on the synthesized netlists, with an ideal clock and no wires, gives the worst slack into
 the sequencer's registers at the slow corner:

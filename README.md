@@ -50,7 +50,7 @@ The table gives what has been run for release 1.1. The function checks come from
 | --- | --- | --- | --- |
 | Bench on the patched RTL | every run passes | 17 items of 12 runs pass | ECO sign-off, bench |
 | New runs on release 1.0's RTL | fail, as the ECO's reason | `rejoin`, `frame_alias` and `long_stall` fail, the other nine pass | ECO bench with the release's RTL (runs/eco.rst, section Reason) |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 17 of 20, survivors 91, 99 and 103 | ECO sign-off, mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20, survivors 91 and 99 | ECO sign-off, mutants |
 | Mutant 99 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
 | Netlist difference | smallest patch | 1,423 cells added with 61 registers, 854 removed with 4 registers, 255 pins reconnected (1,232, 863 and 255 before the fix of E-8, the patch of every layout run below but run H) | `flow/netlist_diff.py` |
@@ -76,7 +76,6 @@ Open:
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
-- Mutant 103 of the ECO's draw, a dropped right first row never kept as the newest dropped frame, survives on the restructured sequencer. The bench does not yet play the order of rows that tells it apart (design review, section Review of the frame-naming change).
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
 - The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
