@@ -65,37 +65,48 @@ if {$markers > 0} {
   close $stream
   set named [lsort -unique [regexp -all -inline {net:\S+} $report]]
 
-  # Name also the nets round a marker against a supply
+  # Name also the nets round a marker against a supply or a shape of no net
   # A freed net that shorted a supply's via stack, where its pin lay beside a strap, kept the same
-  # marker for five rounds, since every net round it stayed held. The signal nets with a wire within
-  # 2 um of such a marker are freed with it, so that the router can move the pin's neighbours.
+  # marker for five rounds, since every net round it stayed held. A marker that names one signal
+  # net alone lies against a shape that the router does not name, such as a held wire, and run H kept
+  # one such spacing marker for three rounds. The signal nets with a wire within 2 um of either kind
+  # are freed with it, so that the router can move the neighbours.
   set units [$block getDbUnitsPerMicron]
   set margin [expr {2 * $units}]
   set bin [expr {10 * $units}]
-  set supply_boxes [dict create]
+  set marker_boxes [dict create]
   foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+    set against ""
+    set signal_nets 0
     foreach entry [regexp -all -inline {net:\S+} $sources] {
       set net [$block findNet [string range $entry 4 end]]
       if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
-        bin_box supply_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
-          [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]
-        puts "ECO: marker against [$net getName] at ($x1, $y1)"
-        break
+        set against [$net getName]
+      } elseif {$net ne "NULL"} {
+        incr signal_nets
       }
     }
+    if {$against eq "" && $signal_nets == 1} {
+      set against "a shape of no net"
+    }
+    if {$against ne ""} {
+      bin_box marker_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+        [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]
+      puts "ECO: marker against $against at ($x1, $y1)"
+    }
   }
-  if {[dict size $supply_boxes] > 0} {
+  if {[dict size $marker_boxes] > 0} {
     set layers [lmap layer [[[ord::get_db] getTech] getLayers] {$layer getName}]
     set neighbours 0
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
-        && [shapes_cross [wire_shapes [$net getWire]] $supply_boxes $bin $layers]} {
+        && [shapes_cross [wire_shapes [$net getWire]] $marker_boxes $bin $layers]} {
         lappend named net:[$net getName]
         incr neighbours
       }
     }
-    puts "ECO: the markers against a supply name $neighbours nets with wires within 2 um"
+    puts "ECO: the markers against a supply or a shape of no net name $neighbours nets with wires within 2 um"
   }
   set named [lsort -unique $named]
 
