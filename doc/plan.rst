@@ -657,8 +657,10 @@ The ECO stage reads the release's final top and changes only what the patch need
    judges their hold.
 
 The targets below bound what the stage may change. They follow from the netlist difference of the
-patched RTL, which adds 1,232 cells with 53 registers, removes 863 with 4 registers, and reconnects
-255 pins of kept cells (run record Frame-naming ECO, section Netlist difference).
+first patched RTL, which added 1,232 cells with 53 registers, removed 863 with 4 registers, and
+reconnected 255 pins of kept cells (run record Frame-naming ECO, section Netlist difference). The
+patch with the fix of review finding E-8 adds 1,423 cells with 61 registers and removes 854, and the
+bounds stay as derived.
 
 .. list-table::
    :header-rows: 1

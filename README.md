@@ -42,9 +42,9 @@ The table gives the release build's figures.
 
 ## Release 1.1, under way
 
-Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. The ECO's top has been built once to sign-off on release 1.0's build, and there it missed setup by 1.7 ns, and sign-off found shorts and spacing violations in its routing and four registers left without their reset tie (runs/eco.rst, section Run to sign-off). Both faults are now fixed in the stage. The routing faults lay beside the router's patch rectangles, which held nets lost during the routing rounds, and sign-off's routing check passes on the routed patch of run G, the stage's latest run. Run G's repair pass, however, did not converge in its routing rounds in the crowded area where the patch places its cells densest (runs/eco.rst, section Held wiring and its patches). The patch now also fixes review finding E-8, and the ECO stage has not been run with that patch. Its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
+Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet. Run H, the stage's latest run on release 1.0's build with the patch that fixes review finding E-8, routed every pass to no marker, and sign-off on its top passes every check but three: setup misses by 0.316 ns on 4 endpoints, 4,906 nets were routed again against the goal of 4,000, and `runs/signoff.csv` has no row for the ECO (runs/eco.rst, section Run H). Its build from a clean clone, its `--release` sign-off and its hand-off have not been run.
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on the patch with the fix of E-8 and the sequencer's decisions restructured for timing, which this commit's patch holds (runs/eco.rst, section Depth of the fix). The layout figures come from the ECO's run to sign-off on release 1.0's build, from sign-off on that top (runs/eco.rst, sections Timing of the patch and Run to sign-off), and from run G of the stage of commit 6c53d63 (section Held wiring and its patches), all with the patch before the fix of E-8.
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage, as `make ci` runs them, on this commit's patch. The layout figures come from run H on release 1.0's build, with the same patch but for a bench schedule that does not change the RTL, on the stage of commit ad80c7d with the two changes of commits 4752d1a and 457dc54 made during the run, so that the committed stage has not yet been run from its start, and from sign-off with every check on its final top, with the frozen part of this commit (runs/eco.rst, sections Depth of the fix and Run H).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,17 +53,18 @@ The table gives what has been run for release 1.1. The function checks come from
 | Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 18 of 20, survivors 91 and 99 | ECO sign-off, mutants |
 | Mutant 99 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
-| Netlist difference | smallest patch | 1,423 cells added with 61 registers, 854 removed with 4 registers, 255 pins reconnected (1,232, 863 and 255 before the fix of E-8, the patch of every layout run below but run H) | `flow/netlist_diff.py` |
-| ECO's setup | met | -1.697 ns extracted on the final top, 156 endpoints (-3.250 ns on the earlier form); in run G -0.966 ns extracted after routing the patch and -0.641 ns after the repair on extracted wires, not routed | ECO sign-off, slack; runs/eco.rst, run G |
-| ECO's hold | met | -0.008 ns extracted, one endpoint | ECO sign-off, slack |
-| ECO's equivalence with the patched synthesis | proved | every register but the four on the removed tie cell | ECO sign-off, equiv |
-| ECO's routing | no marker, DRC and LVS clean | no marker from the router, but 31 shorts and 227 spacing violations by sign-off's routing check, 218 by DRC, and the 31 shorts by LVS, each beside a lost patch; after the fix, the routing check passes on run G's routed patch, and run G's repair pass left markers after 17 rounds | ECO sign-off, routing, drc and lvs; sign-off's routing check on run G's patch |
-| Frozen start | unchanged but for the listed cells | PASS, with 1,690 cells added, 930 removed, 59 moved | ECO sign-off, frozen |
-| ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | cells met, 4,298 nets rerouted against at most 4,000 | ECO sign-off, goals |
-| New registers' clock and hold | arrivals read against the release's, hold met | arrival 3.718 to 4.211 ns slow against the release's 3.717 to 4.217 ns, worst hold +0.361 ns | `make eco-flops` |
-| ECO's antennas, stricter deck | none over the limit | 0 markers on the ECO's GDS with the lanes | `make eco-antenna` |
-| ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan` |
-| ECO's sign-off, flat timing, other own checks | SIGNOFF PASS, all pass | SIGNOFF FAIL, 19 checks pass; flat timing and the other own checks not run | ECO sign-off |
+| Netlist difference | smallest patch | 1,423 cells added with 61 registers, 854 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
+| ECO's setup | met | -0.316 ns extracted at the slow corner, 4 endpoints, missed (-1.697 ns on the run to sign-off) | ECO sign-off, slack, run H |
+| ECO's hold | met | +0.035 ns extracted at the fast corner | ECO sign-off, slack, run H |
+| ECO's equivalence with the patched synthesis | proved | PASS | ECO sign-off, equiv, run H |
+| ECO's routing | no marker, DRC and LVS clean | 0 router markers, routing check, DRC and LVS pass | ECO sign-off, routing, drc and lvs, run H |
+| Gate-level runs, power, IR drop | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.75% | ECO sign-off, gatesim, power and ir, run H |
+| Frozen start | unchanged but for the listed cells | PASS | ECO sign-off, frozen, run H |
+| ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,772 added, 914 removed, 34 moved, within bounds; 4,906 nets rerouted against at most 4,000, missed | ECO sign-off, goals, run H |
+| New registers' clock and hold | arrivals read against the release's, hold met | PASS | `make eco-flops`, run H |
+| ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan`, run H |
+| Scan shift, four-state reset check | pass | PASS | `make eco-scan-shift eco-xcheck`, run H |
+| ECO's sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass, slack, goals and record open | ECO sign-off, run H |
 
 ## What is closed and what is open
 
@@ -71,8 +72,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The ECO's top missed setup by 1.7 ns extracted on its run to sign-off. Run G, with the routing faults fixed, reads -0.966 ns extracted after routing its patch and -0.641 ns after its repair, but the repair's routing rounds did not converge in the crowded area round the row sequencer, where the patch places its cells at 163 pins in a 25 um tile against the release's densest 110 (runs/eco.rst, section Held wiring and its patches). The ECO's fix pass, final top and sign-off wait on that. Each check that failed on the ECO's sign-off is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
-- The ECO stage has been run with the patch that fixes review finding E-8 only through its patch stage, whose global routes read -2.152 ns, 1.7 ns worse than the earlier patch, on a 37-cell path into the sequencer's newest dropped frame, where the fix chains the right row's decision after the left row's (runs/eco.rst, section Held wiring and its patches). That patch adds 1,467 cells where the layout runs added 1,232.
+- The ECO's top misses setup by 0.316 ns on run H, on 4 endpoints from the row sequencer's queue heads to `line_first` and `issue_group`. Its repair passes read their own results 0.3 to 0.4 ns better than the routed and extracted top, and the patch's gates, placed by wire length, run the worst path west and back east over 1.6 mm. Three attempts have missed this target, and it stays pending with run H's figure (runs/eco.rst, section Run H). Run H also routed 4,906 nets again against the goal of 4,000. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on these.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. Review finding E-8, through which every input that told it apart passed, is fixed, and a bounded check finds no input within 26 cycles that tells it apart, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
