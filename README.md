@@ -65,6 +65,7 @@ The table gives what has been run for release 1.1. The function checks come from
 | ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan`, run H |
 | Scan shift, four-state reset check | pass | PASS | `make eco-scan-shift eco-xcheck`, run H |
 | ECO's antennas, stricter deck | none over the limit | 0 markers on the ECO's GDS with the lanes | `make eco-antenna`, run H |
+| PLL halo and supply, TopMetal2, hold buffers, latency | as release 1.0's targets | PASS, latency 14 cycles without contention | `make eco-own`, run H |
 | Flat timing with the lanes, both modes and corners | met, insertion at most 5.1 ns, skew at most 0.7 ns | func slow setup -0.316 ns, missed; hold +0.035 ns fast; insertion 4.137 ns and skew 0.527 ns slow | `make eco-flat-timing`, run H |
 | ECO's sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass, slack, goals and record open | ECO sign-off, run H |
 
