@@ -243,39 +243,42 @@ proc repair_with_attempts {command} {
   error "[lindex $command 0] stopped 20 times on nets whose global routes lost pins"
 }
 
+# List the cells whose inputs a net drives
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
 # Remove the chains of buffers that setup repair strings on one net
 # repair_timing put up to 16 buffers of the smallest size in a row on a 40 um net, and a fresh session
-# read that path 1.9 ns slower. A repair buffer belongs to a chain when it drives only another repair
-# buffer, or is the only load of one. Each is taken out by hand, its loads moved to its input net:
-# remove_buffers destroys nets, which broke the incremental route that was open (GRT-0229). The
-# emptied nets are returned, for the caller to destroy once that route has ended.
-proc remove_buffer_chains {} {
+# read that path 1.9 ns slower. A repair buffer of this ECO belongs to a chain when it drives only
+# another repair buffer, or is the only load of one. The release's own repair buffers are start cells
+# and stay. Each is taken out by hand, its loads moved to its input net: remove_buffers destroys nets,
+# which broke the incremental route that was open (GRT-0229). The emptied nets are returned, for the
+# caller to destroy once that route has ended.
+proc remove_buffer_chains {start_cells} {
   set block [ord::get_db_block]
   set chain {}
   foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+    if {![string match rebuffer* [$inst getName]] || [dict exists $start_cells [$inst getName]]
+      || [$inst isDoNotTouch]} {
       continue
     }
     set output_net [[$inst findITerm X] getNet]
     if {[llength [$output_net getBTerms]] > 0} {
       continue
     }
-    set loads {}
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
+    set loads [net_loads $output_net]
     set input_net [[$inst findITerm A] getNet]
-    set input_loads 0
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr input_loads
-      }
-    }
     set driver [$input_net getFirstOutput]
     if {([llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]])
-      || ($input_loads == 1 && $driver ne "" && $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]])} {
+      || ([llength [net_loads $input_net]] == 1 && $driver ne "" && $driver ne "NULL"
+        && [string match rebuffer* [[$driver getInst] getName]])} {
       lappend chain $inst
     }
   }

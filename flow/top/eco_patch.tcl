@@ -102,15 +102,6 @@ proc driver_distance {net x y} {
 # new one, of the size of the tree's leaf buffers, hung on the nearest branch net with room. Such a
 # leaf is a sibling of the tree's own leaves, one level below the same branch.
 set eco_leaves {}
-proc clock_sink_count {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    }
-  }
-  return $sinks
-}
 proc is_branch {net} {
   set leaf_buffers 0
   foreach iterm [$net getITerms] {
@@ -139,13 +130,13 @@ proc clock_leaf {root x y} {
   foreach leaf $::eco_leaves {
     set net [[$leaf findITerm X] getNet]
     lassign [$leaf getLocation] lx ly
-    if {[clock_sink_count $net] < $::cts_cluster_size && abs($lx - $x) + abs($ly - $y) <= $diameter} {
+    if {[llength [net_loads $net]] < $::cts_cluster_size && abs($lx - $x) + abs($ly - $y) <= $diameter} {
       return $net
     }
   }
   set best ""
   foreach net [equivalent_nets $root] {
-    if {[clock_sink_count $net] >= $::cts_cluster_size || ![is_branch $net]} {
+    if {[llength [net_loads $net]] >= $::cts_cluster_size || ![is_branch $net]} {
       continue
     }
     if {$best eq "" || [driver_distance $net $x $y] < [driver_distance $best $x $y]} {

@@ -33,6 +33,7 @@ report_corners 9_patch_global_$step
 # against -0.432 ns before it, and was dropped.
 if {$step ne "check"} {
   set kept [keep_outside_patch $start_cells]
+  set emptied_nets {}
   global_route -start_incremental
   switch $step {
     design {
@@ -41,7 +42,7 @@ if {$step ne "check"} {
     timing {
       repair_with_attempts [list repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
-      set emptied_nets [remove_buffer_chains]
+      set emptied_nets [remove_buffer_chains $start_cells]
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_pin_swap \
         -skip_gate_cloning -skip_buffer_removal
     }
@@ -53,10 +54,8 @@ if {$step ne "check"} {
   legalize_repair $start_cells
   unroute_changed_cells $start_cells
   global_route -end_incremental
-  if {[info exists emptied_nets]} {
-    foreach net $emptied_nets {
-      odb::dbNet_destroy $net
-    }
+  foreach net $emptied_nets {
+    odb::dbNet_destroy $net
   }
   write_db $build_dir/9_patch_repair.odb
   report_stage_time 9_patch_repair_$step

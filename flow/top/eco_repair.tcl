@@ -41,7 +41,7 @@ global_route -start_incremental
 set kept [keep_outside_patch $start_cells [cells_on_failing_paths $eco_setup_margin]]
 repair_with_attempts [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal]
-set emptied_nets [remove_buffer_chains]
+set emptied_nets [remove_buffer_chains $start_cells]
 report_corners ${repair_stage}_setup
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal
