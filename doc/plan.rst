@@ -648,8 +648,9 @@ The ECO stage reads the release's final top and changes only what the patch need
    a new cell is routed again, since it may block the cell's pins. Routing runs in rounds of a session
    each: the first routes the changed nets, and each later round also frees the nets that the markers
    so far name, except clock nets with the tree's double-spacing rule, and the signal nets with a wire
-   within 2 um of a marker against a supply. ``flow/top/eco_fill.tcl`` fills the rows once no marker is
-   left.
+   within 2 um of a marker against a supply. A marker between such a clock net and a freed net that
+   stays for a second round frees the clock net too, and the router routes it again with its rule.
+   ``flow/top/eco_fill.tcl`` fills the rows once no marker is left.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold on the extracted wires, in the same bounds, with
    the kept cells on paths short of the ECO's setup margin free to be resized, and upsizes the drivers
    of slew and load violators. Its legalization moves only the cells that the repair added or resized,
@@ -658,7 +659,14 @@ The ECO stage reads the release's final top and changes only what the patch need
    ``flow/top/eco_antenna.tcl`` then places a diode beside each gate pin over the antenna ratio, up to
    three times, each time routed in rounds. The ECO's fix stage is the same pass once more on the
    repaired top's extracted wires, since the release's fix stage routes every net again and stops in
-   ``repair_antennas`` on the ECO's top. The release's final stage then writes the views, and
+   ``repair_antennas`` on the ECO's top.
+6. ``flow/top/eco_close.tcl`` closes the last setup paths on the fixed top's extracted wires. It
+   resizes one new cell at a time on the paths within 0.08 ns of failing, keeps the trial that gains
+   the most while hold at the fast corner and the slew and load limits hold, and stops once every
+   path clears 0.08 ns. The trials keep the extracted load of every net, where a repair pass reads a
+   resized cell's nets from their global routes. Start cells keep their masters. The next session
+   resizes the planned cells and legalizes them, and their nets are routed in rounds, their antennas
+   repaired and the rows filled as in a pass. The release's final stage then writes the views, and
    ``scripts/check_eco_flops.tcl`` reads the new registers' clock arrivals against the release's and
    judges their hold.
 

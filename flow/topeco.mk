@@ -88,6 +88,10 @@ $(ECO_DIR)/9_patch.spef: $(ECO_DIR)/9_patch.odb $(eco_extract)
 # Arguments: the pass's stage name and its input, a routed and extracted database.
 define eco_pass
 $(call run_stage,$(eco_env) REPAIR_INPUT=$(2) REPAIR_STAGE=$(1),flow/top/eco_repair.tcl,$(1)_place)
+$(call eco_pass_route,$(1))
+endef
+# Arguments: the pass's stage name, whose placed database and places the pass has written.
+define eco_pass_route
 @$(call eco_rounds,$(1)_route,$(1)_place,$(1)_routed,$(1)_places.txt)
 @rm -f $(ECO_DIR)/reports/$(1)_routed_antenna_clean.txt; \
 for antenna in 1 2 3; do \
@@ -115,8 +119,17 @@ $(ECO_DIR)/9_fix.odb: $(ECO_DIR)/9_repair.spef $(eco_pass_scripts)
 	$(call eco_pass,9_fix,9_repair)
 $(ECO_DIR)/9_fix.spef: $(ECO_DIR)/9_fix.odb $(eco_extract)
 	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_fix,flow/extract.tcl,9_fix_extract)
-$(ECO_DIR)/8_final.odb: $(ECO_DIR)/9_fix.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
-	$(call run_stage,$(eco_env) FINAL_INPUT=9_fix,flow/top/final.tcl)
+
+# Resize the new cells on the last setup paths of the fixed top, then route, repair antennas and fill
+# as a pass does
+# The plan reads the fixed top's extracted wires through every trial resize. The fix pass's own
+# estimate read its changed nets 0.3 ns faster than they came out routed.
+$(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.tcl) $(eco_pass_scripts)
+	$(call run_stage,$(eco_env) CLOSE_STEP=plan CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_plan)
+	$(call run_stage,$(eco_env) CLOSE_STEP=apply CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_place)
+	$(call eco_pass_route,9_close)
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/9_close.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
+	$(call run_stage,$(eco_env) FINAL_INPUT=9_close,flow/top/final.tcl)
 $(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.spef $(ECO_DIR)/8_final.v: $(ECO_DIR)/8_final.odb
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.odb $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds of the ECO"

@@ -57,7 +57,8 @@ if {$markers eq ""} {
 
 # Free the nets that the markers name for the next round
 # Clock nets with the tree's double-spacing rule stay held. The leaf and trunk nets that the markers
-# named had none, and the last markers of a run lay between them and freed signal nets.
+# named had none, and the last markers of a run lay between them and freed signal nets. A clock net
+# with the rule is freed only once a marker between it and a freed net stays for a second round.
 if {$markers > 0} {
   file copy -force $build_dir/reports/${stage}_drc.rpt $build_dir/reports/${stage}_drc_$round.rpt
   set stream [open $build_dir/reports/${stage}_drc.rpt]
@@ -70,14 +71,28 @@ if {$markers > 0} {
   # marker for five rounds, since every net round it stayed held. A marker that names one signal
   # net alone lies against a shape that the router does not name, such as a held wire, and run H kept
   # one such spacing marker for three rounds. The signal nets with a wire within 2 um of either kind
-  # are freed with it, so that the router can move the neighbours.
+  # are freed with it, so that the router can move the neighbours. A marker between a freed net and a
+  # held clock net with the tree's rule, that the last round left with the same nets within 1 um,
+  # frees the clock net and its neighbours too: in the close pass of run N one such spacing marker
+  # moved by 0.07 um a round for eleven rounds while the nets round it were free.
   set units [$block getDbUnitsPerMicron]
   set margin [expr {2 * $units}]
   set bin [expr {10 * $units}]
   set marker_boxes [dict create]
-  foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
-    {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+  set marker_pattern {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+  set last_markers {}
+  set last_report $build_dir/reports/${stage}_drc_[expr {$round - 1}].rpt
+  if {$round > 1 && [file exists $last_report]} {
+    set stream [open $last_report]
+    foreach {all sources x1 y1 x2 y2} [regexp -all -inline $marker_pattern [read $stream]] {
+      lappend last_markers [list $sources $x1 $y1 $x2 $y2]
+    }
+    close $stream
+  }
+  set free_clocks [dict create]
+  foreach {all sources x1 y1 x2 y2} [regexp -all -inline $marker_pattern $report] {
     set against ""
+    set clock ""
     set signal_nets 0
     foreach entry [regexp -all -inline {net:\S+} $sources] {
       set net [$block findNet [string range $entry 4 end]]
@@ -85,10 +100,23 @@ if {$markers > 0} {
         set against [$net getName]
       } elseif {$net ne "NULL"} {
         incr signal_nets
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          set clock [$net getName]
+        }
       }
     }
     if {$against eq "" && $signal_nets == 1} {
       set against "a shape of no net"
+    } elseif {$against eq "" && $clock ne ""} {
+      foreach last $last_markers {
+        lassign $last last_sources last_x1 last_y1 last_x2 last_y2
+        if {$last_sources eq $sources && $last_x1 <= $x2 + 1 && $last_x2 >= $x1 - 1 && $last_y1 <= $y2 + 1
+          && $last_y2 >= $y1 - 1} {
+          set against "the clock net $clock"
+          dict set free_clocks $clock 1
+          break
+        }
+      }
     }
     if {$against ne ""} {
       bin_box marker_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
@@ -106,14 +134,15 @@ if {$markers > 0} {
         incr neighbours
       }
     }
-    puts "ECO: the markers against a supply or a shape of no net name $neighbours nets with wires within 2 um"
+    puts "ECO: the markers against a supply, a clock net or a shape of no net name $neighbours nets with wires within 2 um"
   }
   set named [lsort -unique $named]
 
   set stream [open $free_file a]
   foreach entry $named {
     set net [$block findNet [string range $entry 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || ([$net getNonDefaultRule] ne "NULL" && ![dict exists $free_clocks [$net getName]])
       || [dict exists $refused_nets [$net getName]] || [dict exists $free_nets [$net getName]]} {
       continue
     }
