@@ -136,20 +136,37 @@ global_route -start_incremental
 
 # Resize the planned cells
 set stream [open $plan_file]
-set resized 0
+set planned [dict create]
 foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} {
     continue
   }
   lassign $line name master
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  incr resized
+  dict set planned $name 1
 }
 close $stream
-puts "ECO: resized $resized cells of the close plan"
+puts "ECO: resized [dict size $planned] cells of the close plan"
 
-# Legalize, then unroute the nets of every resized or moved cell and route them globally
-legalize_repair $start_cells $patch_cells
+# Legalize the resized cells with every other cell locked
+# The repair passes' legalization leaves free the start cells that a pass resized. In run N's close
+# pass it moved eight such registers by up to 75 um, and their nets were routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $planned [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set keepouts [block_clock_wires]
+detailed_placement -max_displacement $repair_displacement
+unblock $keepouts
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength [changed_cells $patch_cells]] cells changed by the close plan"
+
+# Unroute the nets of every resized or moved cell and route them globally
 set eco_cell_places $patch_cells
 unroute_changed_cells $start_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_close_congestion.rpt
