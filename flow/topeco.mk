@@ -124,7 +124,8 @@ $(ECO_DIR)/9_fix.spef: $(ECO_DIR)/9_fix.odb $(eco_extract)
 # as a pass does
 # The plan reads the fixed top's extracted wires through every trial resize. The fix pass's own
 # estimate read its changed nets 0.3 ns faster than they came out routed.
-$(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.tcl) $(eco_pass_scripts)
+$(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.tcl flow/top/eco_antenna.tcl flow/resize.tcl) \
+  $(eco_route_scripts) $(eco_common)
 	$(call run_stage,$(eco_env) CLOSE_STEP=plan CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_plan)
 	$(call run_stage,$(eco_env) CLOSE_STEP=apply CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_place)
 	$(call eco_pass_route,9_close)

@@ -62,19 +62,7 @@ dict for {key target} $targets {
   lappend diodes $diode
 }
 global_connect
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set keepouts [block_clock_wires]
-detailed_placement -max_displacement $repair_displacement
-unblock $keepouts
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_alone $diodes
 
 # Unroute the diodes' nets and route them globally
 set unrouted 0

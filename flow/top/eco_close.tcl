@@ -4,7 +4,6 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../resize.tcl
-source [file dirname [info script]]/blocks.tcl
 source [file dirname [info script]]/eco_common.tcl
 
 # Load the fixed top
@@ -136,34 +135,23 @@ global_route -start_incremental
 
 # Resize the planned cells
 set stream [open $plan_file]
-set planned [dict create]
+set planned {}
 foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} {
     continue
   }
   lassign $line name master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  dict set planned $name 1
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend planned $inst
 }
 close $stream
-puts "ECO: resized [dict size $planned] cells of the close plan"
+puts "ECO: resized [llength $planned] cells of the close plan"
 
 # Legalize the resized cells with every other cell locked
 # The repair passes' legalization leaves free the start cells that a pass resized. In run N's close
 # pass it moved eight such registers by up to 75 um, and their nets were routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $planned [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set keepouts [block_clock_wires]
-detailed_placement -max_displacement $repair_displacement
-unblock $keepouts
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_alone $planned
 puts "ECO: [llength [changed_cells $patch_cells]] cells changed by the close plan"
 
 # Unroute the nets of every resized or moved cell and route them globally

@@ -174,6 +174,28 @@ proc legalize_repair {start_cells {places {}}} {
   return $moved
 }
 
+# Legalize the given cells with every other placed cell locked
+# The cells stay clear of the blockages over the clock tree's low wires.
+proc legalize_alone {cells} {
+  set free [dict create]
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set keepouts [block_clock_wires]
+  detailed_placement -max_displacement $::repair_displacement
+  unblock $keepouts
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Read the start cells that the patch stage recorded
 proc read_start_cells {path} {
   set start_cells [dict create]
