@@ -46,7 +46,7 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The patch now also fixes review findings E-9 to E-11 (doc/design_review.rst, section Review of the frame-naming change): expired lines that waited while a row started in every cycle, and a frame's first row that counted 128 or more frame openings after its first pixel. Each has a schedule in the bench run `frame_alias` that fails on the RTL before its fix. The ECO stage places the patch a second time with the placer's timing mode, keeps every unchanged cell in place when a repair pass legalizes its cells, and ends with a close pass that resizes new cells on the last setup paths while it reads every net at its extracted load. Run M ended 0.084 ns short of setup on one endpoint without the close pass (runs/eco.rst, section Run M). Run N, the same stage with the close pass under `make eco-top`, met setup by 0.005 ns (runs/eco.rst, sections The close pass and Run N). Run O, whose close pass legalizes its resized cells with every other cell locked, meets setup by 0.121 ns and hold by 0.009 ns, and routed 4,837 nets again against the goal of 4,000 (runs/eco.rst, section Run O).
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run O on release 1.0's build, with the stage of commit 6c6024c and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, and from sign-off on run O's top with the frozen part of this commit (runs/eco.rst, section Run O). Run O's close pass started from run N's fixed top, which the stage of commit d8c5037 built under make. The ECO's scripts were then refactored to share one legalization procedure, and the close pass's placed database came out byte for byte as in run O; the antenna step has not run since.
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run O on release 1.0's build, with the stage of commit 6c6024c and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, and from sign-off on run O's top with the frozen part of this commit (runs/eco.rst, section Run O). Run O's close pass started from run N's fixed top, which the stage of commit d8c5037 built under make. The ECO's scripts were then refactored to share one legalization procedure, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
