@@ -666,9 +666,14 @@ The ECO stage reads the release's final top and changes only what the patch need
    path clears 0.08 ns. The trials keep the extracted load of every net, where a repair pass reads a
    resized cell's nets from their global routes. Start cells keep their masters. The next session
    resizes the planned cells and legalizes them with every other cell locked, and their nets are
-   routed in rounds, their antennas repaired and the rows filled as in a pass. The release's final
-   stage then writes the views, and ``scripts/check_eco_flops.tcl`` reads the new registers' clock
-   arrivals against the release's and judges their hold.
+   routed in rounds, their antennas repaired and the rows filled as in a pass.
+7. ``flow/top/eco_restore.tcl`` gives each kept net whose wire the rounds changed its release wire
+   back, where its pins are the release's on cells of the same master and place. The router's check
+   then reads the whole top, and each restored net that a marker names gets its ECO wire again, a
+   session a round, until no marker is left. A restored net has the release's wire and pins, so its
+   antennas are those that the release's checks passed. The release's final stage then writes the
+   views, and ``scripts/check_eco_flops.tcl`` reads the new registers' clock arrivals against the
+   release's and judges their hold.
 
 The targets below bound what the stage may change. They follow from the netlist difference of the
 first patched RTL, which added 1,232 cells with 53 registers, removed 863 with 4 registers, and

@@ -129,8 +129,20 @@ $(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.t
 	$(call run_stage,$(eco_env) CLOSE_STEP=plan CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_plan)
 	$(call run_stage,$(eco_env) CLOSE_STEP=apply CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_place)
 	$(call eco_pass_route,9_close)
-$(ECO_DIR)/8_final.odb: $(ECO_DIR)/9_close.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
-	$(call run_stage,$(eco_env) FINAL_INPUT=9_close,flow/top/final.tcl)
+
+# Give the kept nets their release wires back where the detailed check allows, in rounds of a session
+# each
+$(ECO_DIR)/9_restore.odb: $(ECO_DIR)/9_close.odb $(call stamps,flow/top/eco_restore.tcl flow/common.tcl)
+	@rm -f $@; \
+	for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  echo "== 9_restore round $$round $$(date +%T)"; \
+	  $(eco_env) RESTORE_INPUT=9_close RESTORE_OUTPUT=9_restore RESTORE_ROUND=$$round $(OPENROAD) -no_init -exit \
+	    -log $(ECO_DIR)/logs/9_restore_$$round.log flow/top/eco_restore.tcl || exit 1; \
+	  test -f $@ && break; \
+	done; \
+	test -f $@ || { echo "ECO: restored wires left markers after twelve rounds"; exit 1; }
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/9_restore.odb $(call stamps,flow/top/final.tcl flow/extraction.tcl) $(top_backend_common)
+	$(call run_stage,$(eco_env) FINAL_INPUT=9_restore,flow/top/final.tcl)
 $(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.spef $(ECO_DIR)/8_final.v: $(ECO_DIR)/8_final.odb
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.odb $(LANE_GDS_FILE) $(call stamps,flow/lane/gds.py)
 	@echo "== 6_final.gds of the ECO"
