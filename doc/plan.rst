@@ -647,9 +647,10 @@ The ECO stage reads the release's final top and changes only what the patch need
    release's wires, the clock tree's among them. A kept signal net whose Metal1 or Metal2 wire crosses
    a new cell is routed again, since it may block the cell's pins. Routing runs in rounds of a session
    each: the first routes the changed nets, and each later round also frees the nets that the markers
-   so far name, except clock nets with the tree's double-spacing rule, and the signal nets with a wire
-   within 2 um of a marker against a supply. A marker between such a clock net and a freed net that
-   stays for a second round frees the clock net too, and the router routes it again with its rule.
+   so far name, except clock nets with the tree's double-spacing rule. A marker against a supply or
+   a shape of no net that stays for a second round also frees the signal nets with a wire within
+   2 um of it. A marker between such a clock net and a freed net that stays for a second round frees
+   the clock net too, and the router routes it again with its rule.
    ``flow/top/eco_fill.tcl`` fills the rows once no marker is left.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold on the extracted wires, in the same bounds, with
    the kept cells on paths short of the ECO's setup margin free to be resized, and upsizes the drivers

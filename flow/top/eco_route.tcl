@@ -66,15 +66,17 @@ if {$markers > 0} {
   close $stream
   set named [lsort -unique [regexp -all -inline {net:\S+} $report]]
 
-  # Name also the nets round a marker against a supply or a shape of no net
+  # Name also the nets round a lasting marker against a supply or a shape of no net
   # A freed net that shorted a supply's via stack, where its pin lay beside a strap, kept the same
   # marker for five rounds, since every net round it stayed held. A marker that names one signal
   # net alone lies against a shape that the router does not name, such as a held wire, and run H kept
-  # one such spacing marker for three rounds. The signal nets with a wire within 2 um of either kind
-  # are freed with it, so that the router can move the neighbours. A marker between a freed net and a
-  # held clock net with the tree's rule, that the last round left with the same nets within 1 um,
-  # frees the clock net and its neighbours too: in the close pass of run N one such spacing marker
-  # moved by 0.07 um a round for eleven rounds while the nets round it were free.
+  # one such spacing marker for three rounds. Once the last round left such a marker with the same
+  # nets within 1 um, the signal nets with a wire within 2 um are freed with it, so that the router
+  # can move the neighbours. Most such markers of a first round go in the next: in run O the first
+  # rounds, of five passes each, freed 881 neighbours round them. A lasting marker between a freed
+  # net and a held clock net with the tree's rule frees the clock net and its neighbours too: in the
+  # close pass of run N one such spacing marker moved by 0.07 um a round for eleven rounds while the
+  # nets round it were free.
   set units [$block getDbUnitsPerMicron]
   set margin [expr {2 * $units}]
   set bin [expr {10 * $units}]
@@ -105,20 +107,22 @@ if {$markers > 0} {
         }
       }
     }
-    if {$against eq "" && $signal_nets == 1} {
-      set against "a shape of no net"
-    } elseif {$against eq "" && $clock ne ""} {
-      foreach last $last_markers {
-        lassign $last last_sources last_x1 last_y1 last_x2 last_y2
-        if {$last_sources eq $sources && $last_x1 <= $x2 + 1 && $last_x2 >= $x1 - 1 && $last_y1 <= $y2 + 1
-          && $last_y2 >= $y1 - 1} {
-          set against "the clock net $clock"
-          dict set free_clocks $clock 1
-          break
-        }
+    set lasting 0
+    foreach last $last_markers {
+      lassign $last last_sources last_x1 last_y1 last_x2 last_y2
+      if {$last_sources eq $sources && $last_x1 <= $x2 + 1 && $last_x2 >= $x1 - 1 && $last_y1 <= $y2 + 1
+        && $last_y2 >= $y1 - 1} {
+        set lasting 1
+        break
       }
     }
-    if {$against ne ""} {
+    if {$against eq "" && $signal_nets == 1} {
+      set against "a shape of no net"
+    } elseif {$against eq "" && $clock ne "" && $lasting} {
+      set against "the clock net $clock"
+      dict set free_clocks $clock 1
+    }
+    if {$against ne "" && $lasting} {
       bin_box marker_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
         [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]
       puts "ECO: marker against $against at ($x1, $y1)"
@@ -134,7 +138,8 @@ if {$markers > 0} {
         incr neighbours
       }
     }
-    puts "ECO: the markers against a supply, a clock net or a shape of no net name $neighbours nets with wires within 2 um"
+    puts "ECO: the lasting markers against a supply, a clock net or a shape of no net name $neighbours nets with wires\
+      within 2 um"
   }
   set named [lsort -unique $named]
 

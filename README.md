@@ -44,9 +44,9 @@ The table gives the release build's figures.
 
 Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet.
 
-The patch now also fixes review findings E-9 to E-11 (doc/design_review.rst, section Review of the frame-naming change): expired lines that waited while a row started in every cycle, and a frame's first row that counted 128 or more frame openings after its first pixel. Each has a schedule in the bench run `frame_alias` that fails on the RTL before its fix. The ECO stage places the patch a second time with the placer's timing mode, keeps every unchanged cell in place when a repair pass legalizes its cells, and ends with a close pass that resizes new cells on the last setup paths while it reads every net at its extracted load. Run M ended 0.084 ns short of setup on one endpoint without the close pass (runs/eco.rst, section Run M). Run N, the same stage with the close pass under `make eco-top`, met setup by 0.005 ns (runs/eco.rst, sections The close pass and Run N). Run O, whose close pass legalizes its resized cells with every other cell locked, meets setup by 0.121 ns and hold by 0.009 ns, and routed 4,837 nets again against the goal of 4,000 (runs/eco.rst, section Run O). A last restore step then gives each kept net that the rounds changed its release wire back where the router's check allows. On run O's closed top it restored 191 of 950 such nets, and run P routes 4,657 nets again with the same setup and hold (runs/eco.rst, sections The restore step and Run P).
+The patch now also fixes review findings E-9 to E-11 (doc/design_review.rst, section Review of the frame-naming change): expired lines that waited while a row started in every cycle, and a frame's first row that counted 128 or more frame openings after its first pixel. Each has a schedule in the bench run `frame_alias` that fails on the RTL before its fix. The ECO stage places the patch a second time with the placer's timing mode, keeps every unchanged cell in place when a repair pass legalizes its cells, and ends with a close pass that resizes new cells on the last setup paths while it reads every net at its extracted load. Run M ended 0.084 ns short of setup on one endpoint without the close pass (runs/eco.rst, section Run M). Run N, the same stage with the close pass under `make eco-top`, met setup by 0.005 ns (runs/eco.rst, sections The close pass and Run N). Run O, whose close pass legalizes its resized cells with every other cell locked, meets setup by 0.121 ns and hold by 0.009 ns, and routed 4,837 nets again against the goal of 4,000 (runs/eco.rst, section Run O). A last restore step then gives each kept net that the rounds changed its release wire back where the router's check allows. On run O's closed top it restored 191 of 950 such nets, and run P routes 4,657 nets again with the same setup and hold (runs/eco.rst, sections The restore step and Run P). The routing rounds now free the nets round a marker against a supply or a shape of no net only once the marker lasts a second round. Run Q, the stage with both changes, freed 619 nets in its rounds against run O's 1,511, meets setup by 0.073 ns and hold by 0.026 ns, and routes 4,565 nets again (runs/eco.rst, sections Lasting markers and Run Q).
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run P on release 1.0's build, the restore step of this commit on run O's closed top, and from sign-off on run P's top with the frozen part of this commit (runs/eco.rst, sections Run O and Run P). Run O ran the close pass of commit 6c6024c from run N's fixed top, which the stage of commit d8c5037 built under make, with the RTL patch of commit 24164c6, which this commit's patch equals in its RTL. The ECO's scripts were then refactored to share one legalization procedure, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run Q on release 1.0's build, the stage of this commit under one `make eco-top` call from run N's placed patch, and from sign-off on run Q's top with the frozen part of this commit (runs/eco.rst, section Run Q). Run N's first call, with the stage of commit d8c5037 and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, placed that patch as run M had, byte for byte. The ECO's scripts were then refactored to share one legalization procedure, which only adds a procedure that the patch's placement steps do not call, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -58,20 +58,20 @@ The table gives what has been run for release 1.1. The function checks come from
 | Coverage | 90% of lines and branches | 100% and 99.5% | ECO sign-off, coverage |
 | Four-state reset check on the patched RTL | pass | PASS | `make eco-xcheck` |
 | Netlist difference | smallest patch | 1,537 cells added with 79 registers, 862 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
-| ECO's setup | met | +0.121 ns extracted at the slow corner (run O +0.121 ns, run N +0.005 ns, run M -0.084 ns) | ECO sign-off, slack, run P |
-| ECO's hold | met | +0.009 ns extracted at the fast corner | ECO sign-off, slack, run P |
-| ECO's equivalence with the patched synthesis | proved | PASS | ECO sign-off, equiv, run P |
-| ECO's routing | no marker, DRC and LVS clean | 0 router markers, routing check, DRC and LVS pass | ECO sign-off, routing, drc and lvs, run P |
-| Gate-level runs, power, IR drop | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, gatesim, power and ir, run P |
-| Frozen start | unchanged but for the listed cells | PASS | ECO sign-off, frozen, run P |
-| ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,918 added, 924 removed, 53 moved, within bounds; 4,657 nets rerouted against at most 4,000, missed (run O 4,837) | ECO sign-off, goals, run P |
-| New registers' clock and hold | arrivals read against the release's, hold met | PASS, 79 registers, worst hold +0.279 ns | `make eco-flops`, run P |
-| ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan`, run P |
-| Scan shift | pass | PASS | `make eco-scan-shift`, run P |
-| ECO's antennas, stricter deck | none over the limit | 0 markers on the ECO's GDS with the lanes | `make eco-antenna`, run P |
-| PLL halo and supply, TopMetal2, hold buffers, latency | as release 1.0's targets | PASS, latency 14 cycles without contention | `make eco-own`, run P |
-| Flat timing with the lanes, both modes and corners | met, insertion at most 5.1 ns, skew at most 0.7 ns | PASS, setup +0.121 ns slow, hold +0.009 ns fast, insertion 4.283 ns and skew 0.612 ns slow | `make eco-flat-timing`, run P |
-| ECO's sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals and record open | ECO sign-off, run P |
+| ECO's setup | met | +0.073 ns extracted at the slow corner (run P +0.121 ns, run N +0.005 ns, run M -0.084 ns) | ECO sign-off, slack, run Q |
+| ECO's hold | met | +0.026 ns extracted at the fast corner (run P +0.009 ns) | ECO sign-off, slack, run Q |
+| ECO's equivalence with the patched synthesis | proved | PASS | ECO sign-off, equiv, run Q |
+| ECO's routing | no marker, DRC and LVS clean | 0 router markers, routing check, DRC and LVS pass | ECO sign-off, routing, drc and lvs, run Q |
+| Gate-level runs, power, IR drop | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, gatesim, power and ir, run Q |
+| Frozen start | unchanged but for the listed cells | PASS | ECO sign-off, frozen, run Q |
+| ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed (run P 4,657, run O 4,837) | ECO sign-off, goals, run Q |
+| New registers' clock and hold | arrivals read against the release's, hold met | PASS, 79 registers, worst hold +0.281 ns | `make eco-flops`, run Q |
+| ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan`, run Q |
+| Scan shift | pass | PASS | `make eco-scan-shift`, run Q |
+| ECO's antennas, stricter deck | none over the limit | 0 markers on the ECO's GDS with the lanes | `make eco-antenna`, run Q |
+| PLL halo and supply, TopMetal2, hold buffers, latency | as release 1.0's targets | PASS, latency 14 cycles without contention | `make eco-own`, run Q |
+| Flat timing with the lanes, both modes and corners | met, insertion at most 5.1 ns, skew at most 0.7 ns | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-flat-timing`, run Q |
+| ECO's sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals and record open | ECO sign-off, run Q |
 
 ## What is closed and what is open
 
@@ -79,7 +79,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The ECO's top routes 4,657 nets again on run P against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,752 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 191 their release wires back. Runs H, I, M, N, O and P have missed it, and it stays pending with its figures (runs/eco.rst, sections Run O and Run P). Run P's hold (+0.009 ns) is met but thin. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the goal, a `--record` run and the build from a clean clone.
+- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). Run Q meets setup by 0.073 ns and hold by 0.026 ns. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three, and with them review findings E-1 to E-11 of the change (doc/design_review.rst, section Review of the frame-naming change).
 - Mutant 91 survives on the ECO's RTL. The inputs that told it apart all made the design depart from the specification too (review findings E-8 and E-9), and both are fixed, but no proof of its equivalence holds yet (design review, section Review of the frame-naming change).
