@@ -158,7 +158,7 @@ Each case is covered by the test or run below, and its state is that of the rele
 Review of the frame-naming change
 ---------------------------------
 
-Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. E-9 came from the same search, with an input that does tell the mutant apart but on which the design also departs from the specification. The fixes of E-9 and E-10 were each given, with the specification alone, to reviewers who had not seen the design: the first form of the E-9 fix, the form kept, and the first form of the E-10 fix, one reviewer each. E-10 and E-12 are findings of those reviews, and E-11 is the review's finding on the first form of the E-10 fix. The fixes of E-1 to E-11 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). The fix of E-8 also removes the owed count of nine that E-6 reports.
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. E-9 came from the same search, with an input that does tell the mutant apart but on which the design also departs from the specification. The fixes of E-9 and E-10 were each given, with the specification alone, to reviewers who had not seen the design: the first form of the E-9 fix, the form kept, and the first form of the E-10 fix, one reviewer each. E-10 and E-12 are findings of those reviews, and E-11 is the review's finding on the first form of the E-10 fix. E-13 came from a later search for an input that tells mutant 91 apart, in a top-level simulation of the patched RTL, and its schedule was then added to ``long_stall``. The fixes of E-1 to E-11 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). The fix of E-8 also removes the owed count of nine that E-6 reports.
 
 .. list-table::
    :header-rows: 1
@@ -229,11 +229,16 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - low
      - Open. The specification has to give both outcomes.
      - not covered
+   * - E-13 A frame opened before a drop resumes at the other camera's rows
+     - The right camera alone sends seven lines of a frame while ``m_axis_tready`` is low. The left camera opens the next frame beyond that frame's pairing window, its line 0 is taken as the eighth owed line, and its line 1 starts the drop. Once one line has left, the right camera joins the left frame with lines 0 and 1. The sequencer resumes the drop at the right camera's line 0, which pairs, and then takes its line 1 as a new line, which leaves as an overrun line in place of the next frame's line 0. That frame's first ``sof`` came before the owed count fell, so section Owed lines drops line 1, and only the next frame of both cameras resumes.
+     - medium
+     - Open. The sequencer records a frame as dropped only where its first row is dropped, so nothing holds a frame whose first row was taken before the drop began. A candidate fix also records the frame of the row that starts the drop (``left_drops_frame`` and ``right_drops_frame`` in the row sequencer), and with it every bench run passes. It needs a review, a new run of the ECO stage and its sign-off. The interface specification, section Requests that meet, now states the outcome in the row of a frame's first rows during a drop.
+     - ``long_stall``, its last schedule, which fails on the ECO's RTL
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With E-13's schedule in ``long_stall``, which fails on the ECO's RTL, sign-off runs neither the mutant check nor coverage, since both need every run to pass on the design, so these figures are those of the bench before that schedule. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 
 * Mutant 99, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
-* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. Mutant 91 therefore stays open, neither caught nor proved equivalent.
+* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. The input of E-13 reaches the state again: with the right queue's head at the unpaired line 1 of the left camera's frame and the left queue's head at its line 2, the design decides line 1, and the mutant decides no line again, so that the next frame never leaves. The design departs from the specification on the same input, and ``long_stall`` fails on both. Mutant 91 therefore stays open, neither caught nor proved equivalent, until E-13 is fixed.
 
 Mutant 103 of the ECO's draw, ``right_drop & right_sof`` stuck at 0 in ``right_drops_frame``, so that a dropped first row of the right camera never becomes the newest dropped frame, is caught by ``long_stall``. Its last schedule owes eight lines, lets the right camera alone open a frame, whose row is dropped, and lets the left camera join that frame once one line has left, before either camera resumes. The design drops the frame whole, since its first row was dropped, and the mutant resumes it at the left row.
 
