@@ -79,10 +79,10 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). Run Q meets setup by 0.073 ns and hold by 0.026 ns. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the goal, a `--record` run and the build from a clean clone.
+- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). Run Q meets setup by 0.073 ns and hold by 0.026 ns. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the fix of review findings E-13 to E-16 with a new run of the ECO stage, the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three, and with them review findings E-1 to E-11 of the change (doc/design_review.rst, section Review of the frame-naming change).
-- Review finding E-13: a frame that the left camera opens beyond the pairing window before a drop begins resumes at the right camera's rows once the owed count falls, and a line of it leaves as an overrun line where the interface specification, section Owed lines, drops it. The last schedule of `long_stall` plays it and fails on the ECO's RTL, so the ECO's bench, coverage and mutant checks are open in `signoff/pending`. A candidate fix of two terms in the row sequencer passes every bench run, and it needs a review, a new run of the ECO stage and its sign-off (design review, section Review of the frame-naming change). Runs P and Q were signed off with the bench before that schedule.
+- Review findings E-13 to E-16 leave the ECO's drop logic short of the interface specification, section Owed lines: a frame whose first row counted before a drop began can still resume at the other camera's rows, and a line of it then leaves as an overrun line (E-13 and E-14), a first row ignored as a row of a decided line never resumes its camera (E-15), and the resume and dropped frames go stale after 128 openings (E-16). The last schedule of `long_stall` plays E-13 and fails on the ECO's RTL, so the ECO's bench, coverage and mutant checks are open in `signoff/pending`, and E-14 to E-16 are not in the bench yet. A candidate fix of E-13 alone passes every bench run. The drop logic needs a fix of all four, its review, a new run of the ECO stage and its sign-off (design review, section Review of the frame-naming change). Runs P and Q were signed off with the bench before that schedule.
 - Mutant 91 survives on the ECO's RTL. The inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), E-8 and E-9 are fixed, and no proof of its equivalence holds (design review, section Review of the frame-naming change).
 - Review finding E-12: the specification gives no outcome for a row that counts after lines of later frames were decided, before its own frame expires, nor for lone lines from traffic beyond the skew limits that are decided only at the next pair of rows (design review, section Review of the frame-naming change).
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
