@@ -158,7 +158,7 @@ Each case is covered by the test or run below, and its state is that of the rele
 Review of the frame-naming change
 ---------------------------------
 
-Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. E-9 came from the same search, with an input that does tell the mutant apart but on which the design also departs from the specification. The fixes of E-9 and E-10 were each given, with the specification alone, to reviewers who had not seen the design: the first form of the E-9 fix, the form kept, and the first form of the E-10 fix, one reviewer each. E-10 and E-12 are findings of those reviews, and E-11 is the review's finding on the first form of the E-10 fix. E-13 came from a later search for an input that tells mutant 91 apart, in a top-level simulation of the patched RTL, and its schedule was then added to ``long_stall``. A candidate fix of E-13 was given, with the specification and the RTL alone, to one more reviewer who had not seen the design, and E-14 to E-16 are that review's findings: E-14 on the candidate fix and on the patched RTL alike, E-15 and E-16 on the patched RTL. The fixes of E-1 to E-11 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). The fix of E-8 also removes the owed count of nine that E-6 reports.
+Release 1.1 changes how frames are named and paired (Interface of huangshan-stm, sections Camera inputs and Frame expiry) by a functional ECO on the signed-off top. The RTL change was given, with the specification and nothing else, to one reviewer who had not seen the design, and who worked cases through the two changed modules, the camera input and the row sequencer, in a simulation of their own. Findings E-1 to E-6 are that review's. E-7 and E-8 were found in the search for an input that tells mutant 91 apart, E-7 by the bench and E-8 by working the sequencer's drop logic through and by a bounded check. E-9 came from the same search, with an input that does tell the mutant apart but on which the design also departs from the specification. The fixes of E-9 and E-10 were each given, with the specification alone, to reviewers who had not seen the design: the first form of the E-9 fix, the form kept, and the first form of the E-10 fix, one reviewer each. E-10 and E-12 are findings of those reviews, and E-11 is the review's finding on the first form of the E-10 fix. E-13 came from a later search for an input that tells mutant 91 apart, in a top-level simulation of the patched RTL, and its schedule was then added to ``long_stall``. A candidate fix of E-13 was given, with the specification and the RTL alone, to one more reviewer who had not seen the design, and E-14 to E-16 are that review's findings: E-14 on the candidate fix and on the patched RTL alike, E-15 and E-16 on the patched RTL. Their schedules were then added to ``long_stall`` and ``frame_alias``. The fixes of E-1 to E-11 are in the ECO's patch, and each covering run is a run of the patched bench, which fails on a copy of the patched RTL with the fault put back (run record Frame-naming ECO, section Bench). The fix of E-8 also removes the owed count of nine that E-6 reports.
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +237,20 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
    * - E-14 A drop start leaves newer frames free to resume
      - The frame to hold at a drop's start is the newest frame whose first row has counted, which can be the other camera's newer frame or a frame that resumed before the drop started again. The left camera sends lines 0 to 7 of a frame, and the right camera opens the next frame at line 0 as the eighth owed line. The left row of line 7 starts the drop. Once one line has left, the left camera joins the right camera's frame, resumes at its line 0, and its line 1 is taken as a new line and leaves as an overrun line. The same holds with the cameras swapped, with the right row dropped in the drop's first cycle, and for a drop that starts again at line 1 of a frame that one camera has just resumed. Section Owed lines drops every later line of such a frame.
      - high
-     - Open. Each branch that starts or starts again the drop should record the newest frame as dropped, in place of the candidate fix's terms. A trial with this change and the fixes of E-15 and E-16 passed all 27 schedules of the review's simulation and has not been reviewed.
-     - not covered by the bench; the review's scratch simulation of the top plays four schedules
+     - Open. Each branch that starts or starts again the drop should record the newest frame as dropped, in place of the candidate fix's terms. A trial with this change and the fixes of E-15 and E-16 passed all 27 schedules of the review's simulation and every schedule of ``long_stall``, and has not been reviewed.
+     - ``long_stall``, two schedules after E-13's, a newer frame of the other camera and a drop started again at a resumed frame's line 1, both failing on the ECO's RTL
    * - E-15 A first row ignored as a row of a decided line never resumes its camera
      - Both cameras owe eight lines and start the drop. After the fall, the left camera opens a frame with three cycles without a pixel after its first one, and the right camera joins it one cycle later and counts first. Its row is taken but finds no storage, so line 0 is decided as an overrun line, and the left row of line 0 is then ignored as a row of a decided line. The left camera never counts as resumed, every later left row of the frame is dropped and sets DROPPED, and every line of the frame leaves as an overrun line, where section Requests that meet resumes the frame at its first row that counts and the skew limits require the lines after six line periods searched.
      - medium
      - Open. A first row of the resume frame, on a camera that has not resumed, should mark that camera resumed even where it is ignored as a row of a decided line, unless it has expired.
-     - not covered by the bench; the review's scratch simulation plays it with either camera opening
+     - ``long_stall``, its last schedule, with the left camera opening, failing on the ECO's RTL
    * - E-16 The resume and dropped frames go stale after 128 openings
      - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop once both cameras have started a new frame after the fall.
      - medium
-     - Open. The resume and dropped frames should count as cleared once they lie 128 or more frames behind the newest frame, as the decided frame already does.
-     - not covered by the bench; the review's scratch simulation plays it
+     - Open. The resume and dropped frames should count as cleared once they lie 128 or more frames behind the newest frame, as the decided frame already does. The review's trial fix still fails the bench's schedule, where the right camera's frame opens 128 frames after the resume frame, since it judges the resume frame against the newest frame before that opening.
+     - ``frame_alias``, its last schedule, failing on the ECO's RTL
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With E-13's schedule in ``long_stall``, which fails on the ECO's RTL, sign-off runs neither the mutant check nor coverage, since both need every run to pass on the design, so these figures are those of the bench before that schedule. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the schedules of E-13 to E-16 in ``long_stall`` and ``frame_alias``, which fail on the ECO's RTL, sign-off runs neither the mutant check nor coverage, since both need every run to pass on the design, so these figures are those of the bench before those schedules. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 
 * Mutant 99, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
 * Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. The input of E-13 reaches the state again: with the right queue's head at the unpaired line 1 of the left camera's frame and the left queue's head at its line 2, the design decides line 1, and the mutant decides no line again, so that the next frame never leaves. The design departs from the specification on the same input, and ``long_stall`` fails on both. Mutant 91 therefore stays open, neither caught nor proved equivalent, until E-13 is fixed.

@@ -46,16 +46,16 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The patch now also fixes review findings E-9 to E-11 (doc/design_review.rst, section Review of the frame-naming change): expired lines that waited while a row started in every cycle, and a frame's first row that counted 128 or more frame openings after its first pixel. Each has a schedule in the bench run `frame_alias` that fails on the RTL before its fix. The ECO stage places the patch a second time with the placer's timing mode, keeps every unchanged cell in place when a repair pass legalizes its cells, and ends with a close pass that resizes new cells on the last setup paths while it reads every net at its extracted load. Run M ended 0.084 ns short of setup on one endpoint without the close pass (runs/eco.rst, section Run M). Run N, the same stage with the close pass under `make eco-top`, met setup by 0.005 ns (runs/eco.rst, sections The close pass and Run N). Run O, whose close pass legalizes its resized cells with every other cell locked, meets setup by 0.121 ns and hold by 0.009 ns, and routed 4,837 nets again against the goal of 4,000 (runs/eco.rst, section Run O). A last restore step then gives each kept net that the rounds changed its release wire back where the router's check allows. On run O's closed top it restored 191 of 950 such nets, and run P routes 4,657 nets again with the same setup and hold (runs/eco.rst, sections The restore step and Run P). The routing rounds now free the nets round a marker against a supply or a shape of no net only once the marker lasts a second round. Run Q, the stage with both changes, freed 619 nets in its rounds against run O's 1,511, meets setup by 0.073 ns and hold by 0.026 ns, and routes 4,565 nets again (runs/eco.rst, sections Lasting markers and Run Q).
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, the bench on this commit and the mutants and coverage on the bench before the schedule of review finding E-13, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run Q on release 1.0's build, the stage of this commit under one `make eco-top` call from run N's placed patch, and from sign-off on run Q's top with the frozen part of this commit (runs/eco.rst, section Run Q). Run N's first call, with the stage of commit d8c5037 and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, placed that patch as run M had, byte for byte. The ECO's scripts were then refactored to share one legalization procedure, which only adds a procedure that the patch's placement steps do not call, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
+The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, the bench on this commit and the mutants and coverage on the bench before the schedules of review findings E-13 to E-16, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run Q on release 1.0's build, the stage of this commit under one `make eco-top` call from run N's placed patch, and from sign-off on run Q's top with the frozen part of this commit (runs/eco.rst, section Run Q). Run N's first call, with the stage of commit d8c5037 and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, placed that patch as run M had, byte for byte. The ECO's scripts were then refactored to share one legalization procedure, which only adds a procedure that the patch's placement steps do not call, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Bench on the patched RTL | every run passes | 16 items of 17 pass; `long_stall` fails in its last schedule, review finding E-13 | ECO sign-off, bench, this commit (17 of 17 on the bench before that schedule) |
+| Bench on the patched RTL | every run passes | 15 items of 17 pass; `long_stall` and `frame_alias` fail in the schedules of review findings E-13 to E-16 | ECO sign-off, bench, this commit (17 of 17 on the bench before those schedules) |
 | New runs on release 1.0's RTL | fail, as the ECO's reason | `rejoin`, `frame_alias` and `long_stall` fail, the other nine pass | ECO bench with the release's RTL (runs/eco.rst, section Reason) |
 | Schedules of E-9 to E-11 on the RTL before each fix | fail | each fails, first error lines recorded | ECO bench on scratch copies (runs/eco.rst, section Expiry findings) |
-| Mutants | 26 of 30, and 14 of 20 in control | not run, since `long_stall` fails on the design; 30 of 30 and 18 of 20, survivors 91 and 99, on the bench before E-13's schedule | ECO sign-off, mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | not run, since two runs fail on the design; 30 of 30 and 18 of 20, survivors 91 and 99, on the bench before the schedules of E-13 to E-16 | ECO sign-off, mutants |
 | Mutant 99 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
-| Coverage | 90% of lines and branches | not run, since `long_stall` fails on the design; 100% and 99.5% on the bench before E-13's schedule | ECO sign-off, coverage |
+| Coverage | 90% of lines and branches | not run, since two runs fail on the design; 100% and 99.5% on the bench before the schedules of E-13 to E-16 | ECO sign-off, coverage |
 | Four-state reset check on the patched RTL | pass | PASS | `make eco-xcheck` |
 | Netlist difference | smallest patch | 1,537 cells added with 79 registers, 862 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
 | ECO's setup | met | +0.073 ns extracted at the slow corner (run P +0.121 ns, run N +0.005 ns, run M -0.084 ns) | ECO sign-off, slack, run Q |
@@ -82,7 +82,7 @@ Open:
 - The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). Run Q meets setup by 0.073 ns and hold by 0.026 ns. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the fix of review findings E-13 to E-16 with a new run of the ECO stage, the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three, and with them review findings E-1 to E-11 of the change (doc/design_review.rst, section Review of the frame-naming change).
-- Review findings E-13 to E-16 leave the ECO's drop logic short of the interface specification, section Owed lines: a frame whose first row counted before a drop began can still resume at the other camera's rows, and a line of it then leaves as an overrun line (E-13 and E-14), a first row ignored as a row of a decided line never resumes its camera (E-15), and the resume and dropped frames go stale after 128 openings (E-16). The last schedule of `long_stall` plays E-13 and fails on the ECO's RTL, so the ECO's bench, coverage and mutant checks are open in `signoff/pending`, and E-14 to E-16 are not in the bench yet. A candidate fix of E-13 alone passes every bench run. The drop logic needs a fix of all four, its review, a new run of the ECO stage and its sign-off (design review, section Review of the frame-naming change). Runs P and Q were signed off with the bench before that schedule.
+- Review findings E-13 to E-16 leave the ECO's drop logic short of the interface specification, section Owed lines: a frame whose first row counted before a drop began can still resume at the other camera's rows, and a line of it then leaves as an overrun line (E-13 and E-14), a first row ignored as a row of a decided line never resumes its camera (E-15), and the resume and dropped frames go stale after 128 openings (E-16). The last schedules of `long_stall` and `frame_alias` play them and fail on the ECO's RTL, so the ECO's bench, coverage and mutant checks are open in `signoff/pending`. A candidate fix of E-13 alone passes every bench run. The drop logic needs a fix of all four, its review, a new run of the ECO stage and its sign-off (design review, section Review of the frame-naming change). Runs P and Q were signed off with the bench before those schedules.
 - Mutant 91 survives on the ECO's RTL. The inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), E-8 and E-9 are fixed, and no proof of its equivalence holds (design review, section Review of the frame-naming change).
 - Review finding E-12: the specification gives no outcome for a row that counts after lines of later frames were decided, before its own frame expires, nor for lone lines from traffic beyond the skew limits that are decided only at the next pair of rows (design review, section Review of the frame-naming change).
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
