@@ -77,7 +77,7 @@ Bench runs are named by their ``+test=`` argument. A run that has not yet been m
    * - Owed lines are unbounded under a long stall
      - With ``m_axis_tready`` low for 10,000 cycles the cameras deliver about nine lines, each still owed as 512 beats, and a longer stall needs a count without bound.
      - serious
-     - At most eight lines are owed. Further lines are dropped until the count falls below eight and both cameras have started a new frame, and DROPPED is set.
+     - At most eight lines are owed. Further lines are dropped until the count falls below eight and then on each camera until its first row of a frame that resumes, and DROPPED is set.
      - ``+test=stall``
    * - Ports added by the later cases
      - The top gains the output ``clk_core_out`` and the lane gains the input ``rw_last``, so each ``rw_`` link grows to 45 bits beside ``rw_ready``. A lane abstract or pin plan without ``rw_last``, or a top SDC without a generated clock on ``clk_core_out``, leaves the port unconnected or untimed.
@@ -225,9 +225,9 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - Each camera input counts the other camera's openings while a row's first pixel waits, up to 192, and a first row held across 192 openings is expired. Below 192 the frame number tells the row's age without doubt.
      - ``frame_alias`` (schedule ``late_wrapped_row``)
    * - E-12 Gaps in the specification for late rows
-     - A row that counts after lines of later frames were decided, before its own frame expires, is ignored without output or status bit, where section Result stream promises that every delivered line leaves once and in order. Lone lines that wait from traffic beyond the skew limits are decided only when a new pair of rows arrives, and their overrun beats can then make a line of that pair an overrun line with ``m_axis_tready`` high, where section Skew limits excuses a backlog only after ``m_axis_tready`` was low.
+     - A row that counts after lines of later frames were decided, before its own frame expires, cannot leave once and in order, and it is ignored without output or status bit. Lone lines that wait from traffic beyond the skew limits are decided only when the other camera's next row starts, and their overrun beats can then make a line within the limits an overrun line with ``m_axis_tready`` high.
      - low
-     - Open. The specification has to give both outcomes.
+     - Fixed in the specification. Section Result stream ignores the rows of a line whose name is earlier than that of a line already decided, without output or status bit, and its subsection Skew limits excepts the six line periods after rows beyond the limits or line periods under 1,152 cycles, counted from the other camera's next row.
      - not covered
    * - E-13 A frame opened before a drop resumes at the other camera's rows
      - The right camera alone sends seven lines of a frame while ``m_axis_tready`` is low. The left camera opens the next frame beyond that frame's pairing window, its line 0 is taken as the eighth owed line, and its line 1 starts the drop. Once one line has left, the right camera joins the left frame with lines 0 and 1. The sequencer resumes the drop at the right camera's line 0, which pairs, and then takes its line 1 as a new line, which leaves as an overrun line in place of the next frame's line 0. That frame's first ``sof`` came before the owed count fell, so section Owed lines drops line 1, and only the next frame of both cameras resumes.

@@ -150,7 +150,7 @@ Camera inputs
 
 Each camera delivers at most one pixel per core cycle, with ``valid`` high. It cannot be stalled. ``sol`` marks the first pixel of a line and ``sof`` the first pixel of a frame. A pixel with ``sof`` is taken as having ``sol`` too. ``sol`` and ``sof`` are ignored while ``valid`` is low.
 
-A line normally has 1,024 pixels within 1,152 cycles. The block imposes no frame height.
+A line normally has 1,024 pixels within 1,152 cycles. A frame has at most 4,096 rows, and the block needs no fixed frame height.
 
 Rows
 ~~~~
@@ -160,16 +160,16 @@ A camera's row starts at a pixel with ``sol``. Its pixels are indexed from 0. Th
 * A row that ends at a ``sol`` with fewer than 1,024 pixels is short. Its missing pixels read as the word 0, so they never match and never serve as candidates. A short row sets the sticky bit SHORT_ROW_L or SHORT_ROW_R.
 * Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and set LONG_ROW_L or LONG_ROW_R.
 
-Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened last if that ``sof`` came at most 3,456 cycles (three line periods) earlier and this camera has had no ``sof`` since that frame opened. Otherwise the ``sof`` opens a new frame, later than every frame opened before. A ``sof`` of the other camera in the same core cycle does not count as earlier, and an own ``sof`` in the cycle in which the other camera opens a frame counts as one since that frame opened. A line is therefore named by its frame and its line number, and the two rows of one name are paired. Each row has a line number below 4,096.
+Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened last if that ``sof`` came at most 3,456 cycles (three line periods) earlier and this camera has had no ``sof`` since that frame opened. Otherwise the ``sof`` opens a new frame, later than every frame opened before. A ``sof`` of the other camera in the same core cycle does not count as earlier, and an own ``sof`` in the cycle in which the other camera opens a frame counts as one since that frame opened. A line is therefore named by its frame and its line number, and the two rows of one name are paired.
 
 A camera joins a frame at most once. Its next ``sof`` opens a new frame even within the pairing window, so a camera that sends two frames while the other camera sends one pairs only its first frame with it. The rows of its second frame pair only if the other camera joins that frame in turn, and their lines are otherwise overrun lines. The triangulation block thus never receives a line built from rows of two different frames of one camera.
 
 Frame expiry
 ~~~~~~~~~~~~
 
-A row waits for its partner at most while 127 later frames open. When the 128th frame after a row's frame opens, that frame has expired. For expiry a frame opens when the first row of it, from either camera, starts to count (section Requests that meet, row Owed count and a frame's first row, gives when a row counts). Every line of an expired frame that is not yet decided becomes an overrun line at once, in order, whether its rows are stored, complete or still waiting for their search. A row that starts after its frame expired is dropped without output and sets DROPPED. For a row that starts in the very cycle in which its frame expires the outcome is free: it is dropped, ignored as a row of a decided line, or taken, and its line then leaves as an overrun line. A camera whose own frame expires, because it sent no ``sof`` while the other camera opened 128 frames, therefore loses its rows until its next ``sof``, which opens or joins a current frame.
+A row waits for its partner at most while 127 later frames open. When the 128th frame after a row's frame opens, that frame has expired. For expiry a frame opens when the first row of it, from either camera, starts to count, whether it is taken or dropped (section Requests that meet, row Owed count and a frame's first row, gives when a row counts). Every line of an expired frame that is not yet decided becomes an overrun line at once, in order, whether its rows are stored, complete or still waiting for their search. A row that starts after its frame expired is dropped without output and sets DROPPED. For a row that starts in the very cycle in which its frame expires the outcome is free: it is dropped, ignored as a row of a decided line, or taken, and its line then leaves as an overrun line. A camera whose own frame expires, because it sent no ``sof`` while the other camera opened 128 frames, therefore loses its rows until its next ``sof``, which opens or joins a current frame.
 
-Expiry needs 128 frame openings while a line waits. Within the skew limits, with ``m_axis_tready`` high and lines no shorter than section Camera inputs gives, every line is decided long before that, so no line expires. It bounds how long storage and the owed count can be held by a row whose partner never comes, and it keeps a new frame from ever taking an old frame's name.
+Expiry needs 128 frame openings while a line waits. Within the skew limits, with ``m_axis_tready`` high and line periods of at least 1,152 cycles, every line is decided long before that, so no line expires. It bounds how long storage and the owed count can be held by a row whose partner never comes, and it keeps a new frame from ever taking an old frame's name.
 
 After a core reset, and until the block is ready (bit READY of STATUS), the camera inputs ignore every pixel. From then on each camera input ignores pixels until its next ``sof``.
 
@@ -240,21 +240,21 @@ The stream follows AXI4-Stream. A beat is transferred in a cycle where ``m_axis_
 
 A line is 512 beats. Beat k of a line carries pixel 2k in bits 31:0 and pixel 2k + 1 in bits 63:32. ``m_axis_tlast`` is high on beat 511 and ``m_axis_tuser`` on beat 0 of line 0 of each frame.
 
-Lines leave in order of frame and line number. Every line that at least one camera delivers leaves exactly once, as a searched line or as an overrun line, unless it is dropped as described below or in section Frame expiry. A line is searched when both of its rows were stored. It is an overrun line, all 512 beats of overrun results, in these cases:
+Lines leave in order of frame and line number. Every line that at least one camera delivers leaves exactly once, as a searched line or as an overrun line, unless it is dropped as described below or in section Frame expiry, or its name is earlier than that of a line already decided, as every line is once it begins to leave, when its rows are ignored without output or status bit. A line is searched when both of its rows were stored. It is an overrun line, all 512 beats of overrun results, in these cases:
 
 * a row of the line was not stored, because its storage still held an unsearched line when its first pixel arrived;
-* the partner row did not arrive, because the other camera's next row has a later name;
+* the partner row did not arrive, because the other camera's next row has a later name, even where that row is dropped;
 * the partner row did not start before the storage that the waiting row holds was needed by a row of the same camera four left rows or two right rows later;
 * the line's frame expired before the line was decided (section Frame expiry).
 
 Each overrun line sets the sticky bit OVERRUN and advances OVERRUN_COUNT.
 
-Within the skew limits below every line is searched. Beyond them, which lines are searched and which become overrun lines depends on the progress of earlier searches, so the outcome for each line is free. Order, the 512 beats and the content of a searched line still hold.
+Within the skew limits below, outside the line periods that subsection excepts, every line is searched. Beyond them, which lines are searched and which become overrun lines depends on the progress of earlier searches, so the outcome for each line is free. Order, the 512 beats and the content of a searched line still hold.
 
 Skew limits
 ~~~~~~~~~~~
 
-Lines are searched and not overrun while the cameras stay within these limits, measured between the ``sol`` of the two rows of one line, and while ``m_axis_tready`` is held high. After a cycle with ``m_axis_tready`` low, the lines that start within the next six line periods may still be overrun lines while the backlog clears.
+Lines are searched and not overrun while the cameras stay within these limits, measured between the ``sol`` of the two rows of one line, and while ``m_axis_tready`` is held high. After a cycle with ``m_axis_tready`` low, the lines that start within the next six line periods may still be overrun lines while the backlog clears. The same holds for the six line periods after rows beyond these limits or line periods under 1,152 cycles, counted from the other camera's next row.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ A row of the leading camera that is stored must wait for its partner, and the st
 Owed lines
 ~~~~~~~~~~
 
-At most eight lines are owed, counted from the first pixel of a line's first row to the transfer of its last beat. When the first row of a line starts while eight lines are owed, that line and every later line are dropped, without output, until the owed count has fallen below eight and both cameras have then started a new frame. A frame whose first ``sof`` came before the owed count fell below eight is dropped whole. The block resumes with line 0 of the next frame, with ``m_axis_tuser``. Dropping sets the sticky bit DROPPED.
+At most eight lines are owed, counted from the first pixel of a line's first row to the transfer of its last beat. When the first row of a line starts while eight lines are owed, that line and every later line are dropped, without output, until the owed count has fallen below eight, and then on each camera until its first row of a frame that resumes (section Requests that meet), so that one camera can resume alone. A frame whose first ``sof`` came before the owed count fell below eight is dropped whole. The block resumes with line 0 of the next frame, with ``m_axis_tuser``. Dropping sets the sticky bit DROPPED. A row of a line that was already dropped may set DROPPED again.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -281,12 +281,12 @@ Without contention, the beat that holds a group's first result leaves the east e
 Configuration
 -------------
 
-The window offset and the grade thresholds are written in the control domain and reach the core as one held set. The core adopts the newest set that has reached it when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes. That is line 0 unless line 0 became an overrun line. All lines of a frame are therefore searched with one configuration. A write acknowledged at least 2 us before the ``sof`` of a frame applies to that frame. A write acknowledged later applies to that frame or to the next one.
+The window offset and the grade thresholds are written in the control domain and reach the core as one held set. A write reaches the core within 2 us of its acknowledgement. The core adopts the newest set that has reached it when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes. That is line 0 unless line 0 became an overrun line. All lines of a frame are therefore searched with one configuration. A write acknowledged at least 2 us before the first ``sof`` of a frame applies to that frame.
 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``clk_ctrl``. You raise ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until you lower ``reg_req``. It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. You raise the next request only after ``reg_ack`` is low. The block answers a request within four ``clk_ctrl`` cycles, counted from the later of the request and the fourth ``clk_ctrl`` cycle after ``ctrl_rst_n`` rises. While the control domain is in reset ``reg_ack`` stays low and requests wait.
+The register port is a four-phase handshake on ``clk_ctrl``. You raise ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until you lower ``reg_req``. It then lowers ``reg_ack`` and ``reg_rdata`` returns to 0. For a write ``reg_rdata`` stays 0. You raise the next request only after ``reg_ack`` is low. The block answers a request within four ``clk_ctrl`` cycles, counted from the later of the request and the fourth ``clk_ctrl`` cycle after ``ctrl_rst_n`` rises. While the control domain is in reset ``reg_ack`` stays low and requests wait.
 
 Every address is one 32-bit register. Reads of an unused address return 0, and writes to it or to a read-only register are acknowledged and ignored. Bits not named read as 0.
 
@@ -534,7 +534,7 @@ Where two requests can meet on one register, counter, storage or port, the table
      - The register port and the registers lie outside the core domain, so the access is performed and acknowledged as usual and the register keeps the written value. The control side of the configuration crossing leaves reset two ``clk_ctrl`` edges after the core, copies WINDOW and GRADE in its first cycle out of reset, and the core loads that set and sets READY. A write acknowledged after that copy follows in the next hand-over. The first searched line after READY takes the newest set that has reached the core.
      - ``reset_min`` asserts ``core_rst_n`` alone across a WINDOW write and requires WINDOW to read the written value and the search to use it. ``resets`` reads WINDOW and GRADE in the first cycle after ``core_rst_n`` and SOFT_RESET end, and ``config_reset`` writes just before each core reset.
    * - Configuration write during a search
-     - The search in progress and every later line of its frame keep the set that the frame's first searched line adopted. A new set is adopted only when the first searched line of a frame is decided, after every group of the earlier frame has left the lanes. For a write acknowledged less than 2 us before a frame's ``sof``, or after it, whether that frame or the next one takes the new set is free (section Configuration), and every line of the frame uses one set.
+     - The search in progress and every later line of its frame keep the set that the frame's first searched line adopted. A new set is adopted only when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes. Where the search of a frame's first searched line begins less than 2 us after a write is acknowledged, whether that frame takes the new set is free (section Configuration), and every line of the frame uses one set.
      - ``offsets`` writes WINDOW and GRADE during the search of line 4 and the arrival of line 5 of a six-line frame, checks both lines against the old set and the next frame against the new one. It then acknowledges a GRADE write about 1 us before a frame's ``sof`` and another while line 0 of a frame arrives, accepts either set for that frame but requires one set for all its lines, and requires the new set in the frame after it.
    * - SOFT_RESET and register accesses
      - The CONTROL write that sets SOFT_RESET is acknowledged as usual. The core's reset, and with it the reset of the control side of both crossings, is asserted from the ``clk_ctrl`` edge that performs the write, so READY reads 0 in the next access, and the sticky bits and OVERRUN_COUNT keep their values. Accesses while SOFT_RESET is 1 are performed as usual, and a WINDOW or GRADE write then is loaded as the core leaves reset. Clearing SOFT_RESET releases the core as the end of ``core_rst_n`` does.
@@ -558,7 +558,7 @@ Where two requests can meet on one register, counter, storage or port, the table
      - The first pixel that the camera inputs can take is the one at the port in the cycle that ends with the edge setting READY. A frame whose ``sof`` comes earlier is ignored until the next ``sof``, on both cameras alike.
      - ``resets`` starts a frame in the first cycle after ``core_rst_n``, SOFT_RESET and ``ctrl_rst_n`` end and checks that it is ignored, and the bench sends the next ``sof`` only after READY reads 1. A ``sof`` in the cycle in which READY is set is not checked by the bench, since the edge that sets READY cannot be seen at the ports and the bench does not reach inside the design.
    * - Owed count and a frame's first row (drop and resume)
-     - The block counts a row as started three cycles after its first pixel, and one cycle later for each cycle without a pixel before its second one. A line leaves the count two cycles after the cycle of its last beat. A row counted in the cycle in which the count falls sees the higher count. With the second pixel right after the first, a frame therefore resumes if its first pixel comes no earlier than one cycle before the last beat that brings the count below eight, and it is dropped whole otherwise. Where a left and a right row of different lines are counted in one cycle with seven lines owed, the left row is counted first and the right row's line is dropped.
+     - The block counts a row as started three cycles after its first pixel, and one cycle later for each cycle without a pixel before its second one. A row counted two or more cycles after the cycle of a line's last beat no longer counts that line, and one counted earlier does. With the second pixel right after the first, a frame therefore resumes if its first pixel comes no earlier than one cycle before the last beat that brings the count below eight, and it is dropped whole otherwise. Where a left and a right row of different lines are counted in one cycle with seven lines owed, the left row is counted first and the right row's line is dropped.
      - ``stall`` drops lines after a long stall, lets the count fall between the two cameras' ``sof`` of a frame, which is dropped whole, and resumes at the next frame. It then starts a left and a right row of different lines in one cycle with seven lines owed, and requires the left row's line to leave and the right camera's frame to be dropped. It holds the last beat that brings the count below eight so that a frame's first pixel comes one cycle before that beat, and requires the frame taken, and two cycles before it, and requires the frame dropped whole. Elsewhere the bench keeps every frame start at least 32 cycles from a change of the owed count.
    * - Overrun line 0 and the frame's configuration
      - Line 0 still carries ``m_axis_tuser`` on its first beat. The frame's set is adopted at its first searched line, so the lines after an overrun line 0 use the newest set, as line 0 would have.
@@ -567,7 +567,7 @@ Where two requests can meet on one register, counter, storage or port, the table
      - A staging row is free from the cycle after the last read of its line is issued, and a lane half from two cycles after the merge takes its line's last beat. A row counted in the cycle before that finds its storage held. Where no waiting row can give it up, the row is not stored and its line is an overrun line. This belongs to the free outcome beyond the skew limits.
      - ``beyond_skew`` checks the order, the 512 beats and the content of every line beyond the skew limits, and accepts either outcome there. ``frames`` requires every line searched within them.
    * - A row and its frame's expiry
-     - A frame expires in the cycle in which the first row of the 128th later frame counts. A row of it that counts later is dropped and sets DROPPED, and so is every later row of a camera whose own frame expired, until that camera's next ``sof``. For a row that counts in the cycle of the expiry the outcome is free (section Frame expiry).
+     - A frame expires in the cycle in which the first row of the 128th later frame counts, taken or dropped. A row of it that counts later is dropped and sets DROPPED, and so is every later row of a camera whose own frame expired, until that camera's next ``sof``. For a row that counts in the cycle of the expiry the outcome is free (section Frame expiry).
      - ``frame_alias`` keeps the stream high while the left camera sends one row of a frame and the right camera opens 128 lone frames. It starts the left camera's next row of its frame one cycle after the first pixel of the 128th, so that the row counts one cycle after the expiry, and requires the row dropped and DROPPED set after a cleared status. ``frame_alias`` also requires the rows of a camera whose own frame expired dropped until its next ``sof``. A row that counts in the expiry cycle itself is not checked by the bench. With fewer than eight lines owed, lines of the 127 later frames have left before that row counts, so its line cannot leave in order, and during a drop the row is dropped as an owed line.
    * - Rows in every cycle and a frame's expiry
      - A row can start in every cycle for longer than a frame number takes to come round. The lines of an expired frame still become overrun lines at once and leave in order before the lines of every later frame, and a later frame that carries the expired frame's 8-bit number never pairs with its rows (section Frame expiry).

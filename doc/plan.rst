@@ -79,7 +79,7 @@ Function
 
 The function is specified in the interface specification. Its section Camera inputs gives the pixel word, rows, line names and the handling of short and long rows. The section Search gives the matching rule, the fraction and the grade, and the sections Result word and Result stream give the output format, line order and the cases of overrun lines. Skew limits, owed lines, latency and rate are subsections of Result stream. The sections Configuration, Register port, Resets and Test mode cover control, and the section Lane partition gives the lane's ports and links.
 
-In short, every line that a camera delivers leaves the block once, as 512 beats in frame and line order, unless it is dropped. A line whose two rows were both stored is searched. A line that could not be stored or paired is emitted as overrun results, and a line that arrives while eight lines are owed is dropped without output.
+In short, every line that a camera delivers leaves the block once, as 512 beats in frame and line order, unless it is dropped or its name is earlier than that of a line already decided, when its rows are ignored. A line whose two rows were both stored is searched. A line that could not be stored or paired is emitted as overrun results, and a line that arrives while eight lines are owed is dropped without output.
 
 Groups and lines
 ----------------
@@ -231,7 +231,7 @@ Setup uncertainty is 260 ps and hold uncertainty 50 ps on every clock. The limit
 Crossings
 ~~~~~~~~~
 
-Configuration reaches the core as held data. The control domain keeps WINDOW and GRADE in the register file and flips a toggle bit on every write to either. The core synchronizes the toggle with ``stm_sync`` and, on each change, loads the whole held set. As the core leaves any reset it loads the held set without waiting for a toggle change, and only then sets READY, so a core reset after any number of writes leaves the core with the register values. The loaded set is adopted when the search of line 0 of a frame begins, after every group of the earlier frame has left the lanes.
+Configuration reaches the core as held data. The control domain keeps WINDOW and GRADE in the register file and flips a toggle bit on every write to either. The core synchronizes the toggle with ``stm_sync`` and, on each change, loads the whole held set. As the core leaves any reset it loads the held set without waiting for a toggle change, and only then sets READY, so a core reset after any number of writes leaves the core with the register values. The loaded set is adopted when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes.
 
 Status events cross the other way as counts. Each event kind advances a Gray-coded counter in the core. The control domain synchronizes each counter, compares it with the last value it has seen, sets the sticky bit and advances OVERRUN_COUNT by the difference. A Gray count changes one bit at a time, so a sample taken during a change reads the old or the new count and never a third value. Each core reset clears the core's counters and, through the same reset, the control side's synchronizers and last-seen values, so a core reset never shows as a false event.
 
@@ -585,7 +585,7 @@ Four cases were found against the plan after its first form, and each changed th
    * - a short right row left pixels of an older row readable beyond its end
      - ``rw_last`` gives the lane the row's length. The lane masks candidates at or beyond it and writes the partial eight-pixel block.
    * - an unbounded number of owed lines under a long stall of ``m_axis_tready``
-     - At most eight lines are owed. Beyond that, lines are dropped until both cameras start a new frame, and DROPPED is set.
+     - At most eight lines are owed. Beyond that, lines are dropped until the count falls below eight and then on each camera until its first row of a frame that resumes, and DROPPED is set.
 
 RTL freeze
 ----------
