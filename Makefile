@@ -26,7 +26,7 @@ bench-lane:
 	signoff run signoff/stm_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 
 # Continuous integration: sign-off's function checks with mutants and coverage at both levels and on the ECO's
-# patched top, the four-state reset check, and the lane through global placement with its floorplan check and
+# patched top, the status events across core resets on the patched RTL, the four-state reset check, and the lane through global placement with its floorplan check and
 # early constraint checks at both levels
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -36,6 +36,7 @@ ci:
 	signoff run signoff/stm_lane.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_lane
 	$(MAKE) eco-src
 	signoff run signoff/huangshan_stm_eco.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_eco
+	$(MAKE) eco-reset-events
 	sh scripts/xcheck.sh
 	$(MAKE) global-place-lane check-floorplan-lane
 	signoff run signoff/stm_lane.toml --early build/stm_lane/5_1_global_place.odb --out build/signoff/early_lane

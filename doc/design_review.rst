@@ -232,23 +232,28 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
    * - E-13 A frame opened before a drop resumes at the other camera's rows
      - The right camera alone sends seven lines of a frame while ``m_axis_tready`` is low. The left camera opens the next frame beyond that frame's pairing window, its line 0 is taken as the eighth owed line, and its line 1 starts the drop. Once one line has left, the right camera joins the left frame with lines 0 and 1. The sequencer resumes the drop at the right camera's line 0, which pairs, and then takes its line 1 as a new line, which leaves as an overrun line in place of the next frame's line 0. That frame's first ``sof`` came before the owed count fell, so section Owed lines drops line 1, and only the next frame of both cameras resumes.
      - medium
-     - Open. The sequencer records a frame as dropped only where its first row is dropped, so nothing holds a frame whose first row was taken before the drop began. A candidate fix also records the frame of the row that starts the drop (``left_drops_frame`` and ``right_drops_frame`` in the row sequencer), and with it every bench run passes, but its review found that it covers only this schedule (E-14). The interface specification, section Requests that meet, now states the outcome in the row of a frame's first rows during a drop.
-     - ``long_stall``, its last schedule, which fails on the ECO's RTL
+     - Fixed in the ECO's patch, with E-14. Each branch of the row sequencer that starts the drop or starts it again records as the dropped frame the newest frame whose first row has counted, this cycle's rows included (``newest_now``), so that no frame opened before the drop resumes.
+     - ``long_stall``, schedules ``drop_mid_frame`` and ``held_join``
    * - E-14 A drop start leaves newer frames free to resume
      - The frame to hold at a drop's start is the newest frame whose first row has counted, which can be the other camera's newer frame or a frame that resumed before the drop started again. The left camera sends lines 0 to 7 of a frame, and the right camera opens the next frame at line 0 as the eighth owed line. The left row of line 7 starts the drop. Once one line has left, the left camera joins the right camera's frame, resumes at its line 0, and its line 1 is taken as a new line and leaves as an overrun line. The same holds with the cameras swapped, with the right row dropped in the drop's first cycle, and for a drop that starts again at line 1 of a frame that one camera has just resumed. Section Owed lines drops every later line of such a frame.
      - high
-     - Open. Each branch that starts or starts again the drop should record the newest frame as dropped, in place of the candidate fix's terms. A trial with this change and the fixes of E-15 and E-16 passed all 27 schedules of the review's simulation and every schedule of ``long_stall``, and has not been reviewed.
-     - ``long_stall``, two schedules after E-13's, a newer frame of the other camera and a drop started again at a resumed frame's line 1, both failing on the ECO's RTL
+     - Fixed in the ECO's patch by E-13's fix, which records the newest frame at every start of the drop and every start again.
+     - ``long_stall``, schedules ``drop_newer_frame`` and ``drop_restart``
    * - E-15 A first row ignored as a row of a decided line never resumes its camera
      - Both cameras owe eight lines and start the drop. After the fall, the left camera opens a frame with three cycles without a pixel after its first one, and the right camera joins it one cycle later and counts first. Its row is taken but finds no storage, so line 0 is decided as an overrun line, and the left row of line 0 is then ignored as a row of a decided line. The left camera never counts as resumed, every later left row of the frame is dropped and sets DROPPED, and every line of the frame leaves as an overrun line, where section Requests that meet resumes the frame at its first row that counts and the skew limits require the lines after six line periods searched.
      - medium
-     - Open. A first row of the resume frame, on a camera that has not resumed, should mark that camera resumed even where it is ignored as a row of a decided line, unless it has expired.
-     - ``long_stall``, its last schedule, with the left camera opening, failing on the ECO's RTL
+     - Fixed in the ECO's patch. A first row that resumes its camera, of the resume frame or of a later frame, marks the camera resumed where it is ignored as a row of a decided line, and where it is taken as the partner of an owed line, unless it has expired or the drop starts again in its cycle.
+     - ``long_stall``, schedules ``ignored_first_row``, ``held_ignored_row`` and ``unequal_resume``
    * - E-16 The resume and dropped frames go stale after 128 openings
-     - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop once both cameras have started a new frame after the fall.
+     - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop on each camera at its first row of a frame that resumes.
      - medium
-     - Open. The resume and dropped frames should count as cleared once they lie 128 or more frames behind the newest frame, as the decided frame already does. The review's trial fix still fails the bench's schedule, where the right camera's frame opens 128 frames after the resume frame, since it judges the resume frame against the newest frame before that opening.
-     - ``frame_alias``, its last schedule, failing on the ECO's RTL
+     - Fixed in the ECO's patch. The resume and dropped frames count as cleared once they lie 128 or more frames behind the newest frame, and a first row of a frame after the newest reads as later than either of them and than the last decided line, which can lie 127 frames behind the newest.
+     - ``frame_alias``, schedules ``stale_resume``, ``stale_pairs`` and ``stale_lone_right``
+   * - E-17 A core reset can set a sticky bit or raise OVERRUN_COUNT
+     - The core has counted five overrun lines, and software has cleared OVERRUN and OVERRUN_COUNT. ``core_rst_n`` then falls at a moment that is random against ``clk_ctrl``. The control side's receivers of the core's event counts are cleared asynchronously by the link reset, while the sticky bits and OVERRUN_COUNT, on the control reset, take their difference at every ``clk_ctrl`` edge. An edge that sees some receivers cleared and others not sets OVERRUN and raises OVERRUN_COUNT, where section Resets keeps both. Loss of lock acts the same way. Release 1.0 has the fault too.
+     - medium
+     - Fixed in the ECO's patch. The receivers and the last-taken counts are cleared only by the control reset, and a synchronized copy of the link reset, which rises a cycle after it, stops the registered difference from counting while the core is in reset (design plan, section Crossings).
+     - ``resets``, five core resets at different phases with the status kept, and ``make eco-reset-events``, which holds some receivers out of the clear and fails on the RTL before the fix
 
 Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the schedules of E-13 to E-16 in ``long_stall`` and ``frame_alias``, which fail on the ECO's RTL, sign-off runs neither the mutant check nor coverage, since both need every run to pass on the design, so these figures are those of the bench before those schedules. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 

@@ -278,6 +278,23 @@ Clock the camera front ends and the triangulation block from ``clk_core_out``. T
 
 A negative offset means that the forwarded edge leads the mean arrival. Counted from the edge of ``clk_core_out`` at the pin, with the offset as o, the budgets become these. Camera data may arrive up to 3.5 - o ns after the edge, and ``m_axis_tready`` up to 4.3 - o ns. The stream outputs are valid 4.3 + o ns before the next edge. Data on these ports, in either direction, changes no earlier than -o ns after the edge. Your own insertion delay from the pin to your registers and the wire between the blocks come on top.
 
+The register port counts from the mean arrival at the control domain's registers, which lies well after the ``ctrl_clk`` edge at the pin. In functional use the control tree still carries the chain of delay buffers that balances it against the core tree in shift (design plan, section Clocks). The insertion below is the late arrival at the slow corner and the early one at the fast corner, from the flat timing of the final layouts, with the SDC's driver on the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion from the ``ctrl_clk`` pin to the mean control-register arrival (ns)
+     - Run
+   * - slow_1p08V_125C
+     - 3.838
+     - release build, ``make flat-timing``, functional mode
+   * - fast_1p32V_m40C
+     - 1.464
+     - release build, as above
+
+Counted from the ``ctrl_clk`` edge at the pin, with the insertion as i, the register inputs may arrive up to 9 + i ns after the edge and must be held until i ns after it. ``reg_ack`` and ``reg_rdata`` change no earlier than i ns after the edge and are valid 9 - i ns before the next edge. At the slow corner that leaves 5.162 ns of the 9 ns for the outputs and asks you to hold the inputs 3.838 ns. Your own insertion from the pin to your register master comes on top.
+
 PLL
 ---
 

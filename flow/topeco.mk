@@ -170,7 +170,8 @@ signoff-eco: eco-top views-lane $(ECO_SRC)/applied
 
 # Run the project's own checks on the ECO's top and the patched RTL
 # Each check runs, so that one failure does not hide the next.
-ECO_CHECKS = eco-flat-timing eco-scan-shift eco-floorplan eco-flops eco-own eco-antenna eco-xcheck eco-proofs
+ECO_CHECKS = eco-flat-timing eco-scan-shift eco-floorplan eco-flops eco-own eco-antenna eco-xcheck eco-proofs \
+  eco-reset-events
 eco_levels = TOP_DIR=$(ECO_DIR) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) FLAT_DIR=build/flat_eco
 .PHONY: $(ECO_CHECKS)
 eco-checks:
@@ -204,3 +205,7 @@ eco-xcheck: $(ECO_SRC)/applied
 	RTL_DIR=$(ECO_SRC)/rtl OUT=build/xcheck_eco sh scripts/xcheck.sh
 eco-proofs: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory PROOF_SRC=$(ECO_SRC) PROOF_DIR=build/proofs_eco proofs
+
+# Status events across core resets whose clear reaches the count receivers at different times
+eco-reset-events: $(ECO_SRC)/applied
+	RTL_DIR=$(ECO_SRC)/rtl OUT=build/checks/reset_events_eco THREADS=$(THREADS) sh scripts/check_reset_events.sh

@@ -550,6 +550,29 @@ if {[llength $forwarded]} {
 }
 close $insertion_stream
 
+# Measure the control clock from its port to the mean arrival at its registers
+# The register port's budgets count from that mean, and in functional use the control tree's delay
+# chain for shift lies in it.
+if {$mode eq "func"} {
+  set control_source [pin_figure [sta::get_port_pin [get_ports ctrl_clk]] arrival_$side $side rise]
+  set control_times {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk_ctrl] {
+    set arrival [pin_figure $pin arrival_$side $side rise]
+    if {$arrival eq "" || $control_source eq ""} {
+      fail "control register clock pin [get_full_name $pin] has no arrival from ctrl_clk"
+    }
+    lappend control_times [expr {$arrival - $control_source}]
+  }
+  if {![llength $control_times]} {
+    fail "no register is clocked by clk_ctrl"
+  }
+  set control_times [lsort -real $control_times]
+  lappend summary [format "  insertion from port ctrl_clk (clk_ctrl), %s arrival, ns:" [dict get {max late min early} $side]]
+  lappend summary [format "    control registers %6d pins, least %.3f, mean %.3f, greatest %.3f" [llength $control_times] \
+    [lindex $control_times 0] [expr {[tcl::mathop::+ {*}$control_times] / [llength $control_times]}] \
+    [lindex $control_times end]]
+}
+
 # Measure the clock slew where the SDC limits it on clock paths
 set slew_limits [regexp -all -inline -line {^set_max_transition .*-clock_path.*$} $constraints]
 set slew_over 0

@@ -125,6 +125,36 @@ proc is_branch {net} {
   }
   return [expr {$leaf_buffers > 0}]
 }
+# Take the nearest leaf net of the tree with room, where no branch has room for a new leaf buffer
+# The control tree's branches drive eight leaf buffers each, and its leaf nets hold six flops on
+# average, so a new control flop joins the flops of a leaf net and arrives with them.
+proc tree_leaf {root x y} {
+  set best ""
+  foreach net [equivalent_nets $root] {
+    set loads [net_loads $net]
+    if {[llength $loads] >= $::cts_cluster_size || [is_branch $net]} {
+      continue
+    }
+    set flops 0
+    foreach load $loads {
+      if {[[$load getMaster] getName] in $::scan_masters} {
+        incr flops
+      }
+    }
+    if {$flops == 0} {
+      continue
+    }
+    if {$best eq "" || [driver_distance $net $x $y] < [driver_distance $best $x $y]} {
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no branch or leaf net with room below [$root getName]"
+  }
+  puts [format "ECO: clock leaf net %s, %.1f um from its driver" [$best getName] \
+    [expr {[driver_distance $best $x $y] / double([$::block getDbUnitsPerMicron])}]]
+  return $best
+}
 proc clock_leaf {root x y} {
   set diameter [expr {$::cts_cluster_diameter * [$::block getDbUnitsPerMicron]}]
   foreach leaf $::eco_leaves {
@@ -144,7 +174,7 @@ proc clock_leaf {root x y} {
     }
   }
   if {$best eq ""} {
-    error "ECO: no branch with room below [$root getName]"
+    return [tree_leaf $root $x $y]
   }
   set sibling ""
   foreach iterm [$best getITerms] {
@@ -421,11 +451,37 @@ while {$swept} {
 }
 puts "ECO: removed [llength $removed] cells"
 
-# Stitch each new flop into the chain beside the nearest core flop
-# The new flop takes the scan input of a neighbour whose scan input comes straight from another core
+# Find the clock domain of a clock pin, named as the chain file names it
+# The walk follows each tree cell's clock input up to the domain's clock mux.
+proc clock_domain {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "" || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $::chain_domains} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "ECO: no clock domain for [[$iterm getInst] getName]"
+}
+
+# Stitch each new flop into the chain beside the nearest flop of its clock domain
+# The new flop takes the scan input of a neighbour whose scan input comes straight from another
 # flop's output, and passes its own output on to that neighbour. The chain file of the start gains
 # the flop after its predecessor.
 proc scan_neighbour {inst} {
+  set domain [clock_domain [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
@@ -443,7 +499,7 @@ proc scan_neighbour {inst} {
       || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
       continue
     }
-    if {![string match *core* [flop_domain_of [$candidate getName]]]} {
+    if {[flop_domain_of [$candidate getName]] ne $domain} {
       continue
     }
     lassign [$candidate getLocation] cx cy
@@ -467,6 +523,7 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+set chain_domains [lsort -unique [dict values $flop_domains]]
 proc flop_domain_of {name} {
   if {[dict exists $::flop_domains $name]} {
     return [dict get $::flop_domains $name]
