@@ -243,24 +243,24 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - Both cameras owe eight lines and start the drop. After the fall, the left camera opens a frame with three cycles without a pixel after its first one, and the right camera joins it one cycle later and counts first. Its row is taken but finds no storage, so line 0 is decided as an overrun line, and the left row of line 0 is then ignored as a row of a decided line. The left camera never counts as resumed, every later left row of the frame is dropped and sets DROPPED, and every line of the frame leaves as an overrun line, where section Requests that meet resumes the frame at its first row that counts and the skew limits require the lines after six line periods searched.
      - medium
      - Fixed in the ECO's patch. A first row that resumes its camera, of the resume frame or of a later frame, marks the camera resumed where it is ignored as a row of a decided line, and where it is taken as the partner of an owed line, unless it has expired or the drop starts again in its cycle.
-     - ``long_stall``, schedules ``ignored_first_row``, ``held_ignored_row`` and ``unequal_resume``
+     - ``long_stall``, schedules ``ignored_first_row``, ``held_ignored_row``, ``unequal_resume``, ``skipped_resume`` and ``owed_partner_resume``, and ``rejoin``, schedule ``stale_paused_join``
    * - E-16 The resume and dropped frames go stale after 128 openings
      - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop on each camera at its first row of a frame that resumes.
      - medium
      - Fixed in the ECO's patch. The resume and dropped frames count as cleared once they lie 128 or more frames behind the newest frame, and a first row of a frame after the newest reads as later than either of them and than the last decided line, which can lie 127 frames behind the newest.
-     - ``frame_alias``, schedules ``stale_resume``, ``stale_pairs`` and ``stale_lone_right``
+     - ``frame_alias``, schedules ``stale_resume``, ``stale_pairs`` and ``stale_lone_right``, and ``long_stall``, schedule ``far_decided_row``
    * - E-17 A core reset can set a sticky bit or raise OVERRUN_COUNT
      - The core has counted five overrun lines, and software has cleared OVERRUN and OVERRUN_COUNT. ``core_rst_n`` then falls at a moment that is random against ``clk_ctrl``. The control side's receivers of the core's event counts are cleared asynchronously by the link reset, while the sticky bits and OVERRUN_COUNT, on the control reset, take their difference at every ``clk_ctrl`` edge. An edge that sees some receivers cleared and others not sets OVERRUN and raises OVERRUN_COUNT, where section Resets keeps both. Loss of lock acts the same way. Release 1.0 has the fault too.
      - medium
      - Fixed in the ECO's patch. The receivers and the last-taken counts are cleared only by the control reset, and a synchronized copy of the link reset, which rises a cycle after it, stops the registered difference from counting while the core is in reset (design plan, section Crossings).
      - ``resets``, five core resets at different phases with the status kept, and ``make eco-reset-events``, which holds some receivers out of the clear and fails on the RTL before the fix
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the schedules of E-13 to E-16 in ``long_stall`` and ``frame_alias``, which fail on the ECO's RTL, sign-off runs neither the mutant check nor coverage, since both need every run to pass on the design, so these figures are those of the bench before those schedules. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the mend of E-13 to E-17 and the schedules of those findings and of the mend's reviews, it again catches 30 of 30 and 18 of 20, with 99.8% of the lines and 99.2% of the branches covered. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 
 * Mutant 99, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
-* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. The input of E-13 reaches the state again: with the right queue's head at the unpaired line 1 of the left camera's frame and the left queue's head at its line 2, the design decides line 1, and the mutant decides no line again, so that the next frame never leaves. The design departs from the specification on the same input, and ``long_stall`` fails on both. Mutant 91 therefore stays open, neither caught nor proved equivalent, until E-13 is fixed.
+* Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. The input of E-13 reaches the state again: with the right queue's head at the unpaired line 1 of the left camera's frame and the left queue's head at its line 2, the design decides line 1, and the mutant decides no line again, so that the next frame never leaves. The design departed from the specification on the same input. With E-13 mended, ``long_stall`` passes on the mutant as on the design, and mutant 91 stays open, neither caught nor proved equivalent.
 
-Mutant 103 of the ECO's draw, ``right_drop & right_sof`` stuck at 0 in ``right_drops_frame``, so that a dropped first row of the right camera never becomes the newest dropped frame, is caught by ``long_stall``. Its last schedule owes eight lines, lets the right camera alone open a frame, whose row is dropped, and lets the left camera join that frame once one line has left, before either camera resumes. The design drops the frame whole, since its first row was dropped, and the mutant resumes it at the left row.
+Mutant 33 of the ECO's draw on the mended patch, bit 1 of ``u_sequencer.resume_frame`` stuck at 1, survived the bench with the schedules of E-13 to E-17 alone and is caught once the schedules of the mend's reviews are in.
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
 

@@ -577,7 +577,7 @@ Where two requests can meet on one register, counter, storage or port, the table
      - ``frame_alias`` lets the right camera join a frame and pause 1,432 cycles after its ``sof`` pixel while the left camera opens 131 frames, and requires the right row and the camera's next row dropped, the lines of the left frames as the owed count and expiry give, and the next frame of both cameras searched. ``late_wrapped_row`` then holds a left first row across 256 openings while a right row of the frame 256 later waits, and a right first row across 248, so that its frame number reads as eight ahead. It requires both rows dropped, the waiting right row's line as an overrun line, DROPPED set by the second after a cleared status, and the next frames of both cameras searched.
    * - A frame's first rows during a drop, the joining camera's row counted first
      - The rows of one frame can count in either camera's order, since a pause after a row's first pixel delays its count. During a drop a frame resumes at its first row that counts, whether that row's camera opened the frame or joined it, and the other camera's first row of the frame is then taken. Where either camera's first row of the frame was dropped, because eight lines were still owed when it counted, the other camera's first row is dropped too, and the frame is dropped whole. This holds for every frame whose first row was dropped during the drop, not only the last. Once a frame has resumed, the other camera's first row of an earlier frame is dropped. A frame whose first row counted before the drop began never resumes: its rows from the drop's first line on are dropped with their lines, on both cameras, as section Owed lines drops a frame whose first ``sof`` came before the count fell.
-     - ``long_stall`` owes eight lines, drops a frame and resumes 8,000 cycles after the release with a frame whose opening camera leaves three cycles without a pixel after its first one, the other camera joining one cycle later, so that the joining row counts first. It does this with the left camera opening and again with the right, and requires line 0 and every later line searched. ``rejoin`` resumes in the same way 6,300 cycles after the release, within six line periods of the stall, and accepts line 0 as an overrun line. ``stall`` lets the count fall between the two cameras' ``sof`` of a frame, so that the opening row is dropped and the joining row counts after the fall, and requires the frame dropped whole and the next frame taken. ``long_stall`` also drops the first rows of two frames in turn, the right camera's row of the earlier frame last, and requires both frames dropped whole and only the frame after them taken, once with that right row counted while eight lines are owed and once after the count fell. The second is the other order: the left camera's joining row of the earlier frame is dropped while eight lines are owed, and the right camera's opening row counts after the fall. It then lets the left camera's first row of a dropped frame count one cycle after the right camera resumed the next frame, and requires that row dropped and only the resumed frame's lines to leave. Then the right camera alone opens a frame while eight lines are owed, and the left camera joins it once one line has left, before either camera resumes: that frame must be dropped whole and the next one taken. Last, the left camera alone opens a frame beyond the pairing window of a right frame of seven owed lines, its line 0 is taken as the eighth owed line and its line 1 starts the drop, and the right camera joins the frame with lines 0 and 1 once one line has left: line 1 must be dropped and only the next frame of both cameras taken. It then plays the same with the right camera's newer frame open when the left camera's row starts the drop, and with a drop started again at line 1 of a frame that one camera has just resumed, and last lets the right camera's row count first and find no storage after a drop, so that the left camera's first row is ignored as a row of a decided line, and requires the frame's lines after six line periods searched. ``long_stall`` then holds the stream again once one line of the drop has left, lets the right row of a frame count one cycle before the left row, whose first pixel is followed by three cycles without one, and requires the frame's lines from six line periods after the stall searched, and it plays a right frame of three lines joined by a left frame of four, where the left camera's line 3 must leave as an overrun line before the next frame. Its last schedule lets the right camera join, after two lines have left, a left frame that opened beyond the pairing window of a right frame of seven owed lines, and requires the right rows of lines 1 to 3 dropped and the next frame's line 0 next. ``frame_alias`` lets the left camera resume alone and open 127 more frames before the right camera's next frame, which must resume that camera, then plays the same with three frames of both cameras whose right rows lead by 10 cycles and with a lone right frame of three lines, whose lines must leave as overrun lines before the next frame.
+     - ``long_stall`` owes eight lines, drops a frame and resumes 8,000 cycles after the release with a frame whose opening camera leaves three cycles without a pixel after its first one, the other camera joining one cycle later, so that the joining row counts first. It does this with the left camera opening and again with the right, and requires line 0 and every later line searched. ``rejoin`` resumes in the same way 6,300 cycles after the release, within six line periods of the stall, and accepts line 0 as an overrun line. ``stall`` lets the count fall between the two cameras' ``sof`` of a frame, so that the opening row is dropped and the joining row counts after the fall, and requires the frame dropped whole and the next frame taken. ``long_stall`` also drops the first rows of two frames in turn, the right camera's row of the earlier frame last, and requires both frames dropped whole and only the frame after them taken, once with that right row counted while eight lines are owed and once after the count fell. The second is the other order: the left camera's joining row of the earlier frame is dropped while eight lines are owed, and the right camera's opening row counts after the fall. It then lets the left camera's first row of a dropped frame count one cycle after the right camera resumed the next frame, and requires that row dropped and only the resumed frame's lines to leave. Then the right camera alone opens a frame while eight lines are owed, and the left camera joins it once one line has left, before either camera resumes: that frame must be dropped whole and the next one taken. Last, the left camera alone opens a frame beyond the pairing window of a right frame of seven owed lines, its line 0 is taken as the eighth owed line and its line 1 starts the drop, and the right camera joins the frame with lines 0 and 1 once one line has left: line 1 must be dropped and only the next frame of both cameras taken. It then plays the same with the right camera's newer frame open when the left camera's row starts the drop, and with a drop started again at line 1 of a frame that one camera has just resumed, and last lets the right camera's row count first and find no storage after a drop, so that the left camera's first row is ignored as a row of a decided line, and requires the frame's lines after six line periods searched. ``long_stall`` then holds the stream again once one line of the drop has left, lets the right row of a frame count one cycle before the left row, whose first pixel is followed by three cycles without one, and requires the frame's lines from six line periods after the stall searched, and it plays a right frame of three lines joined by a left frame of four, where the left camera's line 3 must leave as an overrun line before the next frame. It then lets the right camera join, after two lines have left, a left frame that opened beyond the pairing window of a right frame of seven owed lines, and requires the right rows of lines 1 to 3 dropped and the next frame's line 0 next. Its last schedules let a camera skip the resume frame and have its first row of the next frame ignored as a row of a decided line, let a first row count as the partner of the eighth owed line, and let a first row open a frame 129 frames after the last decided line, and each requires its camera resumed. ``rejoin`` ends with a join that pauses until its frame's line 0 is decided, 128 frames after the resume frame, and requires the joining camera's later lines searched. ``frame_alias`` lets the left camera resume alone and open 127 more frames before the right camera's next frame, which must resume that camera, then plays the same with three frames of both cameras whose right rows lead by 10 cycles and with a lone right frame of three lines, whose lines must leave as overrun lines before the next frame.
    * - Lane: right-row write and search read on the banks
      - A bank write takes the cycle after the lane takes a block's eighth pixel, or the row's last pixel, and the search read of that cycle slips one cycle. Results are unchanged and only the group takes longer.
      - ``workload``, at the top and at the lane (``+test=workload +clock=core``), searches while right rows arrive and checks every result, and its search rate includes the slips.

@@ -42,49 +42,44 @@ The table gives the release build's figures.
 
 ## Release 1.1, under way
 
-Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet.
+Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Camera inputs and its subsection Frame expiry) by a functional ECO on release 1.0's final top, with the lanes, the top's outline and pins and the RTL and scripts of release 1.0 kept as they are (doc/plan.rst, section ECO). The same patch mends the drop and resume faults of review findings E-13 to E-16 and the false status events at a core reset of finding E-17, which release 1.0 has too (doc/design_review.rst, section Review of the frame-naming change). The patch, the bench that checks it, the ECO stage, its sign-off configuration `signoff/huangshan_stm_eco.toml` and its place in `make signoff` are in the repository. Release 1.1 is not declared yet.
 
-The patch now also fixes review findings E-9 to E-11 (doc/design_review.rst, section Review of the frame-naming change): expired lines that waited while a row started in every cycle, and a frame's first row that counted 128 or more frame openings after its first pixel. Each has a schedule in the bench run `frame_alias` that fails on the RTL before its fix. The ECO stage places the patch a second time with the placer's timing mode, keeps every unchanged cell in place when a repair pass legalizes its cells, and ends with a close pass that resizes new cells on the last setup paths while it reads every net at its extracted load. Run M ended 0.084 ns short of setup on one endpoint without the close pass (runs/eco.rst, section Run M). Run N, the same stage with the close pass under `make eco-top`, met setup by 0.005 ns (runs/eco.rst, sections The close pass and Run N). Run O, whose close pass legalizes its resized cells with every other cell locked, meets setup by 0.121 ns and hold by 0.009 ns, and routed 4,837 nets again against the goal of 4,000 (runs/eco.rst, section Run O). A last restore step then gives each kept net that the rounds changed its release wire back where the router's check allows. On run O's closed top it restored 191 of 950 such nets, and run P routes 4,657 nets again with the same setup and hold (runs/eco.rst, sections The restore step and Run P). The routing rounds now free the nets round a marker against a supply or a shape of no net only once the marker lasts a second round. Run Q, the stage with both changes, freed 619 nets in its rounds against run O's 1,511, meets setup by 0.073 ns and hold by 0.026 ns, and routes 4,565 nets again (runs/eco.rst, sections Lasting markers and Run Q).
+The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-The table gives what has been run for release 1.1. The function checks come from sign-off on the ECO's configuration with checks design, bench, mutants and coverage, the bench on this commit and the mutants and coverage on the bench before the schedules of review findings E-13 to E-16, and the lock check from `make ci` and from `--only lock` on this commit. The layout figures come from run Q on release 1.0's build, the stage of this commit under one `make eco-top` call from run N's placed patch, and from sign-off on run Q's top with the frozen part of this commit (runs/eco.rst, section Run Q). Run N's first call, with the stage of commit d8c5037 and the RTL patch of commit 24164c6, which this commit's patch equals in its RTL, placed that patch as run M had, byte for byte. The ECO's scripts were then refactored to share one legalization procedure, which only adds a procedure that the patch's placement steps do not call, and the close pass's placed database came out byte for byte as in run O, as did the antenna step's on run O's routed patch.
+This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage has not yet taken it to a final top and sign-off, so the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage now stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
+
+The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Bench on the patched RTL | every run passes | 15 items of 17 pass; `long_stall` and `frame_alias` fail in the schedules of review findings E-13 to E-16 | ECO sign-off, bench, this commit (17 of 17 on the bench before those schedules) |
+| Bench on the patched RTL | every run passes | PASS, 17 of 17 items, the twelve runs in 52 s on a loaded machine, over sign-off's 40 s | ECO sign-off, bench, this commit |
+| Cases of E-13 to E-17 on the RTL before the mend | fail | each fails, first errors recorded | ECO bench and `make eco-reset-events` (runs/eco.rst, section The mend of E-13 to E-17) |
 | New runs on release 1.0's RTL | fail, as the ECO's reason | `rejoin`, `frame_alias` and `long_stall` fail, the other nine pass | ECO bench with the release's RTL (runs/eco.rst, section Reason) |
-| Schedules of E-9 to E-11 on the RTL before each fix | fail | each fails, first error lines recorded | ECO bench on scratch copies (runs/eco.rst, section Expiry findings) |
-| Mutants | 26 of 30, and 14 of 20 in control | not run, since two runs fail on the design; 30 of 30 and 18 of 20, survivors 91 and 99, on the bench before the schedules of E-13 to E-16 | ECO sign-off, mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | PASS, 30 of 30 and 18 of 20, survivors 91 and 99 | ECO sign-off, mutants, this commit |
 | Mutant 99 (release's 97) | proved equivalent | PASS, k-induction at depth 4 | `make eco-proofs` |
-| Coverage | 90% of lines and branches | not run, since two runs fail on the design; 100% and 99.5% on the bench before the schedules of E-13 to E-16 | ECO sign-off, coverage |
+| Coverage | 90% of lines and branches | PASS, 99.8% of lines and 99.2% of branches | ECO sign-off, coverage, this commit |
+| Status events across core resets | STATUS and OVERRUN_COUNT kept | PASS on the patch, FAIL on release 1.0's RTL | `make eco-reset-events` |
 | Four-state reset check on the patched RTL | pass | PASS | `make eco-xcheck` |
-| Netlist difference | smallest patch | 1,537 cells added with 79 registers, 862 removed with 4 registers, 255 pins reconnected | `flow/netlist_diff.py` |
-| ECO's setup | met | +0.073 ns extracted at the slow corner (run P +0.121 ns, run N +0.005 ns, run M -0.084 ns) | ECO sign-off, slack, run Q |
-| ECO's hold | met | +0.026 ns extracted at the fast corner (run P +0.009 ns) | ECO sign-off, slack, run Q |
-| ECO's equivalence with the patched synthesis | proved | PASS | ECO sign-off, equiv, run Q |
-| ECO's routing | no marker, DRC and LVS clean | 0 router markers, routing check, DRC and LVS pass | ECO sign-off, routing, drc and lvs, run Q |
-| Gate-level runs, power, IR drop | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, gatesim, power and ir, run Q |
-| Frozen start | unchanged but for the listed cells | PASS | ECO sign-off, frozen, run Q |
-| ECO's goals | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed (run P 4,657, run O 4,837) | ECO sign-off, goals, run Q |
-| New registers' clock and hold | arrivals read against the release's, hold met | PASS, 79 registers, worst hold +0.281 ns | `make eco-flops`, run Q |
-| ECO's floorplan and supply points | as the release's | PASS, 28 points on their ring wires | `make eco-floorplan`, run Q |
-| Scan shift | pass | PASS | `make eco-scan-shift`, run Q |
-| ECO's antennas, stricter deck | none over the limit | 0 markers on the ECO's GDS with the lanes | `make eco-antenna`, run Q |
-| PLL halo and supply, TopMetal2, hold buffers, latency | as release 1.0's targets | PASS, latency 14 cycles without contention | `make eco-own`, run Q |
-| Flat timing with the lanes, both modes and corners | met, insertion at most 5.1 ns, skew at most 0.7 ns | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-flat-timing`, run Q |
-| ECO's sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals and record open | ECO sign-off, run Q |
+| Netlist difference | smallest patch | 1,691 cells added with 92 registers, 979 removed, 349 pins reconnected | `flow/netlist_diff.py` in `make eco-top` |
+| ECO's setup and hold, patch before the mend | met | +0.073 ns extracted at the slow corner, +0.026 ns at the fast corner | ECO sign-off, slack, run Q |
+| ECO's equivalence, routing, DRC, LVS, patch before the mend | proved, no marker, clean | PASS | ECO sign-off, run Q |
+| Gate-level runs, power, IR drop, patch before the mend | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, run Q |
+| ECO's goals, patch before the mend | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed | ECO sign-off, goals, run Q |
+| Project's checks and flat timing, patch before the mend | pass | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-checks`, run Q |
+| ECO's sign-off on this commit's patch | SIGNOFF PASS | not run | none |
 
 ## What is closed and what is open
 
-Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and two passes of the fix stage, one unbroken `make signoff` with SIGNOFF PASS at both levels, the `--release` sign-off of both levels, the hand-off (`make handoff`) from that build, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
+Closed: the specification, the review table with each case's test (doc/design_review.rst), the reference model, the RTL of both levels (frozen), the bench with its mutants and coverage, the four-state reset check, the PLL's views, the constraints of both levels and modes, the flow from synthesis to GDS at both levels with scan, clock trees, routing, extraction, a timing ECO and two passes of the fix stage, one unbroken `make signoff` with SIGNOFF PASS at both levels, the `--release` sign-off of both levels, the hand-off (`make handoff`) from that build, flat timing and the lane budgets derived from it, the scan shift through the final netlists, the forwarded clock's offset and the control clock's insertion on the layout, the project's own checks with the supply-point check and the cell count by class, and the induction proof of one mutant (`make proofs`).
 
 Open:
 
-- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). Run Q meets setup by 0.073 ns and hold by 0.026 ns. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the fix of review findings E-13 to E-16 with a new run of the ECO stage, the goal, a `--record` run and the build from a clean clone.
+- This commit's patch, with the mend of review findings E-13 to E-17, has not been taken through the ECO stage to a final top and its sign-off. Run Q's layout, on the patch before the mend, is the ECO's last signed-off top, and its figures hold only for that patch.
+- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the mended patch's run of the ECO stage and its sign-off, the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
-- Release 1.0 departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume. The bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. Release 1.1's ECO fixes all three, and with them review findings E-1 to E-11 of the change (doc/design_review.rst, section Review of the frame-naming change).
-- Review findings E-13 to E-16 leave the ECO's drop logic short of the interface specification, section Owed lines: a frame whose first row counted before a drop began can still resume at the other camera's rows, and a line of it then leaves as an overrun line (E-13 and E-14), a first row ignored as a row of a decided line never resumes its camera (E-15), and the resume and dropped frames go stale after 128 openings (E-16). The last schedules of `long_stall` and `frame_alias` play them and fail on the ECO's RTL, so the ECO's bench, coverage and mutant checks are open in `signoff/pending`. A candidate fix of E-13 alone passes every bench run. The drop logic needs a fix of all four, its review, a new run of the ECO stage and its sign-off (design review, section Review of the frame-naming change). Runs P and Q were signed off with the bench before those schedules.
-- Mutant 91 survives on the ECO's RTL. The inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), E-8 and E-9 are fixed, and no proof of its equivalence holds (design review, section Review of the frame-naming change).
-- Review finding E-12: the specification gives no outcome for a row that counts after lines of later frames were decided, before its own frame expires, nor for lone lines from traffic beyond the skew limits that are decided only at the next pair of rows (design review, section Review of the frame-naming change).
+- Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
+- Mutants 91 and 99 survive on the ECO's RTL, within the bars. Mutant 99 is proved equivalent. Mutant 91 is neither caught nor proved: the inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), and E-13's input no longer tells it apart on the mended RTL (design review, section Review of the frame-naming change).
+- One case of the mend's first review, a camera that skips the resume frame and whose first row of a later frame is ignored as a row of a decided line, is played by the bench but passes on the mend's first form too, so no bench run is seen to fail on it. The reviews' own simulations are not part of the project.
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
 - The PLL's views were written from the specification's figures and have not been compared with the analog team's views, and the PLL is a black box in DRC and LVS (doc/integration.rst, section What was checked).
 
@@ -96,7 +91,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the locked limits, runs the bench with mutants and coverage at both levels and on the ECO's patched top as sign-off does, runs the four-state reset check, takes the lane through global placement with its floorplan check, and runs sign-off's early constraint checks on the lane's placed database and the top's netlist.
+It checks the locked limits, runs the bench with mutants and coverage at both levels and on the ECO's patched top as sign-off does, runs the check of status events across core resets on the patched RTL and the four-state reset check, takes the lane through global placement with its floorplan check, and runs sign-off's early constraint checks on the lane's placed database and the top's netlist.
 
 Other targets:
 
@@ -115,7 +110,8 @@ Other targets:
 | `make handoff` | the views of both levels and the PLL, flat timing, the sign-off reports and a manifest in build/handoff, taken from the last `make signoff` without rebuilding, with the top's LEF and Liberty written from its final database, and a failure on any missing or empty view |
 | `make eco-src` | the release's sources with the ECO's patch applied, in build/eco/src |
 | `make eco-top` | the ECO's top from the release's final top: patched synthesis, netlist difference, patch, routing, repair, fix and close passes, the restore of kept nets' release wires, final database and GDS in build/huangshan_stm_eco |
-| `make signoff-eco eco-checks` | sign-off of the ECO's top, then flat timing, scan shift, floorplan, own checks, antennas, the four-state reset check and the mutant proof on it |
+| `make signoff-eco eco-checks` | sign-off of the ECO's top, then flat timing, scan shift, floorplan, own checks, antennas, the four-state reset check, the mutant proof and the status events across core resets on it |
+| `make eco-reset-events` | status events across core resets on the patched RTL, with some receivers held out of the clear |
 | `make eco-frozen` | the frozen part of the ECO's sign-off configuration, written from the ECO's cell changes |
 | `make check-own` | the PLL, TopMetal2, hold-buffer and latency checks |
 | `make check-antenna` | the antenna check of the top's GDS with a stricter copy of the kit's deck, about 20 minutes |
