@@ -46,7 +46,7 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage's run on it, run R from a clean rebuild of release 1.0 that repeats the release's figures, had routed the patch and reached the repair pass's routing rounds, which take 20 to 25 minutes each, when this commit was made (runs/eco.rst, section Run R). It has no final top or sign-off yet, so the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage now stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
+This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage's run on it, run R from a clean rebuild of release 1.0 that repeats the release's figures, routed the patch and stopped in the repair pass's routing, whose last two markers, shorts against VDD inside a supply via stack beside a new register, lasted through its twelve rounds (runs/eco.rst, section Run R). It has no final top or sign-off yet, so the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage now stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
