@@ -26,8 +26,8 @@ bench-lane:
 	signoff run signoff/stm_lane.toml --only lock,design,bench --out build/signoff/bench_lane
 
 # Continuous integration: sign-off's function checks with mutants and coverage at both levels and on the ECO's
-# patched top, the status events across core resets on the patched RTL, the four-state reset check, and the lane through global placement with its floorplan check and
-# early constraint checks at both levels
+# patched top, the status events across core resets on the patched RTL, the four-state reset check, and the
+# lane through global placement with its floorplan check and early constraint checks at both levels
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:

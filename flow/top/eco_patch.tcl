@@ -125,6 +125,7 @@ proc is_branch {net} {
   }
   return [expr {$leaf_buffers > 0}]
 }
+
 # Take the nearest leaf net of the tree with room, where no branch has room for a new leaf buffer
 # The control tree's branches drive eight leaf buffers each, and its leaf nets hold six flops on
 # average, so a new control flop joins the flops of a leaf net and arrives with them.
@@ -155,6 +156,7 @@ proc tree_leaf {root x y} {
     [expr {[driver_distance $best $x $y] / double([$::block getDbUnitsPerMicron])}]]
   return $best
 }
+
 proc clock_leaf {root x y} {
   set diameter [expr {$::cts_cluster_diameter * [$::block getDbUnitsPerMicron]}]
   foreach leaf $::eco_leaves {
