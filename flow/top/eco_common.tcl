@@ -127,7 +127,7 @@ proc release_kept {kept} {
 # those that did is returned. Given the places of the stage's input, every other cell that kept its
 # master and place there is locked too: on run H's repair and fix, the legalizer pushed 473 and 503
 # routed patch cells aside for about 30 new and resized ones, and each pass routed 900 nets again.
-proc legalize_repair {start_cells {places {}}} {
+proc legalize_repair {start_cells {places {}} {routed 0}} {
   set block [ord::get_db_block]
   set reverted 0
   set locked {}
@@ -158,6 +158,9 @@ proc legalize_repair {start_cells {places {}}} {
   }
   move_off_blocks
   set keepouts [block_clock_wires]
+  if {$routed} {
+    lappend keepouts {*}[block_supply_stacks]
+  }
   detailed_placement -max_displacement $::repair_displacement
   unblock $keepouts
   foreach inst $locked {
@@ -175,7 +178,8 @@ proc legalize_repair {start_cells {places {}}} {
 }
 
 # Legalize the given cells with every other placed cell locked
-# The cells stay clear of the blockages over the clock tree's low wires.
+# The cells stay clear of the clock tree's low wires and of the supply's via stacks, since this runs
+# on routed tops only.
 proc legalize_alone {cells} {
   set free [dict create]
   foreach inst $cells {
@@ -189,6 +193,7 @@ proc legalize_alone {cells} {
     }
   }
   set keepouts [block_clock_wires]
+  lappend keepouts {*}[block_supply_stacks]
   detailed_placement -max_displacement $::repair_displacement
   unblock $keepouts
   foreach inst $locked {
@@ -692,7 +697,43 @@ proc block_clock_wires {} {
   return $keepouts
 }
 
-# Remove the blockages of block_clock_wires
+# Keep moved cells from under the supply's via stacks on a routed top
+# Each stack from a Metal1 rail to a TopMetal1 stripe covers Metal2 to Metal5 over the stripe's 4 um
+# width, so a pin under it, or beside it at the rail, is reached only round the stack. On a routed
+# top the nets there are held, and in run R's repair pass a resized buffer that moved beside a stack
+# left two shorts against it through the last ten rounds, with the nets within 2 um free. Each
+# stack's Metal1 via becomes a placement blockage, 0.5 um wider on each side, which covers both rows
+# at the rail, until unblock removes them.
+proc block_supply_stacks {} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set keepouts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "Metal1"} {
+          continue
+        }
+        lappend keepouts [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] [$shape yMin] \
+          [expr {[$shape xMax] + $margin}] [$shape yMax]]
+      }
+    }
+  }
+  puts "ECO: [llength $keepouts] placement blockages over the supply's via stacks"
+  return $keepouts
+}
+
+# Remove the blockages of block_clock_wires and block_supply_stacks
 proc unblock {keepouts} {
   foreach blockage $keepouts {
     odb::dbBlockage_destroy $blockage

@@ -50,7 +50,7 @@ release_kept $kept
 # Upsize the drivers of the extracted slew and load violators, as the release's fix stage does
 set violators [upsize_report_drivers $build_dir/reports/${repair_stage}_before_electrical.rpt]
 puts "ECO: upsized [llength $violators] drivers of pins over their slew or load limit"
-set moved [legalize_repair $start_cells $patch_cells]
+set moved [legalize_repair $start_cells $patch_cells 1]
 report_corners ${repair_stage}_sized
 
 # Unroute the nets of every cell that the repair added, resized or moved, and route them globally
