@@ -46,7 +46,7 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage's run on it, run R from a clean rebuild of release 1.0 that repeats the release's figures, routed the patch and stopped in the repair pass's routing, whose last two markers, shorts against VDD inside a supply via stack beside a new register, lasted through its twelve rounds (runs/eco.rst, section Run R). It has no final top or sign-off yet, so the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage now stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
+This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage has not yet taken it to a final top. Run R, from a clean rebuild of release 1.0 that repeats the release's figures, routed the patch and stopped in the repair pass, whose last two markers, shorts against VDD inside a supply via stack beside a moved buffer, lasted through its twelve rounds (runs/eco.rst, section Run R). The stage now keeps the cells that it legalizes on a routed top from under the supply's via stacks, and run S, from run R's routed patch, then routed the repair, fix and close passes and stopped after twelve rounds of the close pass's antenna repair, whose markers in the sequencer's crowded rows did not settle (runs/eco.rst, section Run S). Run S's fixed top misses setup by 0.501 ns extracted at the slow corner, on paths from the queue heads to `line_first` and `issue_group`, and before its close pass it already counts 2,149 cells added, 1,054 removed and 91 moved, against the ECO's goals of at most 2,000, 1,000 and 60. So the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage also stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
@@ -66,7 +66,9 @@ The table gives what has been run for release 1.1. The function rows come from s
 | Gate-level runs, power, IR drop, patch before the mend | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, run Q |
 | ECO's goals, patch before the mend | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed | ECO sign-off, goals, run Q |
 | Project's checks and flat timing, patch before the mend | pass | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-checks`, run Q |
-| ECO's sign-off on this commit's patch | SIGNOFF PASS | not run | none |
+| ECO's setup on this commit's patch | met | -0.501 ns extracted at the slow corner on the fixed top, -0.358 ns planned by the close pass, missed | ECO stage, run S, commit 1c4541b |
+| ECO's cells on this commit's patch | at most 2,000 added, 1,000 removed and 60 moved | 2,149, 1,054 and 91 on the fixed top, missed | `scripts/eco_cells.tcl` on run S's fixed top |
+| ECO's sign-off on this commit's patch | SIGNOFF PASS | not run, since run S has no final top | none |
 
 ## What is closed and what is open
 
@@ -74,7 +76,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- This commit's patch, with the mend of review findings E-13 to E-17, has not been taken through the ECO stage to a final top and its sign-off. Run Q's layout, on the patch before the mend, is the ECO's last signed-off top, and its figures hold only for that patch.
+- This commit's patch, with the mend of review findings E-13 to E-17, has not been taken through the ECO stage to a final top and its sign-off. Run Q's layout, on the patch before the mend, is the ECO's last signed-off top, and its figures hold only for that patch. Run S shows that the mended patch, laid out as the stage does now, misses setup by about 0.5 ns and the ECO's goals for cells added, removed and moved, and that its new cells crowd the sequencer's rows, where the lasting router markers of runs R and S lie. Its critical cone and its size both have to shrink before the stage can close it (runs/eco.rst, section Run S).
 - The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the mended patch's run of the ECO stage and its sign-off, the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
