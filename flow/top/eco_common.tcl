@@ -127,6 +127,7 @@ proc release_kept {kept} {
 # those that did is returned. Given the places of the stage's input, every other cell that kept its
 # master and place there is locked too: on run H's repair and fix, the legalizer pushed 473 and 503
 # routed patch cells aside for about 30 new and resized ones, and each pass routed 900 nets again.
+# On a routed top, the cells also stay clear of the supply's via stacks.
 proc legalize_repair {start_cells {places {}} {routed 0}} {
   set block [ord::get_db_block]
   set reverted 0
