@@ -240,12 +240,12 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - Fixed in the ECO's patch by E-13's fix, which records the newest frame at every start of the drop and every start again.
      - ``long_stall``, schedules ``drop_newer_frame`` and ``drop_restart``
    * - E-15 A first row ignored as a row of a decided line never resumes its camera
-     - Both cameras owe eight lines and start the drop. After the fall, the left camera opens a frame with three cycles without a pixel after its first one, and the right camera joins it one cycle later and counts first. Its row is taken but finds no storage, so line 0 is decided as an overrun line, and the left row of line 0 is then ignored as a row of a decided line. The left camera never counts as resumed, every later left row of the frame is dropped and sets DROPPED, and every line of the frame leaves as an overrun line, where section Requests that meet resumes the frame at its first row that counts and the skew limits require the lines after six line periods searched.
+     - Both cameras owe eight lines and start the drop. After the fall, the left camera opens a frame with three cycles without a pixel after its first one, and the right camera joins it one cycle later and counts first. Its row is taken but finds no storage, so line 0 is decided as an overrun line, and the left row of line 0 is then ignored as a row of a decided line. The left camera never counts as resumed, every later left row of the frame is dropped and sets DROPPED, and every line of the frame leaves as an overrun line, where section Requests that meet resumes the frame at its first row that counts and the skew limits require the lines after six line periods searched. Release 1.0 has the fault too.
      - medium
      - Fixed in the ECO's patch. A first row that resumes its camera, of the resume frame or of a later frame, marks the camera resumed where it is ignored as a row of a decided line, and where it is taken as the partner of an owed line, unless it has expired or the drop starts again in its cycle.
      - ``long_stall``, schedules ``ignored_first_row``, ``held_ignored_row``, ``unequal_resume``, ``skipped_resume`` and ``owed_partner_resume``, and ``rejoin``, schedule ``stale_paused_join``
    * - E-16 The resume and dropped frames go stale after 128 openings
-     - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop on each camera at its first row of a frame that resumes.
+     - During a drop the left camera resumes alone and then opens 139 more frames alone while the right camera sends nothing. The frames that the sequencer keeps for the resume and the drop are compared by their 8-bit numbers, so the right camera's next frame reads as older than both. The right camera never resumes, the drop never ends, and its rows are dropped until the frame numbers come round, about 115 frames later. Section Owed lines ends the drop on each camera at its first row of a frame that resumes. Release 1.0 has the fault too.
      - medium
      - Fixed in the ECO's patch. The resume and dropped frames count as cleared once they lie 128 or more frames behind the newest frame, and a first row of a frame after the newest reads as later than either of them and than the last decided line, which can lie 127 frames behind the newest.
      - ``frame_alias``, schedules ``stale_resume``, ``stale_pairs`` and ``stale_lone_right``, and ``long_stall``, schedule ``far_decided_row``

@@ -233,7 +233,7 @@ Crossings
 
 Configuration reaches the core as held data. The control domain keeps WINDOW and GRADE in the register file and flips a toggle bit on every write to either. The core synchronizes the toggle with ``stm_sync`` and, on each change, loads the whole held set. As the core leaves any reset it loads the held set without waiting for a toggle change, and only then sets READY, so a core reset after any number of writes leaves the core with the register values. The loaded set is adopted when the search of the first searched line of a frame begins, after every group of the earlier frame has left the lanes.
 
-Status events cross the other way as counts. Each event kind advances a Gray-coded counter in the core. The control domain synchronizes each counter, compares it with the last value it has taken, and one ``clk_ctrl`` cycle later sets the sticky bit and advances OVERRUN_COUNT by the difference. A Gray count changes one bit at a time, so a sample taken during a change reads the old or the new count and never a third value. A core reset clears the core's counters at once, at any moment against ``clk_ctrl``, which is no Gray step. The control side's synchronizers and the sticky bits are therefore cleared only by the control reset, and a synchronized copy of the link reset (``u_link_sync`` in the register file) stops both steps while the core is in reset: no registered difference counts once the copy has fallen, and the last-taken values read 0 until it rises again, when the core's counters restart from 0. The registered step covers the cycle in which a synchronizer may already show a partly cleared count while the copy has not yet fallen, so a core reset never shows as a false event. READY is synchronized under the control reset for the same reason.
+Status events cross the other way as counts. Each event kind advances a Gray-coded counter in the core. The control domain synchronizes each counter, compares it with the last value it has taken, and one ``clk_ctrl`` cycle later sets the sticky bit and advances OVERRUN_COUNT by the difference. A Gray count changes one bit at a time, so a sample taken during a change reads the old or the new count and never a third value. A core reset clears the core's counters at once, at any moment against ``clk_ctrl``, which is no Gray step. The control side's synchronizers and the sticky bits are therefore cleared only by the control reset, and a synchronized copy of the link reset (``u_link_sync`` in the register file) stops both steps while the core is in reset: no registered difference counts once the copy has fallen, and the last-taken values read 0 until it rises again, when the core's counters restart from 0. The registered step covers the cycle in which a synchronizer may already show a partly cleared count while the copy has not yet fallen, so a core reset never shows as a false event. READY's synchronizer is cleared by the link reset, so READY reads 0 as soon as a core reset begins.
 
 PLL lock is synchronized into both domains. READY crosses from the core to the control domain through ``stm_sync``. PLL_CFG drives the PLL's ``CFG`` pins from the control domain, and the register accepts a write only while PLL_RESET is set, so ``CFG`` changes only while the PLL is held in reset.
 

@@ -79,7 +79,7 @@ Open:
 - This commit's patch, with the mend of review findings E-13 to E-17, has not been taken through the ECO stage to a final top and its sign-off. Run Q's layout, on the patch before the mend, is the ECO's last signed-off top, and its figures hold only for that patch. Run S shows that the mended patch, laid out as the stage does now, misses setup by about 0.5 ns and the ECO's goals for cells added, removed and moved, and that its new cells crowd the sequencer's rows, where the lasting router markers of runs R and S lie. Its critical cone and its size both have to shrink before the stage can close it (runs/eco.rst, section Run S).
 - The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the mended patch's run of the ECO stage and its sign-off, the goal, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
-- Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
+- Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, never resumes a camera whose first row of the resuming frame is ignored as a row of a decided line and loses a camera's frames once 128 frames have opened after the other camera resumed alone (findings E-15 and E-16), and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
 - Mutants 91 and 99 survive on the ECO's RTL, within the bars. Mutant 99 is proved equivalent. Mutant 91 is neither caught nor proved: the inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), and E-13's input no longer tells it apart on the mended RTL (design review, section Review of the frame-naming change).
 - One case of the mend's first review, a camera that skips the resume frame and whose first row of a later frame is ignored as a row of a decided line, is played by the bench but passes on the mend's first form too, so no bench run is seen to fail on it. The reviews' own simulations are not part of the project.
 - Meetings of requests that the bench does not check: in release 1.0's bench ten, in the ECO's bench four, each with its reason in doc/interface.rst, section Requests that meet.
