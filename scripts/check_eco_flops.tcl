@@ -37,42 +37,56 @@ if {[dict size $added] == 0} {
   exit 1
 }
 
-# Split the core clock's top registers into the release's and the ECO's
+# Split each clock's top registers into the release's and the ECO's
+# The core's new registers join the core tree and the register file's join the control tree.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-set old_pins {}
-set new_pins {}
-foreach pin [dict get [core_sinks] flops] {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  if {[dict exists $added $name]} {
-    lappend new_pins $pin
-  } else {
-    lappend old_pins $pin
+set clocks {clk_core clk_ctrl}
+set every_new_pin {}
+foreach clock $clocks {
+  set old_pins($clock) {}
+  set new_pins($clock) {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins -clock $clock]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni [dict values $scan_twins]} {
+      continue
+    }
+    if {[dict exists $added [get_full_name $cell]]} {
+      lappend new_pins($clock) $pin
+      lappend every_new_pin $pin
+    } else {
+      lappend old_pins($clock) $pin
+    }
   }
 }
-if {[llength $new_pins] != [dict size $added]} {
-  puts "check_eco_flops: FAIL ([llength $new_pins] of [dict size $added] added registers on the core clock)"
+if {[llength $every_new_pin] != [dict size $added]} {
+  puts "check_eco_flops: FAIL ([llength $every_new_pin] of [dict size $added] added registers on [join $clocks { and }])"
   exit 1
 }
 
-# Read each new register's clock arrival against the release's spread, and judge its functional hold slack
-# Flat timing judges the skew across both levels, new registers included.
+# Read each clock's new registers' arrival against the release's spread, and judge their functional hold slack
+# Flat timing judges the core clock's skew across both levels, new registers included.
 # A hold margin of HOLD_MARGIN ns, 0 unless given, lets the check be seen to fail.
 set hold_margin 0.0
 if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
   set hold_margin $::env(HOLD_MARGIN)
 }
-foreach corner $corners {
-  lassign [arrival_spread $old_pins $corner] low mean high count
-  lassign [arrival_spread $new_pins $corner] new_low new_mean new_high new_count
-  puts [format "check_eco_flops: %s release registers %d, arrival %.3f to %.3f ns, mean %.3f ns" $corner $count \
-    $low $high $mean]
-  puts [format "check_eco_flops: %s new registers %d, arrival %.3f to %.3f ns, mean %.3f ns" $corner $new_count \
-    $new_low $new_high $new_mean]
-  puts [format "check_eco_flops: %s spread of all top registers %.3f ns, the release's own %.3f ns" $corner \
-    [expr {max($high, $new_high) - min($low, $new_low)}] [expr {$high - $low}]]
+foreach clock $clocks {
+  if {[llength $new_pins($clock)] == 0} {
+    continue
+  }
+  foreach corner $corners {
+    lassign [arrival_spread $old_pins($clock) $corner] low mean high count
+    lassign [arrival_spread $new_pins($clock) $corner] new_low new_mean new_high new_count
+    puts [format "check_eco_flops: %s %s release registers %d, arrival %.3f to %.3f ns, mean %.3f ns" $clock \
+      $corner $count $low $high $mean]
+    puts [format "check_eco_flops: %s %s new registers %d, arrival %.3f to %.3f ns, mean %.3f ns" $clock $corner \
+      $new_count $new_low $new_high $new_mean]
+    puts [format "check_eco_flops: %s %s spread of all top registers %.3f ns, the release's own %.3f ns" $clock \
+      $corner [expr {max($high, $new_high) - min($low, $new_low)}] [expr {$high - $low}]]
+  }
 }
 set worst_hold ""
-foreach pin $new_pins {
+foreach pin $every_new_pin {
   set cell [get_full_name [get_cells -of_objects $pin]]
   set slack [get_property [get_pins $cell/D] slack_min]
   if {![string is double -strict $slack] || $slack > 1e6} {
