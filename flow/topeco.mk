@@ -97,7 +97,7 @@ define eco_pass_route
 for antenna in 1 2 3; do \
   echo "== $(1) antenna round $$antenna $$(date +%T)"; \
   $(eco_env) ANTENNA_INPUT=$(1)_routed ANTENNA_STAGE=$(1)_antenna $(OPENROAD) -no_init -exit \
-    -log $(ECO_DIR)/logs/$(1)_antenna_$$antenna.log flow/top/eco_antenna.tcl || exit 1; \
+    -log $(ECO_DIR)/logs/$(1)_antenna_step_$$antenna.log flow/top/eco_antenna.tcl || exit 1; \
   test -f $(ECO_DIR)/reports/$(1)_routed_antenna_clean.txt && break; \
   $(call eco_rounds,$(1)_antenna,$(1)_antenna,$(1)_routed,$(1)_antenna_places.txt); \
 done; \
@@ -132,11 +132,13 @@ $(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.t
 
 # Give the kept nets their release wires back where the detailed check allows, in rounds of a session
 # each
-$(ECO_DIR)/9_restore.odb: $(ECO_DIR)/9_close.odb $(call stamps,flow/top/eco_restore.tcl flow/common.tcl)
+# ECO_RESTORE_INPUT=9_fix starts the step from the fixed top, for a run whose close pass left markers.
+ECO_RESTORE_INPUT ?= 9_close
+$(ECO_DIR)/9_restore.odb: $(ECO_DIR)/$(ECO_RESTORE_INPUT).odb $(call stamps,flow/top/eco_restore.tcl flow/common.tcl)
 	@rm -f $@; \
 	for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 	  echo "== 9_restore round $$round $$(date +%T)"; \
-	  $(eco_env) RESTORE_INPUT=9_close RESTORE_OUTPUT=9_restore RESTORE_ROUND=$$round $(OPENROAD) -no_init -exit \
+	  $(eco_env) RESTORE_INPUT=$(ECO_RESTORE_INPUT) RESTORE_OUTPUT=9_restore RESTORE_ROUND=$$round $(OPENROAD) -no_init -exit \
 	    -log $(ECO_DIR)/logs/9_restore_$$round.log flow/top/eco_restore.tcl || exit 1; \
 	  test -f $@ && break; \
 	done; \

@@ -15,6 +15,7 @@ source [file dirname [info script]]/eco_common.tcl
 set step $::env(CLOSE_STEP)
 set close_input $::env(CLOSE_INPUT)
 set plan_file $build_dir/reports/9_close_plan.txt
+set moves_file $build_dir/reports/9_close_moves.txt
 read_db $build_dir/$close_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -113,8 +114,93 @@ if {$step eq "plan"} {
     dict set plan [$inst getName] [$stronger getName]
     lassign $best_score worst below
   }
-  unset_case_analysis [get_ports {test_mode scan_en}]
   report_corners 9_close_planned
+
+  # Move the new cells that the last setup paths reach by a detour
+  # The patch placed each new cell near the mean of its pins, so a cell whose other inputs lie far
+  # off can stand well away from the path through it. On run S's fixed top, eco_22558 stood 134 um
+  # west of both its critical driver and its load, and drove that wire back at 0.77 ns. A cell moves
+  # to the nearest point between its driver and its load where every other input keeps 0.5 ns of
+  # setup slack. Its effect is read once its nets are routed, since the extracted wires of a moved
+  # cell no longer hold.
+  set detour_limit 40.0
+  set moves [dict create]
+  set side_slack 0.5
+
+  # Give a pin's place in um, after any move planned for its cell
+  proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    set unit [$::block getDbUnitsPerMicron]
+    set offset {0 0}
+    if {[dict exists $::moves [[$iterm getInst] getName]]} {
+      set offset [dict get $::moves [[$iterm getInst] getName]]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit + [lindex $offset 0]}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit + [lindex $offset 1]}]]
+  }
+
+  # Clamp a value between two bounds in either order
+  proc clamp {value a b} {
+    return [expr {max(min($a, $b), min(max($a, $b), $value))}]
+  }
+
+  # Read every path's pins first, since a later search frees the paths that an earlier one found
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
+    -endpoint_path_count 1 -slack_max $eco_close_margin] {
+    set iterms {}
+    foreach point [get_property $path_end points] {
+      lappend iterms [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+    }
+    lappend paths $iterms
+  }
+  foreach iterms $paths {
+    for {set index 2} {$index < [llength $iterms] - 1} {incr index} {
+      set output [lindex $iterms $index]
+      set input [lindex $iterms [expr {$index - 1}]]
+      set driver [lindex $iterms [expr {$index - 2}]]
+      set load [lindex $iterms [expr {$index + 1}]]
+      if {"" in [list $output $input $driver $load] || "NULL" in [list $output $input $driver $load]
+        || ![$output isOutputSignal] || [$input getInst] ne [$output getInst]} {
+        continue
+      }
+      set inst [$output getInst]
+      set name [$inst getName]
+      if {[dict exists $start_cells $name] || [dict exists $moves $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [pin_center $driver] driver_x driver_y
+      lassign [pin_center $input] x y
+      lassign [pin_center $load] load_x load_y
+      set detour [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($load_x - $x) + abs($load_y - $y)
+        - abs($load_x - $driver_x) - abs($load_y - $driver_y)}]
+      if {$detour < $detour_limit} {
+        continue
+      }
+      set side_ok 1
+      foreach side [$inst getITerms] {
+        if {![$side isInputSignal] || $side eq $input || [$side getNet] eq "NULL"} {
+          continue
+        }
+        set side_pin [get_pins "$name/[[$side getMTerm] getName]"]
+        set side_paths [find_timing_paths -path_delay max -scenes slow -through $side_pin]
+        if {[llength $side_paths] && [get_property [lindex $side_paths 0] slack] * 1e9 < $side_slack} {
+          set side_ok 0
+        }
+      }
+      if {!$side_ok} {
+        puts [format "ECO: close keeps %s in place, a %.0f um detour, since another input has under %.1f ns" \
+          $name $detour $side_slack]
+        continue
+      }
+      set target_x [clamp $x $driver_x $load_x]
+      set target_y [clamp $y $driver_y $load_y]
+      puts [format "ECO: close moves %s from (%.1f, %.1f) to (%.1f, %.1f), a %.0f um detour" \
+        $name $x $y $target_x $target_y $detour]
+      dict set moves $name [list [expr {$target_x - $x}] [expr {$target_y - $y}]]
+    }
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
 
   # Write the plan
   set stream [open $plan_file w]
@@ -123,6 +209,12 @@ if {$step eq "plan"} {
   }
   close $stream
   puts "ECO: close plan of [dict size $plan] resized cells in $plan_file"
+  set stream [open $moves_file w]
+  dict for {name offset} $moves {
+    puts $stream "$name $offset"
+  }
+  close $stream
+  puts "ECO: close plan of [dict size $moves] moved cells in $moves_file"
   exit
 }
 
@@ -148,7 +240,104 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "ECO: resized [llength $planned] cells of the close plan"
 
-# Legalize the resized cells with every other cell locked
+# Move the planned cells by their offsets
+set unit [$block getDbUnitsPerMicron]
+set stream [open $moves_file]
+set moved 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name dx dy
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + round($dx * $unit)}] [expr {$y + round($dy * $unit)}]
+  lappend planned $inst
+  incr moved
+}
+close $stream
+puts "ECO: moved $moved cells of the close plan"
+
+# Buffer the loads of each signal net over the fanout limit, in clusters by place
+# The patch moved the register file's status receivers to the control reset, whose root gate then
+# drove 77 reset pins against the kit's limit of 8. Antenna diodes do not count as loads.
+set fanout_limit 8
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+# Split loads into clusters of at most the limit, halving across the longer side
+proc split_cluster {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [lindex $item 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $items]
+  set groups [expr {int(ceil([llength $items] / double($limit)))}]
+  set half [expr {int(ceil($groups / 2.0)) * $limit}]
+  if {$half >= [llength $items]} {
+    set half [expr {[llength $items] / 2}]
+  }
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+# Give each cluster a buffer at its centre, and the buffers clusters of their own while too many
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL RESET}} {
+    continue
+  }
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      set box [$iterm getBBox]
+      lappend items [list $iterm [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {[llength $items] <= $fanout_limit} {
+    continue
+  }
+  puts "ECO: [$net getName] drives [llength $items] loads, over the limit of $fanout_limit"
+  while {[llength $items] > $fanout_limit} {
+    set next {}
+    foreach cluster [split_cluster $items $fanout_limit] {
+      set x 0
+      set y 0
+      foreach item $cluster {
+        lassign [lindex $item 1] item_x item_y
+        set x [expr {$x + $item_x / double([llength $cluster])}]
+        set y [expr {$y + $item_y / double([llength $cluster])}]
+      }
+      while {[$block findInst eco_fanout_[incr fanout_buffers]] ne "NULL"} {}
+      set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_X]
+      $branch setSigType [$net getSigType]
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend planned $buffer
+      lappend next [list [$buffer findITerm A] [list [expr {round($x)}] [expr {round($y)}]]]
+    }
+    set items $next
+  }
+}
+global_connect
+puts "ECO: placed $fanout_buffers buffers on nets over the fanout limit"
+
+# Legalize the resized, moved and new cells with every other cell locked
 # The repair passes' legalization leaves free the start cells that a pass resized. In run N's close
 # pass it moved eight such registers by up to 75 um, and their nets were routed again.
 legalize_alone $planned

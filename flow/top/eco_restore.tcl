@@ -112,6 +112,21 @@ proc copy_wire {source net} {
   }
 }
 
+# Tell whether copy_wire takes every opcode of a wire
+proc wire_copyable {source} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $source
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12} {
+      return 1
+    }
+    if {$opcode > 8} {
+      return 0
+    }
+  }
+}
+
 # Load another database, as a block
 proc read_block {path} {
   set database [odb::dbDatabase_create]
@@ -123,6 +138,7 @@ proc read_block {path} {
 if {$round == 1} {
   set start_block [read_block $::env(ECO_START)]
   set restored {}
+  set uncopied {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -133,6 +149,14 @@ if {$round == 1} {
       || [pin_places $net] ne [pin_places $start_net]} {
       continue
     }
+
+    # Keep the ECO's wire where the release's holds a rule or a pin
+    # A gated clock net that the close pass's rounds freed on run U kept the tree's rule in its
+    # release wire.
+    if {![wire_copyable [$start_net getWire]]} {
+      lappend uncopied [$net getName]
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     copy_wire [$start_net getWire] $net
     lappend restored [$net getName]
@@ -141,6 +165,7 @@ if {$round == 1} {
   puts $stream [join $restored "\n"]
   close $stream
   puts "ECO: restored the release wires of [llength $restored] kept nets"
+  puts "ECO: kept the ECO's wires of [llength $uncopied] nets whose release wires hold a rule or a pin"
 }
 set stream [open $restored_file]
 set restored [dict create]

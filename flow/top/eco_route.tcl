@@ -76,20 +76,24 @@ if {$markers > 0} {
   # rounds, of five passes each, freed 881 neighbours round them. A lasting marker between a freed
   # net and a held clock net with the tree's rule frees the clock net and its neighbours too: in the
   # close pass of run N one such spacing marker moved by 0.07 um a round for eleven rounds while the
-  # nets round it were free.
+  # nets round it were free. A marker between two freed signal nets that lasts a third round frees
+  # their neighbours as well: in run U's close pass one such marker at a kept gate's pins, between two
+  # of its own nets, lasted from round 5 to round 9.
   set units [$block getDbUnitsPerMicron]
   set margin [expr {2 * $units}]
   set bin [expr {10 * $units}]
   set marker_boxes [dict create]
   set marker_pattern {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
-  set last_markers {}
-  set last_report $build_dir/reports/${stage}_drc_[expr {$round - 1}].rpt
-  if {$round > 1 && [file exists $last_report]} {
-    set stream [open $last_report]
-    foreach {all sources x1 y1 x2 y2} [regexp -all -inline $marker_pattern [read $stream]] {
-      lappend last_markers [list $sources $x1 $y1 $x2 $y2]
+  foreach {list back} {last_markers 1 earlier_markers 2} {
+    set $list {}
+    set last_report $build_dir/reports/${stage}_drc_[expr {$round - $back}].rpt
+    if {$round > $back && [file exists $last_report]} {
+      set stream [open $last_report]
+      foreach {all sources x1 y1 x2 y2} [regexp -all -inline $marker_pattern [read $stream]] {
+        lappend $list [list $sources $x1 $y1 $x2 $y2]
+      }
+      close $stream
     }
-    close $stream
   }
   set free_clocks [dict create]
   foreach {all sources x1 y1 x2 y2} [regexp -all -inline $marker_pattern $report] {
@@ -107,13 +111,15 @@ if {$markers > 0} {
         }
       }
     }
-    set lasting 0
-    foreach last $last_markers {
-      lassign $last last_sources last_x1 last_y1 last_x2 last_y2
-      if {$last_sources eq $sources && $last_x1 <= $x2 + 1 && $last_x2 >= $x1 - 1 && $last_y1 <= $y2 + 1
-        && $last_y2 >= $y1 - 1} {
-        set lasting 1
-        break
+    foreach {flag list} {lasting last_markers lasted earlier_markers} {
+      set $flag 0
+      foreach last [set $list] {
+        lassign $last last_sources last_x1 last_y1 last_x2 last_y2
+        if {$last_sources eq $sources && $last_x1 <= $x2 + 1 && $last_x2 >= $x1 - 1 && $last_y1 <= $y2 + 1
+          && $last_y2 >= $y1 - 1} {
+          set $flag 1
+          break
+        }
       }
     }
     if {$against eq "" && $signal_nets == 1} {
@@ -121,6 +127,8 @@ if {$markers > 0} {
     } elseif {$against eq "" && $clock ne "" && $lasting} {
       set against "the clock net $clock"
       dict set free_clocks $clock 1
+    } elseif {$against eq "" && $lasting && $lasted} {
+      set against "a signal net, for a third round"
     }
     if {$against ne "" && $lasting} {
       bin_box marker_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
@@ -138,8 +146,7 @@ if {$markers > 0} {
         incr neighbours
       }
     }
-    puts "ECO: the lasting markers against a supply, a clock net or a shape of no net name $neighbours nets with wires\
-      within 2 um"
+    puts "ECO: the lasting markers name $neighbours nets with wires within 2 um"
   }
   set named [lsort -unique $named]
 
