@@ -46,7 +46,7 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The ECO stage has not yet taken it to a final top. Run R, from a clean rebuild of release 1.0 that repeats the release's figures, routed the patch and stopped in the repair pass, whose last two markers, shorts against VDD inside a supply via stack beside a moved buffer, lasted through its twelve rounds (runs/eco.rst, section Run R). The stage now keeps the cells that it legalizes on a routed top from under the supply's via stacks, and run S, from run R's routed patch, then routed the repair, fix and close passes and stopped after twelve rounds of the close pass's antenna repair, whose markers in the sequencer's crowded rows did not settle (runs/eco.rst, section Run S). Run S's fixed top misses setup by 0.501 ns extracted at the slow corner, on paths from the queue heads to `line_first` and `issue_group`, and before its close pass it already counts 2,149 cells added, 1,054 removed and 91 moved, against the ECO's goals of at most 2,000, 1,000 and 60. So the layout rows of the table are run Q's, on the patch before the mend (runs/eco.rst, section Run Q), and none of them holds for this commit's patch. The stage also stitches and clocks a new register in its own clock domain, since the mend adds control registers and the control tree's branches have no room for a new leaf buffer.
+This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. Run T took it to a final top and sign-off with the stage of commit 6c416f7. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and so left out the close pass, whose antenna rounds had not settled in run S (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. The final top misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, the control reset's root gate drives 77 reset pins against the fanout limit of 8, and the top counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it. The close pass now moves the new cells that the last paths reach by a detour and buffers nets over the fanout limit. With the stage of commit 994c808 on run S's fixed top (run U) it moved the gate that had driven `line_first`'s path 134 um back, put 12 buffers on the control reset and read -0.318 ns routed, but its top keeps a short against VDD on a clock net that its routing rounds did not report again, so run U has no final top (runs/eco.rst, section Run U). The layout rows of the table below give run Q's figures on the patch before the mend and run T's on this commit's patch.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
@@ -66,9 +66,12 @@ The table gives what has been run for release 1.1. The function rows come from s
 | Gate-level runs, power, IR drop, patch before the mend | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, run Q |
 | ECO's goals, patch before the mend | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed | ECO sign-off, goals, run Q |
 | Project's checks and flat timing, patch before the mend | pass | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-checks`, run Q |
-| ECO's setup on this commit's patch | met | -0.501 ns extracted at the slow corner on the fixed top, -0.358 ns planned by the close pass, missed | ECO stage, run S, commit 1c4541b |
-| ECO's cells on this commit's patch | at most 2,000 added, 1,000 removed and 60 moved | 2,149, 1,054 and 91 on the fixed top, missed | `scripts/eco_cells.tcl` on run S's fixed top |
-| ECO's sign-off on this commit's patch | SIGNOFF PASS | not run, since run S has no final top | none |
+| ECO's setup and hold on this commit's patch | met | setup -0.501 ns at the slow corner, missed; hold +0.027 ns at the fast corner | ECO sign-off, slack, run T |
+| ECO's setup after the close pass with moved cells | met | -0.318 ns routed and extracted at the slow corner, missed; no final top | close pass, run U |
+| ECO's fanout on this commit's patch | at most 8 | 77 at the control reset's root gate, missed | ECO sign-off, electrical, run T |
+| ECO's goals on this commit's patch | at most 2,000 added, 1,000 removed, 60 moved and 4,000 nets rerouted | 2,133, 1,051, 91 and 5,239, missed | ECO sign-off, goals, run T |
+| ECO's other sign-off checks on this commit's patch | pass | PASS, 28 checks with DRC, LVS, routing, equivalence (8 of 19,871 compare points on random cycles, not proved), gate-level runs, power 120 mW and IR drop 0.76% | ECO sign-off, run T |
+| Project's checks and flat timing on this commit's patch | pass | every check passes, `make eco-flops` once it judged the control clock's new registers (commit d21942f); flat timing fails the slow corner's setup, -0.501 ns, with insertion 4.179 ns and skew 0.514 ns | `make eco-checks`, run T |
 
 ## What is closed and what is open
 
@@ -76,8 +79,8 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- This commit's patch, with the mend of review findings E-13 to E-17, has not been taken through the ECO stage to a final top and its sign-off. Run Q's layout, on the patch before the mend, is the ECO's last signed-off top, and its figures hold only for that patch. Run S shows that the mended patch, laid out as the stage does now, misses setup by about 0.5 ns and the ECO's goals for cells added, removed and moved, and that its new cells crowd the sequencer's rows, where the lasting router markers of runs R and S lie. Its critical cone and its size both have to shrink before the stage can close it (runs/eco.rst, section Run S).
-- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537. Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on the mended patch's run of the ECO stage and its sign-off, the goal, a `--record` run and the build from a clean clone.
+- This commit's patch, with the mend of review findings E-13 to E-17, has a final top (run T) whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. The close pass with moved cells and fanout buffers gains 0.18 ns and buffers the reset on run U, but run U's top keeps a VDD short on a held clock net that the routing rounds named once and then no more, so the stage as committed has not reached a final top. The next run needs the rounds to check the whole top before they end, and the worst path then runs through the kept gate `_15760_`, which the close pass does not resize (runs/eco.rst, sections Run T and Run U). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
+- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537, and run T routes 5,239 nets again and misses the goals for cells added, removed and moved too. Synthesis maps the sequencer's unchanged logic differently with each change elsewhere, by up to about 100 cells, so the cell goals need a netlist difference that reuses the release's cells below a changed net (runs/eco.rst, section What the patch's size follows). Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on a final top of the mended patch that signs off, the goals, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, never resumes a camera whose first row of the resuming frame is ignored as a row of a decided line and loses a camera's frames once 128 frames have opened after the other camera resumed alone (findings E-15 and E-16), and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
 - Mutants 91 and 99 survive on the ECO's RTL, within the bars. Mutant 99 is proved equivalent. Mutant 91 is neither caught nor proved: the inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), and E-13's input no longer tells it apart on the mended RTL (design review, section Review of the frame-naming change).
