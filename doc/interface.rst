@@ -158,7 +158,7 @@ Rows
 A camera's row starts at a pixel with ``sol``. Its pixels are indexed from 0. The row ends at its 1,024th pixel or at the next ``sol``, whichever comes first.
 
 * A row that ends at a ``sol`` with fewer than 1,024 pixels is short. Its missing pixels read as the word 0, so they never match and never serve as candidates. A short row sets the sticky bit SHORT_ROW_L or SHORT_ROW_R.
-* Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and set LONG_ROW_L or LONG_ROW_R.
+* Pixels that arrive after a row's 1,024th pixel and before the next ``sol`` are dropped, and the first of them sets LONG_ROW_L or LONG_ROW_R.
 
 Lines are numbered from 0 at each camera's ``sof``, and each ``sol`` advances the number. Frames are paired between the cameras by time. A camera's ``sof`` joins the frame that the other camera opened last if that ``sof`` came at most 3,456 cycles (three line periods) earlier and this camera has had no ``sof`` since that frame opened. Otherwise the ``sof`` opens a new frame, later than every frame opened before. A ``sof`` of the other camera in the same core cycle does not count as earlier, and an own ``sof`` in the cycle in which the other camera opens a frame counts as one since that frame opened. A line is therefore named by its frame and its line number, and the two rows of one name are paired.
 
