@@ -639,7 +639,10 @@ The ECO stage reads the release's final top and changes only what the patch need
    globally. ``flow/top/eco_patch_repair.tcl`` then repairs
    slew and load, then setup and hold, on the global routes of the patch's nets
    only, one step a session: every other net and every start cell away from them is dont_touch. A
-   start cell on a patch net may be resized, and is then legalized beside its old place. After each
+   start cell on a patch net may be resized, and is then legalized beside its old place. The first
+   step then buffers every signal net over the kit's fanout limit of eight loads in clusters of at
+   most eight, since ``repair_design`` leaves a kept net alone, and the mend hangs the register
+   file's receivers on the control reset. After each
    setup repair of the ECO, the repair buffers that only drive another repair buffer, or are its only
    load, are taken out. Each
    legalization keeps cells from under the clock tree's Metal1 and Metal2 wires. The ECO's stages
@@ -653,23 +656,30 @@ The ECO stage reads the release's final top and changes only what the patch need
    so far name, except clock nets with the tree's double-spacing rule. A marker against a supply or
    a shape of no net that stays for a second round also frees the signal nets with a wire within
    2 um of it. A marker between such a clock net and a freed net that stays for a second round frees
-   the clock net too, and the router routes it again with its rule.
-   ``flow/top/eco_fill.tcl`` fills the rows once no marker is left.
+   the clock net too, and the router routes it again with its rule. Once the router leaves no
+   marker, its check reads the whole top, since the router reports markers only where it routes. The
+   markers that check finds count as the round's and free their nets and the signal nets within
+   2 um at once, clock nets with the rule included.
+   ``flow/top/eco_fill.tcl`` fills the rows once the whole top has no marker.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold on the extracted wires, in the same bounds, with
    the kept cells on paths short of the ECO's setup margin free to be resized, and upsizes the drivers
-   of slew and load violators. Its legalization moves only the cells that the repair added or resized,
+   of slew and load violators, and buffers any net over the fanout limit. Its legalization moves only the cells that the repair added or resized,
    and every other cell stays where the pass found it. Its changes are routed in rounds as the patch's
    were.
    ``flow/top/eco_antenna.tcl`` then places a diode beside each gate pin over the antenna ratio, up to
-   three times, each time routed in rounds. The ECO's fix stage is the same pass once more on the
-   repaired top's extracted wires, since the release's fix stage routes every net again and stops in
-   ``repair_antennas`` on the ECO's top.
-6. ``flow/top/eco_close.tcl`` closes the last setup paths on the fixed top's extracted wires. It
-   resizes one new cell at a time on the paths within 0.08 ns of failing, keeps the trial that gains
+   three times, each time routed in rounds. The pass runs once, since a second pass on the repaired
+   top's wires left the worst setup slack where it was.
+6. ``flow/top/eco_close.tcl`` closes the last setup paths on the repaired top's extracted wires. It
+   resizes one cell at a time on the paths within 0.08 ns of failing, keeps the trial that gains
    the most while hold at the fast corner and the slew and load limits hold, and stops once every
    path clears 0.08 ns. The trials keep the extracted load of every net, where a repair pass reads a
-   resized cell's nets from their global routes. Start cells keep their masters. The next session
-   resizes the planned cells and legalizes them with every other cell locked, and their nets are
+   resized cell's nets from their global routes. A start cell is resized only where its stronger
+   twin fits where it stands, clear of other cells, of the clock tree's low wires and of the supply's
+   via stacks, and it stays locked. A new cell that a last path reaches by a detour of over 40 um
+   between its driver and its load moves to the nearest point between them, unless another of its
+   inputs has under 0.5 ns of setup slack. The next session
+   resizes and moves the planned cells, buffers any net over the fanout limit and legalizes the new
+   cells with every other cell locked, and their nets are
    routed in rounds, their antennas repaired and the rows filled as in a pass.
 7. ``flow/top/eco_restore.tcl`` gives each kept net whose wire the rounds changed its release wire
    back, where its pins are the release's on cells of the same master and place. The router's check

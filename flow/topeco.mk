@@ -108,31 +108,26 @@ eco_pass_scripts = $(call stamps,flow/top/eco_repair.tcl flow/top/eco_antenna.tc
   $(eco_route_scripts) $(eco_common)
 eco_extract = $(call stamps,flow/extract.tcl flow/extraction.tcl flow/common.tcl)
 
-# Repair the patch, then fix the repaired top, each on its extracted wires
-# The release's fix stage routes every net again and stops in repair_antennas on the ECO's top, so
-# the ECO's fix stage is its repair once more, on the repaired top's wires.
+# Repair the patch on its extracted wires
+# A second repair pass on the repaired top's wires took an hour and left the worst setup slack where it
+# was (run S, -0.483 to -0.501 ns; run Q, -0.079 to -0.068 ns), and is left out.
 $(ECO_DIR)/9_repair.odb: $(ECO_DIR)/9_patch.spef $(eco_pass_scripts)
 	$(call eco_pass,9_repair,9_patch)
 $(ECO_DIR)/9_repair.spef: $(ECO_DIR)/9_repair.odb $(eco_extract)
 	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_repair,flow/extract.tcl,9_repair_extract)
-$(ECO_DIR)/9_fix.odb: $(ECO_DIR)/9_repair.spef $(eco_pass_scripts)
-	$(call eco_pass,9_fix,9_repair)
-$(ECO_DIR)/9_fix.spef: $(ECO_DIR)/9_fix.odb $(eco_extract)
-	$(call run_stage,$(eco_env) EXTRACT_INPUT=9_fix,flow/extract.tcl,9_fix_extract)
 
-# Resize the new cells on the last setup paths of the fixed top, then route, repair antennas and fill
-# as a pass does
-# The plan reads the fixed top's extracted wires through every trial resize. The fix pass's own
+# Resize and move the cells on the last setup paths of the repaired top, then route, repair antennas
+# and fill as a pass does
+# The plan reads the repaired top's extracted wires through every trial resize. A repair pass's own
 # estimate read its changed nets 0.3 ns faster than they came out routed.
-$(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_fix.spef $(call stamps,flow/top/eco_close.tcl flow/top/eco_antenna.tcl flow/resize.tcl) \
+$(ECO_DIR)/9_close.odb: $(ECO_DIR)/9_repair.spef $(call stamps,flow/top/eco_close.tcl flow/top/eco_antenna.tcl flow/resize.tcl) \
   $(eco_route_scripts) $(eco_common)
-	$(call run_stage,$(eco_env) CLOSE_STEP=plan CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_plan)
-	$(call run_stage,$(eco_env) CLOSE_STEP=apply CLOSE_INPUT=9_fix,flow/top/eco_close.tcl,9_close_place)
+	$(call run_stage,$(eco_env) CLOSE_STEP=plan CLOSE_INPUT=9_repair,flow/top/eco_close.tcl,9_close_plan)
+	$(call run_stage,$(eco_env) CLOSE_STEP=apply CLOSE_INPUT=9_repair,flow/top/eco_close.tcl,9_close_place)
 	$(call eco_pass_route,9_close)
 
 # Give the kept nets their release wires back where the detailed check allows, in rounds of a session
 # each
-# ECO_RESTORE_INPUT=9_fix starts the step from the fixed top, for a run whose close pass left markers.
 ECO_RESTORE_INPUT ?= 9_close
 $(ECO_DIR)/9_restore.odb: $(ECO_DIR)/$(ECO_RESTORE_INPUT).odb $(call stamps,flow/top/eco_restore.tcl flow/common.tcl)
 	@rm -f $@; \

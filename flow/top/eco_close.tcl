@@ -48,9 +48,11 @@ if {$step eq "plan"} {
     return [list $worst $below]
   }
 
-  # List the new cells on the setup paths below the margin that have a stronger twin
-  # Start cells keep their masters, since a resized start cell that moves counts against the
-  # ECO's bound on moved cells.
+  # List the cells on the setup paths below the margin that have a stronger twin
+  # A start cell is listed only where its stronger twin fits without moving, since a start cell that
+  # moves counts against the ECO's bound on moved cells. On run U the worst path ran through the kept
+  # gate _15760_, a nor3_1 that took 0.66 ns.
+  record_occupied
   proc close_candidates {} {
     set candidates [dict create]
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
@@ -61,12 +63,11 @@ if {$step eq "plan"} {
           continue
         }
         set inst [$iterm getInst]
-        if {[dict exists $::start_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"
-          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$iterm getNet] getSigType] eq "CLOCK"} {
           continue
         }
         set stronger [stronger_master [[$inst getMaster] getName]]
-        if {$stronger ne "NULL"} {
+        if {$stronger ne "NULL" && (![dict exists $::start_cells [$inst getName]] || [grows_in_place $inst $stronger])} {
           dict set candidates [$inst getName] [list $inst $stronger]
         }
       }
@@ -113,6 +114,12 @@ if {$step eq "plan"} {
     $inst swapMaster $stronger
     dict set plan [$inst getName] [$stronger getName]
     lassign $best_score worst below
+
+    # Take the grown outline of a start cell from the free places
+    if {[dict exists $start_cells [$inst getName]]} {
+      set box [$inst getBBox]
+      bin_box eco_occupied $eco_occupied_bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
   report_corners 9_close_planned
 
@@ -228,6 +235,7 @@ global_route -start_incremental
 # Resize the planned cells
 set stream [open $plan_file]
 set planned {}
+set resized 0
 foreach line [split [string trim [read $stream]] "\n"] {
   if {$line eq ""} {
     continue
@@ -235,10 +243,14 @@ foreach line [split [string trim [read $stream]] "\n"] {
   lassign $line name master
   set inst [$block findInst $name]
   $inst swapMaster [[ord::get_db] findMaster $master]
-  lappend planned $inst
+  incr resized
+  if {![dict exists $start_cells $name]} {
+    lappend planned $inst
+  }
 }
 close $stream
-puts "ECO: resized [llength $planned] cells of the close plan"
+puts "ECO: resized $resized cells of the close plan, [expr {$resized - [llength $planned]}] of them start cells that\
+  grow in place and stay locked"
 
 # Move the planned cells by their offsets
 set unit [$block getDbUnitsPerMicron]
@@ -258,84 +270,8 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "ECO: moved $moved cells of the close plan"
 
-# Buffer the loads of each signal net over the fanout limit, in clusters by place
-# The patch moved the register file's status receivers to the control reset, whose root gate then
-# drove 77 reset pins against the kit's limit of 8. Antenna diodes do not count as loads.
-set fanout_limit 8
-set fanout_master [[ord::get_db] findMaster sg13g2_buf_4]
-
-# Split loads into clusters of at most the limit, halving across the longer side
-proc split_cluster {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs {}
-  set ys {}
-  foreach item $items {
-    lassign [lindex $item 1] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index [list 1 $axis] $items]
-  set groups [expr {int(ceil([llength $items] / double($limit)))}]
-  set half [expr {int(ceil($groups / 2.0)) * $limit}]
-  if {$half >= [llength $items]} {
-    set half [expr {[llength $items] / 2}]
-  }
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_cluster [lrange $sorted $half end] $limit]]
-}
-
-# Give each cluster a buffer at its centre, and the buffers clusters of their own while too many
-set fanout_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL RESET}} {
-    continue
-  }
-  set items {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
-      set box [$iterm getBBox]
-      lappend items [list $iterm [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    }
-  }
-  if {[llength $items] <= $fanout_limit} {
-    continue
-  }
-  puts "ECO: [$net getName] drives [llength $items] loads, over the limit of $fanout_limit"
-  while {[llength $items] > $fanout_limit} {
-    set next {}
-    foreach cluster [split_cluster $items $fanout_limit] {
-      set x 0
-      set y 0
-      foreach item $cluster {
-        lassign [lindex $item 1] item_x item_y
-        set x [expr {$x + $item_x / double([llength $cluster])}]
-        set y [expr {$y + $item_y / double([llength $cluster])}]
-      }
-      while {[$block findInst eco_fanout_[incr fanout_buffers]] ne "NULL"} {}
-      set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_X]
-      $branch setSigType [$net getSigType]
-      foreach item $cluster {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm X] connect $branch
-      [$buffer findITerm A] connect $net
-      lappend planned $buffer
-      lappend next [list [$buffer findITerm A] [list [expr {round($x)}] [expr {round($y)}]]]
-    }
-    set items $next
-  }
-}
-global_connect
-puts "ECO: placed $fanout_buffers buffers on nets over the fanout limit"
+# Buffer the nets over the fanout limit, which the earlier passes should have left none of
+lappend planned {*}[buffer_fanout]
 
 # Legalize the resized, moved and new cells with every other cell locked
 # The repair passes' legalization leaves free the start cells that a pass resized. In run N's close

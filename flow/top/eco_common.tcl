@@ -740,3 +740,149 @@ proc unblock {keepouts} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Buffer the loads of each signal net over the fanout limit, in clusters by place
+# The mend moved the register file's status receivers to the control reset, whose root gate then
+# drove 77 reset pins against the kit's limit of 8, and repair_design leaves such a net alone while it
+# is kept. Antenna diodes do not count as loads. The new buffers are returned, to be legalized.
+set eco_fanout_limit 8
+set eco_fanout_master sg13g2_buf_4
+
+# Split loads into clusters of at most the limit, halving across the longer side
+proc split_cluster {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [lindex $item 1] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $items]
+  set groups [expr {int(ceil([llength $items] / double($limit)))}]
+  set half [expr {int(ceil($groups / 2.0)) * $limit}]
+  if {$half >= [llength $items]} {
+    set half [expr {[llength $items] / 2}]
+  }
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+# Give each cluster a buffer at its centre, and the buffers clusters of their own while too many
+proc buffer_fanout {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_fanout_master]
+  set buffers {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::diode_cell} {
+        set box [$iterm getBBox]
+        lappend items [list $iterm [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+    if {[llength $items] <= $::eco_fanout_limit} {
+      continue
+    }
+    puts "ECO: [$net getName] drives [llength $items] loads, over the limit of $::eco_fanout_limit"
+    while {[llength $items] > $::eco_fanout_limit} {
+      set next {}
+      foreach cluster [split_cluster $items $::eco_fanout_limit] {
+        set x 0
+        set y 0
+        foreach item $cluster {
+          lassign [lindex $item 1] item_x item_y
+          set x [expr {$x + $item_x / double([llength $cluster])}]
+          set y [expr {$y + $item_y / double([llength $cluster])}]
+        }
+        while {[$block findInst eco_fanout_[incr count]] ne "NULL"} {}
+        set buffer [odb::dbInst_create $block $master eco_fanout_$count]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block eco_fanout_${count}_X]
+        $branch setSigType [$net getSigType]
+        foreach item $cluster {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm X] connect $branch
+        [$buffer findITerm A] connect $net
+        lappend buffers $buffer
+        lappend next [list [$buffer findITerm A] [list [expr {round($x)}] [expr {round($y)}]]]
+      }
+      set items $next
+    }
+  }
+  global_connect
+  puts "ECO: placed [llength $buffers] buffers on nets over the fanout limit"
+  return $buffers
+}
+
+# Record the places that a start cell may grow into without moving
+# A kept cell on a last setup path may take a stronger size only where its wider outline stays clear
+# of every other cell but fill, of the clock tree's low wires and of the supply's via stacks, which
+# the legalization keeps clear. A start cell that legalization moves counts against the ECO's bound on
+# moved cells.
+proc record_occupied {} {
+  global eco_occupied eco_occupied_bin
+  set block [ord::get_db_block]
+  set eco_occupied_bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set eco_occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::filler_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    bin_box eco_occupied $eco_occupied_bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set keepouts [block_clock_wires]
+  lappend keepouts {*}[block_supply_stacks]
+  foreach blockage $keepouts {
+    set box [$blockage getBBox]
+    bin_box eco_occupied $eco_occupied_bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  unblock $keepouts
+}
+
+# Tell whether a placed cell could take a wider master where it stands
+proc grows_in_place {inst master} {
+  global eco_occupied eco_occupied_bin
+  set box [$inst getBBox]
+  set x1 [$box xMax]
+  set x2 [expr {[$box xMin] + [$master getWidth]}]
+  if {$x2 <= $x1} {
+    return 1
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    return 0
+  }
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x2 > [$core xMax]} {
+    return 0
+  }
+  for {set bin_x [expr {$x1 / $eco_occupied_bin}]} {$bin_x <= $x2 / $eco_occupied_bin} {incr bin_x} {
+    for {set bin_y [expr {$y1 / $eco_occupied_bin}]} {$bin_y <= $y2 / $eco_occupied_bin} {incr bin_y} {
+      if {![dict exists $eco_occupied "$bin_x $bin_y"]} {
+        continue
+      }
+      foreach other [dict get $eco_occupied "$bin_x $bin_y"] {
+        lassign $other other_x1 other_y1 other_x2 other_y2
+        if {$other_x1 < $x2 && $other_x2 > $x1 && $other_y1 < $y2 && $other_y2 > $y1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}

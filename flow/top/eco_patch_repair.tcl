@@ -51,6 +51,11 @@ if {$step ne "check"} {
     }
   }
   release_kept $kept
+
+  # Buffer the nets over the fanout limit, kept nets with new loads among them
+  if {$step eq "design"} {
+    buffer_fanout
+  }
   legalize_repair $start_cells
   unroute_changed_cells $start_cells
   global_route -end_incremental

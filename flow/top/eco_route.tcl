@@ -55,10 +55,25 @@ if {$markers eq ""} {
   exit
 }
 
+# Check the whole top once the router leaves no marker
+# The router reports markers only in the tiles that it routes. In run U's close pass the first round
+# named a short between VDD and a held clock net, which no later round routed near or reported, and
+# only the restore step's check of the whole top found it, after the rounds had ended.
+set whole_top 0
+if {$markers == 0} {
+  drt::check_drc -output_file $build_dir/reports/${stage}_drc.rpt
+  set stream [open $build_dir/reports/${stage}_drc.rpt]
+  set markers [regexp -all {violation type} [read $stream]]
+  close $stream
+  set whole_top 1
+  puts "ECO: the check of the whole top after round $round finds $markers markers"
+}
+
 # Free the nets that the markers name for the next round
 # Clock nets with the tree's double-spacing rule stay held. The leaf and trunk nets that the markers
 # named had none, and the last markers of a run lay between them and freed signal nets. A clock net
-# with the rule is freed only once a marker between it and a freed net stays for a second round.
+# with the rule is freed only once a marker on it stays for a second round, or the check of the whole
+# top finds one.
 if {$markers > 0} {
   file copy -force $build_dir/reports/${stage}_drc.rpt $build_dir/reports/${stage}_drc_$round.rpt
   set stream [open $build_dir/reports/${stage}_drc.rpt]
@@ -122,6 +137,10 @@ if {$markers > 0} {
         }
       }
     }
+    if {$whole_top} {
+      set lasting 1
+      set lasted 1
+    }
     if {$against eq "" && $signal_nets == 1} {
       set against "a shape of no net"
     } elseif {$against eq "" && $clock ne "" && $lasting} {
@@ -129,6 +148,9 @@ if {$markers > 0} {
       dict set free_clocks $clock 1
     } elseif {$against eq "" && $lasting && $lasted} {
       set against "a signal net, for a third round"
+    }
+    if {$clock ne "" && $lasting} {
+      dict set free_clocks $clock 1
     }
     if {$against ne "" && $lasting} {
       bin_box marker_boxes $bin [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
