@@ -871,18 +871,8 @@ proc grows_in_place {inst master} {
   if {$x2 > [$core xMax]} {
     return 0
   }
-  for {set bin_x [expr {$x1 / $eco_occupied_bin}]} {$bin_x <= $x2 / $eco_occupied_bin} {incr bin_x} {
-    for {set bin_y [expr {$y1 / $eco_occupied_bin}]} {$bin_y <= $y2 / $eco_occupied_bin} {incr bin_y} {
-      if {![dict exists $eco_occupied "$bin_x $bin_y"]} {
-        continue
-      }
-      foreach other [dict get $eco_occupied "$bin_x $bin_y"] {
-        lassign $other other_x1 other_y1 other_x2 other_y2
-        if {$other_x1 < $x2 && $other_x2 > $x1 && $other_y1 < $y2 && $other_y2 > $y1} {
-          return 0
-        }
-      }
-    }
+  if {[shapes_cross [list [list $x1 $y1 $x2 $y2 cell]] $eco_occupied $eco_occupied_bin cell]} {
+    return 0
   }
   return 1
 }
