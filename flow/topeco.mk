@@ -43,8 +43,10 @@ $(ECO_DIR)/eco_diff.json: $(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(LANE_HANDO
 	python3 flow/netlist_diff.py $(ECO_DIR)/release_netlist.json $(ECO_DIR)/patched_netlist.json --top huangshan_stm \
 	  --liberty $(STDCELL_SLOW_LIB) --out $@
 
-# Patch the release's final top, then extract, fix twice and finish as the release's top did
-eco_env = $(top_backend_env) BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/1_synth.v ECO_START=$(TOP_DIR)/8_final.odb \
+# Patch the release's final top, then extract, repair and finish as the release's top did
+# The stage runs at a thread count of its own, which its routed result follows. Runs R to U ran at 8.
+ECO_THREADS ?= 12
+eco_env = $(top_backend_env) THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/1_synth.v ECO_START=$(TOP_DIR)/8_final.odb \
   ECO_DIFF=$(ECO_DIR)/eco_diff.json ECO_CHAINS=$(TOP_DIR)/scan_chains.txt
 eco_common = $(call stamps,flow/top/eco_common.tcl) $(top_backend_common)
 # The patch is placed in one session, placed again by timing in two more, and repaired on its global
