@@ -663,7 +663,7 @@ The ECO stage reads the release's final top and changes only what the patch need
    ``flow/top/eco_fill.tcl`` fills the rows once the whole top has no marker.
 5. ``flow/top/eco_repair.tcl`` repairs setup and hold on the extracted wires, in the same bounds, with
    the kept cells on paths short of the ECO's setup margin free to be resized, and upsizes the drivers
-   of slew and load violators, and buffers any net over the fanout limit. Its legalization moves only the cells that the repair added or resized,
+   of slew and load violators. Its legalization moves only the cells that the repair added or resized,
    and every other cell stays where the pass found it. Its changes are routed in rounds as the patch's
    were.
    ``flow/top/eco_antenna.tcl`` then places a diode beside each gate pin over the antenna ratio, up to
@@ -678,7 +678,7 @@ The ECO stage reads the release's final top and changes only what the patch need
    via stacks, and it stays locked. A new cell that a last path reaches by a detour of over 40 um
    between its driver and its load moves to the nearest point between them, unless another of its
    inputs has under 0.5 ns of setup slack. The next session
-   resizes and moves the planned cells, buffers any net over the fanout limit and legalizes the new
+   resizes and moves the planned cells and legalizes the new
    cells with every other cell locked, and their nets are
    routed in rounds, their antennas repaired and the rows filled as in a pass.
 7. ``flow/top/eco_restore.tcl`` gives each kept net whose wire the rounds changed its release wire

@@ -270,9 +270,6 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "ECO: moved $moved cells of the close plan"
 
-# Buffer the nets over the fanout limit, which the earlier passes should have left none of
-lappend planned {*}[buffer_fanout]
-
 # Legalize the resized, moved and new cells with every other cell locked
 # The repair passes' legalization leaves free the start cells that a pass resized. In run N's close
 # pass it moved eight such registers by up to 75 um, and their nets were routed again.

@@ -744,7 +744,9 @@ proc unblock {keepouts} {
 # Buffer the loads of each signal net over the fanout limit, in clusters by place
 # The mend moved the register file's status receivers to the control reset, whose root gate then
 # drove 77 reset pins against the kit's limit of 8, and repair_design leaves such a net alone while it
-# is kept. Antenna diodes do not count as loads. The new buffers are returned, to be legalized.
+# is kept. Antenna diodes do not count as loads. The patch's first repair step calls this once, since
+# the later passes connect no new loads: their repairs clone no gates, and the close pass only resizes
+# and moves cells.
 set eco_fanout_limit 8
 set eco_fanout_master sg13g2_buf_4
 

@@ -47,9 +47,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
   -skip_gate_cloning -skip_buffer_removal
 release_kept $kept
 
-# Buffer any net over the fanout limit that the repair left
-buffer_fanout
-
 # Upsize the drivers of the extracted slew and load violators, as the release's fix stage does
 set violators [upsize_report_drivers $build_dir/reports/${repair_stage}_before_electrical.rpt]
 puts "ECO: upsized [llength $violators] drivers of pins over their slew or load limit"

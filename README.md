@@ -48,7 +48,7 @@ The mend keeps the newest frame at every start of a drop, resumes a camera at an
 
 This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The last finished layout of the mended patch is run T's, made with the stage of commit 6c416f7 and recorded at commit a924ac0. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and left out the close pass (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. Run T misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, its control reset's root gate drives 77 reset pins against the fanout limit of 8, and it counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it.
 
-The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering from the patch's first repair step on, in a check of the whole top before a routing round ends, and in leaving out the fix pass (runs/eco.rst, sections Run U and Run V). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, this commit's stage on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and stopped in the repair pass when the session ended. So this commit's stage has no final top yet. The layout rows of the table below give run Q's figures on the patch before the mend and run T's on this commit's patch.
+The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering in the patch's first repair step, in a check of the whole top before a routing round ends, and in leaving out the fix pass (runs/eco.rst, sections Run U and Run V). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, this commit's stage on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and was stopped in the repair pass before this commit landed. So this commit's stage has no final top yet. The layout rows of the table below give run Q's figures on the patch before the mend and run T's on this commit's patch.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
@@ -82,7 +82,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- This commit's patch, with the mend of review findings E-13 to E-17, has one final top, run T's, whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. This commit's stage, with fanout buffering from the patch step on, a whole-top check in every routing round, in-place resizing of kept cells in the close pass and no fix pass, has run only to the routed patch (run V), so whether it closes setup, the fanout limit and the routing is not known. The next run is `make eco-top` from run V's point, then `make eco-frozen`, `make signoff-eco` and `make eco-checks` (runs/eco.rst, sections Run T, Run U and Run V). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
+- This commit's patch, with the mend of review findings E-13 to E-17, has one final top, run T's, whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. This commit's stage, with fanout buffering in the patch step, a whole-top check in every routing round, in-place resizing of kept cells in the close pass and no fix pass, has run only to the routed patch (run V), so whether it closes setup, the fanout limit and the routing is not known. The next run is `make eco-top` from run V's point, then `make eco-frozen`, `make signoff-eco` and `make eco-checks` (runs/eco.rst, sections Run T, Run U and Run V). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
 - The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537, and run T routes 5,239 nets again and misses the goals for cells added, removed and moved too. Synthesis maps the sequencer's unchanged logic differently with each change elsewhere, by up to about 100 cells, so the cell goals need a netlist difference that reuses the release's cells below a changed net (runs/eco.rst, section What the patch's size follows). Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on a final top of the mended patch that signs off, the goals, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, never resumes a camera whose first row of the resuming frame is ignored as a row of a decided line and loses a camera's frames once 128 frames have opened after the other camera resumed alone (findings E-15 and E-16), and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
