@@ -255,7 +255,7 @@ Release 1.1 changes how frames are named and paired (Interface of huangshan-stm,
      - Fixed in the ECO's patch. The receivers and the last-taken counts are cleared only by the control reset, and a synchronized copy of the link reset, which rises a cycle after it, stops the registered difference from counting while the core is in reset (design plan, section Crossings).
      - ``resets``, five core resets at different phases with the status kept, and ``make eco-reset-events``, which holds some receivers out of the clear and fails on the RTL before the fix
 
-Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the mend of E-13 to E-17 and the schedules of those findings and of the mend's reviews, it again catches 30 of 30 and 18 of 20, with 99.8% of the lines and 99.2% of the branches covered. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
+Sign-off's mutant check on the ECO's configuration, with the patched RTL and bench that fix E-8 and again with those that fix E-9 to E-11, catches 30 of 30 mutants over all modules and 18 of 20 in control logic, within the bars of 26 and 14 (ECO configuration, checks lock, design, bench, mutants and coverage, as ``make ci`` runs them). With the mend of E-13 to E-17 and the schedules of those findings and of the mend's reviews, it again catches 30 of 30 and 18 of 20, with 99.8% of the lines and 99.2% of the branches covered, and it gives the same figures and survivors with the queue entries' expiry flags registered. Its draw differs from the release's, since the RTL differs, and it changed again when the sequencer's decisions were restructured for timing without a change of function (runs/eco.rst, section Depth of the fix). Two mutants survive:
 
 * Mutant 99, ``u_sequencer.right_resumed`` never reset, is the release's mutant 97 on the patched sequencer. ``make eco-proofs`` proves it equivalent by the same induction as ``make proofs``, with a miter that also holds the sequencer's new registers equal, in about 15 seconds at depth 4. The proof fails in its base case on a copy whose ``line_push`` is tied to 0 and ends undecided on a copy whose ``right_resumed`` is set whenever it would hold.
 * Mutant 91, the line-number comparison of ``right_older`` stuck at 0, survives. It differs from the design only where the right queue's head has a lower line number than an unpaired left head of the same frame, which needs a left row dropped while the right row of its line and a later left row of its frame are taken, an outcome that no rule of the specification gives. Before the fix of E-8, a bounded check of both camera inputs, the left staging, the row sequencer and its mutant reached that state in 25 core cycles through the second form of E-8, and the first form told the mutant apart on the top. With the fix, ``long_stall`` plays both forms and passes on the mutant as on the design. The same bounded check on the fixed sequencer, with the merge free to end and send decided lines at any time, finds within 26 cycles no cycle in which the mutant would decide otherwise, no first row taken of a frame whose first row was dropped, and no owed count above eight, from a prefix that owes eight left lines and from the same prefix on the right camera. On the patched sequencer before the fix the same check fails at step 19, with a first row taken of a frame whose first row was dropped. An induction proof of the kind ``make eco-proofs`` runs, with the sequencer and its mutant behind both camera inputs and every register held equal, does not hold: its induction step fails at once from queue contents that no input reaches, and a proof would need invariants of both queues that are not written. The input of E-9 then told the mutant apart: once the resumed frame's line 0 headed the right queue while an expired left line of the same 8-bit frame number headed the left queue, the mutant decided no line again. The design failed the same input, so no bench run could catch the mutant and still pass. With E-9 fixed, expired heads leave before a frame number comes round, that state is no longer reached, and ``expiry_flood`` passes on the mutant as on the design. The input of E-13 reaches the state again: with the right queue's head at the unpaired line 1 of the left camera's frame and the left queue's head at its line 2, the design decides line 1, and the mutant decides no line again, so that the next frame never leaves. The design departed from the specification on the same input. With E-13 mended, ``long_stall`` passes on the mutant as on the design, and mutant 91 stays open, neither caught nor proved equivalent.
@@ -263,6 +263,8 @@ Sign-off's mutant check on the ECO's configuration, with the patched RTL and ben
 Mutant 33 of the ECO's draw on the mended patch, bit 1 of ``u_sequencer.resume_frame`` stuck at 1, survived the bench with the schedules of E-13 to E-17 alone and is caught once the schedules of the mend's reviews are in.
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
+
+The queue heads' expiry is registered for timing. Each queue entry holds a flag that is computed one cycle ahead, from the name that the entry holds in the next cycle and the next cycle's newest frame, so that the head's expiry is a flag chosen by the head pointer and not a subtraction after the name multiplexer. ``make eco-proofs`` proves by k-induction at depth 4, in functional mode, that every valid entry's flag and each head's expiry equal the subtraction that they replace (``tests/proofs/queue_expired.sby``), in about 17 seconds. The proof fails in its base case on a copy whose left flags take the current cycle's newest frame, and on one whose right flags ignore the row written in the same cycle.
 
 Mutant 109 of the ECO's draw before the restructuring, the frame comparison of ``right_resumes`` reduced to a test of inequality, so that a right row of a frame before the newest dropped one can resume, is caught by ``long_stall``, which lets the right camera's first row of the earlier of two dropped frames count once the owed count has fallen.
 

@@ -4,7 +4,7 @@ SBY ?= sby
 PROOF_DIR ?= build/proofs
 PROOF_SRC ?= .
 
-.PHONY: proofs proof-right-resumed
+.PHONY: proofs proof-right-resumed proof-queue-expired
 
 proofs: proof-right-resumed
 
@@ -21,3 +21,12 @@ proof-right-resumed:
 	  > $(PROOF_DIR)/right_resumed.sby
 	$(SBY) -f $(PROOF_DIR)/right_resumed.sby
 	@echo "proofs: right_resumed PASS"
+
+# Registered expiry flags of the row sequencer's queues, against the newest frame
+# Only the patched sequencer has these flags, so eco-proofs runs this proof and proofs does not.
+proof-queue-expired:
+	@echo "proofs: queue expiry flags, stm_row_sequencer"
+	mkdir -p $(PROOF_DIR)
+	sed "s|@ROOT@|$(abspath $(PROOF_SRC))|" $(PROOF_SRC)/tests/proofs/queue_expired.sby > $(PROOF_DIR)/queue_expired.sby
+	$(SBY) -f $(PROOF_DIR)/queue_expired.sby
+	@echo "proofs: queue expiry flags PASS"

@@ -203,7 +203,7 @@ eco-antenna: $(ECO_DIR)/6_final.gds
 eco-xcheck: $(ECO_SRC)/applied
 	RTL_DIR=$(ECO_SRC)/rtl OUT=build/xcheck_eco sh scripts/xcheck.sh
 eco-proofs: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory PROOF_SRC=$(ECO_SRC) PROOF_DIR=build/proofs_eco proofs
+	$(MAKE) --no-print-directory PROOF_SRC=$(ECO_SRC) PROOF_DIR=build/proofs_eco proofs proof-queue-expired
 
 # Status events across core resets whose clear reaches the count receivers at different times
 eco-reset-events: $(ECO_SRC)/applied
