@@ -264,7 +264,7 @@ Mutant 33 of the ECO's draw on the mended patch, bit 1 of ``u_sequencer.resume_f
 
 Mutant 93 of the ECO's draw, the expiry of the last decided line stuck at never, is caught by ``long_stall``, which holds the stream across 255 frames.
 
-The queue heads' expiry is registered for timing. Each queue entry holds a flag that is computed one cycle ahead, from the name that the entry holds in the next cycle and the next cycle's newest frame, so that the head's expiry is a flag chosen by the head pointer and not a subtraction after the name multiplexer. ``make eco-proofs`` proves by k-induction at depth 4, in functional mode, that every valid entry's flag and each head's expiry equal the subtraction that they replace (``tests/proofs/queue_expired.sby``), in about 17 seconds. The proof fails in its base case on a copy whose left flags take the current cycle's newest frame, and on one whose right flags ignore the row written in the same cycle.
+The queue heads' expiry is registered for timing. Each queue entry holds a flag that is computed one cycle ahead, from the name that the entry holds in the next cycle and the next cycle's newest frame, so that the head's expiry is a flag chosen by the head pointer and not a subtraction after the name multiplexer. The next newest frame, which the flags read, compares the right camera's first row with both frames that the left camera's first row can leave, side by side, where the first form compared it after the left row's outcome. ``make eco-proofs`` proves by k-induction at depth 4, in functional mode, that every valid entry's flag and each head's expiry equal the subtraction that they replace, and that the next newest frame equals the serial form (``tests/proofs/queue_expired.sby``), in about 17 seconds. The proof fails in its base case on a copy whose left flags take the current cycle's newest frame, on one whose right flags ignore the row written in the same cycle, and on one whose right row is never compared with the left row's frame.
 
 Mutant 109 of the ECO's draw before the restructuring, the frame comparison of ``right_resumes`` reduced to a test of inequality, so that a right row of a frame before the newest dropped one can resume, is caught by ``long_stall``, which lets the right camera's first row of the earlier of two dropped frames count once the owed count has fallen.
 
