@@ -46,9 +46,9 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-This commit's patch adds 1,691 cells with 92 registers and removes 979, where the patch before the mend added 1,537 with 79. The last finished layout of the mended patch is run T's, made with the stage of commit 6c416f7 and recorded at commit a924ac0. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and left out the close pass (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. Run T misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, its control reset's root gate drives 77 reset pins against the fanout limit of 8, and it counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it.
+This commit's patch adds 2,068 cells with 108 registers and removes 973, where the mend's earlier form added 1,691 with 92 and the patch before the mend 1,537 with 79. Its row sequencer keeps each queue entry's expiry in a register, where the earlier form's decision read a subtraction after the head's multiplexer, and compares the next newest frame's two first rows side by side. `make eco-proofs` proves both equal to the earlier form, so the function is unchanged (doc/design_review.rst, section Review of the frame-naming change). The last finished layout of the mended patch is run T's, on the earlier form, made with the stage of commit 6c416f7 and recorded at commit a924ac0. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and left out the close pass (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. Run T misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, its control reset's root gate drives 77 reset pins against the fanout limit of 8, and it counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it.
 
-The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering in the patch's first repair step, in a check of the whole top before a routing round ends, and in leaving out the fix pass (runs/eco.rst, sections Run U and Run V). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, this commit's stage on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and was stopped in the repair pass before this commit landed. So this commit's stage has no final top yet. The layout rows of the table below give run Q's figures on the patch before the mend and run T's on this commit's patch.
+The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering in the patch's first repair step, in a check of the whole top before a routing round ends, and in leaving out the fix pass (runs/eco.rst, sections Run U and Run V). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, this commit's stage with the earlier form on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and was stopped in the repair pass. Run W, this commit's patch and stage on the release rebuilt again from committed files, meets setup on the patch's global routes by 0.008 ns at the slow corner, where run V read -0.247 ns, and hold by 0.042 ns at the fast corner (runs/eco.rst, section Run W). It was stopped in the patch's routing before this commit landed, so this commit has no final top yet. The layout rows of the table below give run Q's figures on the patch before the mend, run T's on the mend's earlier form and run W's on this commit's patch.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
@@ -62,19 +62,21 @@ The table gives what has been run for release 1.1. The function rows come from s
 | Coverage | 90% of lines and branches | PASS, 99.8% of lines and 99.2% of branches | ECO sign-off, coverage, this commit |
 | Status events across core resets | STATUS and OVERRUN_COUNT kept | PASS on the patch, FAIL on release 1.0's RTL | `make eco-reset-events` |
 | Four-state reset check on the patched RTL | pass | PASS | `make eco-xcheck` |
-| Netlist difference | smallest patch | 1,691 cells added with 92 registers, 979 removed, 349 pins reconnected | `flow/netlist_diff.py` in `make eco-top` |
+| Netlist difference | smallest patch | 2,068 cells added with 108 registers, 973 removed, 349 pins reconnected | `flow/netlist_diff.py` in `make eco-top`, run W |
+| Registered expiry flags and newest frame | equal to the earlier form | PASS, k-induction at depth 4 | `make eco-proofs` |
 | ECO's setup and hold, patch before the mend | met | +0.073 ns extracted at the slow corner, +0.026 ns at the fast corner | ECO sign-off, slack, run Q |
 | ECO's equivalence, routing, DRC, LVS, patch before the mend | proved, no marker, clean | PASS | ECO sign-off, run Q |
 | Gate-level runs, power, IR drop, patch before the mend | pass, IR at most 1.5% | PASS, 120 mW on the workload, 0.76% | ECO sign-off, run Q |
 | ECO's goals, patch before the mend | cells added, removed and moved, nets rerouted within the design plan's bounds | 1,915 added, 924 removed, 52 moved, within bounds; 4,565 nets rerouted against at most 4,000, missed | ECO sign-off, goals, run Q |
 | Project's checks and flat timing, patch before the mend | pass | PASS, setup +0.073 ns slow, hold +0.026 ns fast, insertion 4.253 ns and skew 0.597 ns slow | `make eco-checks`, run Q |
-| ECO's setup and hold on this commit's patch | met | setup -0.501 ns at the slow corner, missed; hold +0.027 ns at the fast corner | ECO sign-off, slack, run T |
+| ECO's setup and hold on the mend's earlier form | met | setup -0.501 ns at the slow corner, missed; hold +0.027 ns at the fast corner | ECO sign-off, slack, run T |
 | ECO's setup after the close pass with moved cells | met | -0.318 ns routed and extracted at the slow corner, missed; no final top | close pass, run U |
-| ECO's fanout before routing, this commit's stage | at most 8 | `control_rst_n`'s 77 loads on 12 buffers, patch routed; no final top to sign off | patch step, run V |
-| ECO's fanout on this commit's patch | at most 8 | 77 at the control reset's root gate, missed | ECO sign-off, electrical, run T |
-| ECO's goals on this commit's patch | at most 2,000 added, 1,000 removed, 60 moved and 4,000 nets rerouted | 2,133, 1,051, 91 and 5,239, missed | ECO sign-off, goals, run T |
-| ECO's other sign-off checks on this commit's patch | pass | PASS, 28 checks with DRC, LVS, routing, equivalence (8 of 19,871 compare points on random cycles, not proved), gate-level runs, power 120 mW and IR drop 0.76% | ECO sign-off, run T |
-| Project's checks and flat timing on this commit's patch | pass | every check passes, `make eco-flops` once it judged the control clock's new registers (commit d21942f); flat timing fails the slow corner's setup, -0.501 ns, with insertion 4.179 ns and skew 0.514 ns | `make eco-checks`, run T |
+| ECO's fanout before routing, this commit's stage | at most 8 | `control_rst_n`'s 77 loads on 12 buffers; no final top to sign off | patch step, runs V and W |
+| ECO's setup and hold on global routes, this commit's patch | met | setup +0.008 ns at the slow corner, hold +0.042 ns at the fast corner; no routed top yet | patch step, run W |
+| ECO's fanout on the mend's earlier form | at most 8 | 77 at the control reset's root gate, missed | ECO sign-off, electrical, run T |
+| ECO's goals on the mend's earlier form | at most 2,000 added, 1,000 removed, 60 moved and 4,000 nets rerouted | 2,133, 1,051, 91 and 5,239, missed | ECO sign-off, goals, run T |
+| ECO's other sign-off checks on the mend's earlier form | pass | PASS, 28 checks with DRC, LVS, routing, equivalence (8 of 19,871 compare points on random cycles, not proved), gate-level runs, power 120 mW and IR drop 0.76% | ECO sign-off, run T |
+| Project's checks and flat timing on the mend's earlier form | pass | every check passes, `make eco-flops` once it judged the control clock's new registers (commit d21942f); flat timing fails the slow corner's setup, -0.501 ns, with insertion 4.179 ns and skew 0.514 ns | `make eco-checks`, run T |
 
 ## What is closed and what is open
 
@@ -82,8 +84,8 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- This commit's patch, with the mend of review findings E-13 to E-17, has one final top, run T's, whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. This commit's stage, with fanout buffering in the patch step, a whole-top check in every routing round, in-place resizing of kept cells in the close pass and no fix pass, has run only to the routed patch (run V), so whether it closes setup, the fanout limit and the routing is not known. The next run is `make eco-top` from run V's point, then `make eco-frozen`, `make signoff-eco` and `make eco-checks` (runs/eco.rst, sections Run T, Run U and Run V). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
-- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 1,691 cells against 1,537, and run T routes 5,239 nets again and misses the goals for cells added, removed and moved too. Synthesis maps the sequencer's unchanged logic differently with each change elsewhere, by up to about 100 cells, so the cell goals need a netlist difference that reuses the release's cells below a changed net (runs/eco.rst, section What the patch's size follows). Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on a final top of the mended patch that signs off, the goals, a `--record` run and the build from a clean clone.
+- The mend of review findings E-13 to E-17 has one final top, run T's, on the mend's earlier form, whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. This commit's patch, with the heads' expiry registered, meets setup and hold on the patch's global routes (run W), and this commit's stage, with fanout buffering in the patch step, a whole-top check in every routing round, in-place resizing of kept cells in the close pass and no fix pass, has run only to the routed patch of the earlier form (run V). Whether the two together close setup on routed and extracted wires, the fanout limit and the routing is not known. The next run is `make eco-top` with this commit, then `make eco-frozen`, `make signoff-eco` and `make eco-checks` (runs/eco.rst, sections Run T, Run V and Run W). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
+- The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 2,068 cells against 1,537, and run T routes 5,239 nets again and misses the goals for cells added, removed and moved too. Synthesis maps the sequencer's unchanged logic differently with each change elsewhere, by up to about 100 cells, so the cell goals need a netlist difference that reuses the release's cells below a changed net (runs/eco.rst, section What the patch's size follows). Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on a final top of the mended patch that signs off, the goals, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, never resumes a camera whose first row of the resuming frame is ignored as a row of a decided line and loses a camera's frames once 128 frames have opened after the other camera resumed alone (findings E-15 and E-16), and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
 - Mutants 91 and 99 survive on the ECO's RTL, within the bars. Mutant 99 is proved equivalent. Mutant 91 is neither caught nor proved: the inputs that told it apart all made the design depart from the specification too (review findings E-8, E-9 and E-13), and E-13's input no longer tells it apart on the mended RTL (design review, section Review of the frame-naming change).
