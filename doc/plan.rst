@@ -631,6 +631,8 @@ The ECO stage reads the release's final top and changes only what the patch need
    cells that nothing reads any more, stitches each new register into the scan chain beside its
    nearest neighbour, and clocks it from a new leaf buffer hung on the nearest branch of the existing
    tree with room, since the tree's own leaves round the sequencer hold the kit's limit of eight sinks.
+   A branch is a net whose buffers are all leaf buffers, so that the new leaf's flops arrive with
+   their neighbours'.
    With every start cell locked, the new cells are legalized, spread by the global placer at a
    density of 0.6, and legalized again. ``flow/top/eco_patch_timing.tcl`` then places them once more
    from there with the placer's timing mode, on estimates from placement, in a session that drops

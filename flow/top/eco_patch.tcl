@@ -102,6 +102,23 @@ proc driver_distance {net x y} {
 # new one, of the size of the tree's leaf buffers, hung on the nearest branch net with room. Such a
 # leaf is a sibling of the tree's own leaves, one level below the same branch.
 set eco_leaves {}
+
+# Tell a net that drives a repeater with loads of its own
+# The tree builder's dummy loads are buffers without an output net, and do not count.
+proc drives_repeaters {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]
+      && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell a branch, a net whose repeaters are all leaf buffers
+# A net one level higher, whose buffers drive leaf buffers and a flop or two directly, is no
+# branch: a new leaf hung there clocks its flops a buffer early, 0.13 to 0.36 ns before the flops
+# round them on the extracted top.
 proc is_branch {net} {
   set leaf_buffers 0
   foreach iterm [$net getITerms] {
@@ -115,6 +132,9 @@ proc is_branch {net} {
     set out [[$inst findITerm X] getNet]
     if {$out eq "NULL"} {
       continue
+    }
+    if {[drives_repeaters $out]} {
+      return 0
     }
     foreach load [$out getITerms] {
       if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $::scan_masters} {
@@ -133,7 +153,7 @@ proc tree_leaf {root x y} {
   set best ""
   foreach net [equivalent_nets $root] {
     set loads [net_loads $net]
-    if {[llength $loads] >= $::cts_cluster_size || [is_branch $net]} {
+    if {[llength $loads] >= $::cts_cluster_size || [drives_repeaters $net]} {
       continue
     }
     set flops 0
