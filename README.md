@@ -46,9 +46,9 @@ Release 1.1 fixes how frames are named and paired (doc/interface.rst, section Ca
 
 The mend keeps the newest frame at every start of a drop, resumes a camera at any first row of a frame that resumes, whether that row is taken, taken as a partner or ignored as a row of a decided line, ages the kept frames out after 128 openings, and keeps the control side's receivers of the status events on the control reset behind a registered difference that a synchronized copy of the core reset gates (runs/eco.rst, section The mend of E-13 to E-17). Three reviews of the mend, each given the specification and the changed modules alone, found faults that the mend then covered. The bench plays the cases of these findings, each of which fails on the RTL before the mend, and four cases of the reviews, three of which fail on the mend's first form. `make eco-reset-events` shows the core reset's window on the RTL before the mend and on release 1.0's RTL, and passes on the patch.
 
-This commit's patch adds 2,068 cells with 108 registers and removes 973, where the mend's earlier form added 1,691 with 92 and the patch before the mend 1,537 with 79. Its row sequencer keeps each queue entry's expiry in a register, where the earlier form's decision read a subtraction after the head's multiplexer, and compares the next newest frame's two first rows side by side. `make eco-proofs` proves both equal to the earlier form, so the function is unchanged (doc/design_review.rst, section Review of the frame-naming change). The last finished layout of the mended patch is run T's, on the earlier form, made with the stage of commit 6c416f7 and recorded at commit a924ac0. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and left out the close pass (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. Run T misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, its control reset's root gate drives 77 reset pins against the fanout limit of 8, and it counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it.
+This commit's patch adds 2,068 cells with 108 registers and removes 973, where the mend's earlier form added 1,691 with 92 and the patch before the mend 1,537 with 79. Its row sequencer keeps each queue entry's expiry in a register, where the earlier form's decision read a subtraction after the head's multiplexer, and compares the next newest frame's two first rows side by side. `make eco-proofs` proves both equal to the earlier form, so the function is unchanged (doc/design_review.rst, section Review of the frame-naming change). The last finished layout of the mended patch is run W's, on this patch with the stage of commit d684748 and recorded at this commit, whose sign-off has run only in part (below). The last one with a full sign-off is run T's, on the earlier form, made with the stage of commit 6c416f7 and recorded at commit a924ac0. It started the restore step from run S's fixed top, which runs R and S had placed, routed, repaired and fixed from a clean rebuild of release 1.0, and left out the close pass (runs/eco.rst, sections Run R, Run S and Run T). Its sign-off ends in SIGNOFF OPEN with 28 checks passed and slack, electrical, goals and record open, DRC, LVS, routing, equivalence, the gate-level runs, power (120 mW) and IR drop (0.76%) among those passed. Run T misses setup by 0.501 ns at the slow corner, on the path from the queue heads to `line_first`, its control reset's root gate drives 77 reset pins against the fanout limit of 8, and it counts 2,133 cells added, 1,051 removed, 91 moved and 5,239 nets rerouted against the ECO's goals of 2,000, 1,000, 60 and 4,000. Every project check and flat timing but its slow setup pass on it.
 
-The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering in the patch's first repair step, in a check of the whole top before a routing round ends, in leaving out the fix pass, and in hanging new clock leaves only on branches whose buffers are all leaf buffers (runs/eco.rst, sections Run U, Run V and Run W). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, the stage of commit 355b175 with the earlier form on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and was stopped in the repair pass. Run W, the registered flags with the stage of commit d684748 on the release rebuilt again from committed files, met setup on the patch's global routes by 0.008 ns at the slow corner, where run V read -0.247 ns, and hold by 0.042 ns at the fast corner. Routed and extracted, its patch reads -0.777 ns at the slow corner, and its repaired top -0.638 ns, where the repair had planned +0.101 ns (runs/eco.rst, section Run W). The close pass planned -0.452 ns, and run W was stopped in its routing, so it has no final top. The worst paths run from the camera inputs' name registers and the new `newest_frame` register through about 25 cells of frame comparison and drop decision to `dropped_event`, `dropped_frame` and the right queue's flags, and the release's tree clocks `dropped_event` 0.41 ns before the name registers. Nine of run W's 18 new clock leaves hung one level above the tree's branches and clocked their flops 0.13 to 0.36 ns early. The layout rows of the table below give run Q's figures on the patch before the mend, run T's on the mend's earlier form and run W's on this commit's patch.
+The stage as committed differs from run T's in the close pass, which moves the new cells that the last paths reach by a detour and may resize a kept cell where its stronger twin fits in place, in fanout buffering in the patch's first repair step, in a check of the whole top before a routing round ends, in leaving out the fix pass, and in hanging new clock leaves only on branches whose buffers are all leaf buffers (runs/eco.rst, sections Run U, Run V and Run W). Run U, an earlier form of the close pass on run S's fixed top, read -0.318 ns routed and kept a VDD short that its rounds did not report. Run V, the stage of commit 355b175 with the earlier form on a clean rebuild of release 1.0 that repeats the release's figures, buffered the control reset's 77 loads before routing, routed the patch in five rounds with the whole-top check clean after the last, read -0.645 ns on the extracted patch, and was stopped in the repair pass. Run W, the registered flags with the stage of commit d684748 on the release rebuilt again from committed files, met setup on the patch's global routes by 0.008 ns at the slow corner, where run V read -0.247 ns, and hold by 0.042 ns at the fast corner. Routed and extracted, its patch reads -0.777 ns at the slow corner, and its repaired top -0.638 ns, where the repair had planned +0.101 ns (runs/eco.rst, section Run W). Its final top, after the close pass, reads -0.538 ns at the slow corner on 62 endpoints and +0.031 ns of hold at the fast corner, and sign-off's slack, electrical and routing checks alone have run on it: routing passes, no net exceeds the fanout limit, and two kept nets that the close pass's routing stretched from about 1.2 mm to 8.4 and 7.5 mm miss the slew and load limits. The worst paths run from the camera inputs' name registers and the new `newest_frame` register through about 25 cells of frame comparison and drop decision to `dropped_event`, `dropped_frame` and the right queue's flags, and the release's tree clocks `dropped_event` 0.41 ns before the name registers. Nine of run W's 18 new clock leaves hung one level above the tree's branches and clocked their flops 0.13 to 0.36 ns early. The layout rows of the table below give run Q's figures on the patch before the mend, run T's on the mend's earlier form and run W's on this commit's patch.
 
 The table gives what has been run for release 1.1. The function rows come from sign-off on the ECO's configuration with checks lock, design, bench, mutants and coverage on this commit's patch, as `make ci` runs them.
 
@@ -75,6 +75,9 @@ The table gives what has been run for release 1.1. The function rows come from s
 | ECO's setup and hold on global routes, this commit's patch | met | setup +0.008 ns at the slow corner, hold +0.042 ns at the fast corner | patch step, run W |
 | ECO's setup and hold on the routed and extracted patch, this commit's patch | met | setup -0.777 ns at the slow corner, missed; hold +0.009 ns at the fast corner | patch stage, run W |
 | ECO's setup and hold on the repaired top, this commit's patch | met | setup -0.638 ns at the slow corner, missed; hold +0.033 ns at the fast corner | repair pass, run W |
+| ECO's setup and hold on the final top, this commit's patch | met | setup -0.538 ns at the slow corner on 62 of 12,944 endpoints, missed; hold +0.031 ns at the fast corner | ECO sign-off, slack alone, run W |
+| ECO's electrical check on the final top, this commit's patch | fanout at most 8, slew and load within the limits | fanout met; slew 6.661 ns at `_20270_/A0` against 2.507 ns and load 1,300 fF at `place6104/X` against 600 fF, missed | ECO sign-off, electrical alone, run W |
+| ECO's routing check on the final top, this commit's patch | no marker | PASS | ECO sign-off, routing alone, run W |
 | ECO's fanout on the mend's earlier form | at most 8 | 77 at the control reset's root gate, missed | ECO sign-off, electrical, run T |
 | ECO's goals on the mend's earlier form | at most 2,000 added, 1,000 removed, 60 moved and 4,000 nets rerouted | 2,133, 1,051, 91 and 5,239, missed | ECO sign-off, goals, run T |
 | ECO's other sign-off checks on the mend's earlier form | pass | PASS, 28 checks with DRC, LVS, routing, equivalence (8 of 19,871 compare points on random cycles, not proved), gate-level runs, power 120 mW and IR drop 0.76% | ECO sign-off, run T |
@@ -86,7 +89,7 @@ Closed: the specification, the review table with each case's test (doc/design_re
 
 Open:
 
-- The mend of review findings E-13 to E-17 has one final top, run T's, on the mend's earlier form, whose sign-off fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals. This commit's patch, with the heads' expiry registered, met setup and hold on the patch's global routes but misses setup by 0.638 ns on its routed, extracted and repaired top, and its close pass planned -0.452 ns (run W). The cone from the camera inputs' names and the newest frame to the drop decision is still too deep for the release's tree, which clocks `dropped_event` 0.41 ns before the name registers, and it is to be made shallower in the RTL, as the heads' expiry was, before the next layout. This commit's change of the clock leaves' placement in the tree has not been laid out to a routed top. The whole-top check in every routing round and the fanout buffering in the patch step ran in run W, whose rounds ended with no marker, no top of this stage has reached sign-off. Run W's flow report on the repaired top lists the release's own drivers over the fanout limit and one kept repeater whose net gained three antenna diodes (runs/eco.rst, sections Run T, Run V and Run W). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
+- The mend of review findings E-13 to E-17 has two final tops and neither signs off. Run T's, on the mend's earlier form, fails setup by 0.501 ns at the slow corner, the fanout limit at the control reset and the ECO's goals in a full sign-off. This commit's patch, with the heads' expiry registered, met setup and hold on the patch's global routes but misses setup by 0.538 ns on its final top, whose electrical check also fails the slew and load limits on two kept nets that the close pass's routing stretched sevenfold (run W). The cone from the camera inputs' names and the newest frame to the drop decision is still too deep for the release's tree, which clocks `dropped_event` 0.41 ns before the name registers, and it is to be made shallower in the RTL, as the heads' expiry was, before the next layout. This commit's change of the clock leaves' placement in the tree has not been laid out to a routed top. The whole-top check in every routing round and the fanout buffering in the patch step ran in run W, whose rounds ended with no marker, no top of this stage has reached sign-off. Run W's flow report on the repaired top lists the release's own drivers over the fanout limit and one kept repeater whose net gained three antenna diodes (runs/eco.rst, sections Run T, Run V and Run W). Run Q's layout, on the patch before the mend, stays the ECO's last top that met timing.
 - The ECO's top routes 4,565 nets again on run Q against the goal of 4,000. The patch's own nets and those of its removed cells come to 3,745 of them, and the rest are resized cells' nets, kept nets that cross new cells and the nets round the router's markers in the sequencer's dense area, of which the restore step gave 131 their release wires back. Runs H, I, M, N, O, P and Q have missed it with three kinds of change, and it stays pending with its figures (runs/eco.rst, sections Run Q and What failed or went unchecked). The mended patch is larger, 2,068 cells against 1,537, and run T routes 5,239 nets again and misses the goals for cells added, removed and moved too. Synthesis maps the sequencer's unchanged logic differently with each change elsewhere, by up to about 100 cells, so the cell goals need a netlist difference that reuses the release's cells below a changed net (runs/eco.rst, section What the patch's size follows). Each open check is listed in `signoff/pending` with its figure. Release 1.1 waits on a final top of the mended patch that signs off, the goals, a `--record` run and the build from a clean clone.
 - The lane's extracted clock tree spreads 0.424 ns at the slow corner against the plan's 0.35 ns, where its clock-tree stage left 0.231 ns. The cause is not traced. The ECO routes every net again, the clock nets included. Flat skew stays within the specification's 0.7 ns.
 - Release 1.0, as handed off, departs from the specification where a camera joins a frame twice, where frame numbers wrap while a row waits, and where a frame's joining row counts first in a resume, and the bench runs `rejoin`, `frame_alias` and `long_stall` fail on it. It also has no frame expiry, decides no line again once the queue heads lie 128 frames apart, searches a frame that one camera resumed against the other camera's row of a frame dropped whole, still sends line 0 of a frame whose joining first row was dropped with eight lines owed, never resumes a camera whose first row of the resuming frame is ignored as a row of a decided line and loses a camera's frames once 128 frames have opened after the other camera resumed alone (findings E-15 and E-16), and can set a sticky bit or raise OVERRUN_COUNT at a core reset (finding E-17). Release 1.1's patch mends each of these, and they close when its top replaces release 1.0.
